@@ -1,0 +1,67 @@
+# ==============================================================================
+# Makefile  Skylark-WCB build, flow, views and sign-off
+# ==============================================================================
+
+SHELL := /bin/bash
+
+.PHONY: all lint bench bench-mutants early ci-flow check-floorplan check-floorplan-negative
+.PHONY: signoff signoff-run own-checks clean
+
+all: handoff
+
+# ------------------------------------------------------------------------------
+# RTL and bench
+# ------------------------------------------------------------------------------
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module wcb rtl/macros/*.sv $(RTL_FILES)
+
+bench:
+	signoff run signoff/wcb.toml --only lock,design,bench
+
+bench-mutants:
+	signoff run signoff/wcb.toml --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------------------
+# Implementation flow
+# ------------------------------------------------------------------------------
+
+include flow/flow.mk
+-include model/murphi/model.mk
+
+# CI stops after global placement and judges the constraints and floorplan there.
+ci-flow: flow-place
+
+early: flow-place
+	signoff run signoff/wcb.toml --early $(FLOW_OUT)/5_place.odb
+
+check-floorplan: $(FLOW_OUT)/5_place.odb
+	PLACED_ODB=$(FLOW_OUT)/5_place.odb FLOORPLAN_ODB=$(FLOW_OUT)/2_floorplan.odb \
+	  openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a database with a turned macro, a moved pin, an M8 wire
+# and a broken chain.
+check-floorplan-negative: $(FLOW_OUT)/5_place.odb
+	@mkdir -p build/check
+	PLACED_ODB=$(FLOW_OUT)/5_place.odb NEGATIVE_ODB=build/check/negative.odb \
+	  openroad -threads 2 -no_init -no_splash -exit tests/cases/floorplan_negative.tcl
+	PLACED_ODB=build/check/negative.odb FLOORPLAN_ODB=build/check/negative.odb \
+	  openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl > build/check/negative.log 2>&1; \
+	  status=$$?; cat build/check/negative.log; test $$status -ne 0
+	for item in pin_sides macro_orientation routing_layers scan_chains; do \
+	  grep -q "^FAIL  $$item" build/check/negative.log || exit 1; done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: flow-final
+	$(MAKE) signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/wcb.toml
+
+clean:
+	rm -rf build/*

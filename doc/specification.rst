@@ -1,0 +1,667 @@
+=================================
+Skylark-WCB Block Specification
+=================================
+
+1 Design
+========
+
+The write combining buffer (WCB) takes posted memory writes from the
+transaction layer of the PCIe Gen5 x16 controller, merges writes to the same
+64-byte line while that line is open, and drains each closed line to the NoC
+as one AXI4 write of 64 bytes with strobes. Ordering between lines follows the
+PCIe rules for posted writes (PCI Express Base Specification, section 2.4) and
+is kept by a 64 x 64 dependency matrix with an age triangle. The block is one
+flat level named ``wcb`` in ASAP7, clocked at 1.0 GHz, with a 100 MHz register
+port on its own clock.
+
+One beat of up to 64 bytes within a line is accepted, and one line is drained,
+in every cycle. At 1.0 GHz this is 64 GB/s, which covers the roughly 63 GB/s
+of the link. The number of line slots is the parameter ``SLOTS``, planned at 64
+and allowed from 48 to 64 after trial synthesis with throughput unchanged. The
+memories do not change with it.
+
+The block contains the units below. Memories, clock gates and synchronizers
+are placed behind wrappers, and each unit is one module.
+
+============  ================================================================
+Unit          Function
+============  ================================================================
+wcb_ingress   Two-entry skid buffer with tl_ready from a flop, header decode,
+              line address of each beat, credit return
+wcb_lookup    Four skewed hashes, reads of the four tag banks, way compare,
+              bypass of allocations in flight, choice of a free way
+wcb_slot_ctl  Slot state, owner and line address (64 x 38 flops placed beside
+              the drain), free-slot choice, combining timers, byte-valid
+              update, writes of the line macros
+wcb_hazard    Dependency matrix, age triangle, ready vector, oldest-ready pick
+              and column clear
+wcb_drain     Reads of the line macros, AW and W register slices, B tracking,
+              fence and flush completion
+wcb_csr       Register file on cfg_clk and the handshake crossings to core_clk
+Wrappers      wcb_ram_tag, wcb_ram_line, wcb_icg, wcb_sync, wcb_rst_sync
+============  ================================================================
+
+The ports, register map and outcomes seen at the ports are given in the
+Skylark-WCB Interface Specification.
+
+2 Pipeline
+==========
+
+The ingress pipeline has three stages (S0 to S2) and the drain four (P0 to P3).
+Every change of slot state made by a beat is decided in S2, so a close, a
+merge and an allocation of one slot are seen in a single order. The pick in P0
+is the only other writer of slot state. The stages are listed below, counted
+from the edge that accepts the beat (edge 0), for a beat that closes its line
+and meets no contention.
+
+=====  =====  ===============================================================
+Stage  Cycle  Work
+=====  =====  ===============================================================
+S0     0      Beat in the skid buffer, line address and four hashes, tag bank
+              read addresses
+S1     1      Tag data out, compare of four ways, live bits from flops, bypass
+              compare against S2 and against the allocation written in the
+              previous edge
+S2     2      Merge or allocate, write of the tag bank, line macros (masked)
+              and bitmap, slot state, dependency row and age row
+P0     3      Slot ready from the registered vector, oldest ready slot
+              picked, its column cleared
+P1     4      Grant registered and encoded to the read address of the line
+              and bitmap macros
+P2     5      Read data on the macro outputs, AW formed from the slot's line
+              address flops
+P3     6      AW and W held in the register slices, axi_awvalid and
+              axi_wvalid high
+=====  =====  ===============================================================
+
+A closed line therefore reaches the AXI port six cycles after its closing beat
+is accepted, against a limit of ten in the specification.
+
+2.1 Lookup, bypass and replay
+-----------------------------
+
+The tag macros have one write port, which is used only at allocation. Liveness
+is held in flops as a 4 x 32 array of live bits, and each slot records its
+owner (bank and index). The drain frees a slot by clearing its owner's live
+bit, so no unit other than S2 writes a tag macro. The 2-bit state field in
+each tag entry is written at allocation only, and the live state is always
+taken from the flops.
+
+A hit counts only on a live entry whose slot is open. A hit on a closed slot
+allocates a new slot that depends on it. A hit on a draining slot is treated as
+a miss with no dependency, because that slot has already been granted and is
+ahead of any later grant. A miss allocates the lowest free slot, in the lowest
+bank whose hashed entry is not live. The bypass in S1 covers the entry that S2
+is allocating in the same cycle and the one written in the previous edge,
+which a macro read in that edge returns with its old contents.
+
+A miss with no free slot, or with no free way in any bank, stalls S0 to S2 and
+replays the lookup when the stall ends. A fence that waits for a free slot
+still closes every open slot while it waits.
+
+2.2 The pick as second writer
+-----------------------------
+
+S2 decides from the registered slot state. A slot granted in cycle t is
+draining from cycle t+1, the grant is registered at edge t+1, and the macros
+are read at edge t+2. Every merge that S2 decided up to cycle t has been
+written by edge t+1, and from cycle t+1 on S2 sees the slot as draining and
+makes no further merge into it. The macros therefore return the final contents
+of the slot. The drain marks the slot free no earlier than the cycle after its
+read edge.
+
+3 Ordering and combining
+========================
+
+Each slot is in one of four states, set as listed below.
+
+=========  ===================================================================
+State      Entered
+=========  ===================================================================
+FREE       After reset, when the drain has read a granted slot, and when a
+           flush is granted
+OPEN       When a relaxed beat that does not close its line is allocated a
+           slot
+CLOSED     At allocation for a fence, a full-line beat or any beat while
+           CTRL.COMBINE is 0, and from OPEN on a closing event below
+DRAINING   From CLOSED when the slot is granted (from OPEN as well under the
+           early close change of section 11)
+=========  ===================================================================
+
+3.1 Rules
+---------
+
+A relaxed write beat (Attr RO set) merges into the open slot of its line if
+there is one, and the bytes whose enables are set overwrite the slot's bytes.
+Otherwise it allocates a new slot. If its line has a closed slot that has not
+been granted, the new slot depends on that slot. Any one closed slot of the
+line serves, because the pick takes the oldest ready slot and so keeps the
+slots of one line in allocation order. A draining slot is not merged into.
+
+A strict write beat (RO clear) and a flush are fences. Each beat of a strict
+TLP takes a new slot that is closed at once. A fence closes every open slot,
+depends on every slot not yet granted, and every slot allocated after it
+depends on it until it is granted. A strict write is then ordered by pick
+order and by the single AXI ID, so it costs no round trip to the NoC. A flush
+is ready only when no write granted before it still lacks its B response, and
+its grant issues nothing on AXI and pulses tl_flush_done.
+
+An open slot closes on the first of these events:
+
+* a beat that enables all 64 bytes is written to it,
+* a fence reaches S2, also while the fence waits for a free slot,
+* CTRL.COMBINE is 0, which closes every open slot at once,
+* its combining timer expires.
+
+The timer starts when the slot is allocated and is not restarted by merges. A
+slot allocated at edge n is closed at edge n + TIMEOUT (a TIMEOUT of 0 acts as
+1), counted from the value in force at allocation, and a merge decided in S2 in the cycle that ends at that edge is still
+written into the slot. A timer restarted by each write would leave a line
+rewritten more often than the timeout open indefinitely, so a stream of
+writes to one line every 20 cycles with the default of 32 would never reach
+memory. The default of 32 cycles also keeps lines that unaligned streams leave
+partly written from using up the slots. A line is not closed when it becomes
+complete through several beats, because the bitmap macro's read port belongs
+to the drain.
+
+3.2 AXI identifier
+------------------
+
+All writes carry the AXI ID held in CTRL.AXI_ID, and the NoC is required to
+keep writes of one ID in order to any address. The order of AW and W on the
+port is then the ordering guarantee. When the core takes a new AXI_ID it stops
+picking until no granted write awaits its B response, and only then adopts
+the new ID. Without this wait a write with the new ID could pass an earlier
+strict write that still travels with the old ID.
+
+4 Hazard matrix and pick
+========================
+
+4.1 Structure
+-------------
+
+The matrix is held in flops. Its sizes and flop counts are listed below.
+
+============================  ======  ======================================
+Array                         Flops   Content
+============================  ======  ======================================
+Dependency matrix             4,096   dep[r][c] set when slot r must follow
+                                      slot c
+Age triangle                  2,016   One bit per pair of slots, set at
+                                      allocation (a new slot is youngest)
+Pending, fence, flush, ready    256   One of each per slot
+Total                         6,368   About 6,400 with grant and control
+============================  ======  ======================================
+
+At allocation the new row is every pending slot for a fence, and otherwise the
+pending fences together with the closed slot of the line when there is one.
+Pending is set at allocation and cleared at grant. In one edge the column
+clear of the granted slot wins over a set, so a dependency on a slot granted
+in that cycle is not left behind.
+
+4.2 Ready and grant
+-------------------
+
+The ready vector is registered. It is formed from the state after this
+cycle's grant: a slot is ready when it is closed after the edge, is not being
+granted, has no dependency left after the column clear, and, for a flush, the
+count of granted writes awaiting B will be zero after the edge. The grant is
+the ready slot that no other ready slot is older than, and a grant is made
+only while the drain has room. Because the granted slot is removed from the
+next ready vector in the same edge, no slot is granted twice and a line can be
+drained in every cycle. The flag ``slot_none_free`` is also registered.
+
+The count of writes awaiting B rises at each write grant and falls at each B
+handshake, and it saturates at zero. It is 8 bits wide, and no write is
+granted while it stands at 255. It runs from the grant rather than from
+the AW handshake, so a flush right behind a write cannot complete while that
+write is still in P1 to P3.
+
+4.3 Loop budget
+---------------
+
+The pick and its column clear are fixed to one cycle, so the loop from the
+ready flops through the pick, the column clear and the row reduction back to
+the ready flops cannot be pipelined. Its budget at the slow corner is derived
+below from planning values of the standard-cell Liberty.
+
+==============================================  ============
+Item                                            ps
+==============================================  ============
+Period of core_clk                              1,000
+Clock to output of the ready flop               50
+Setup of the ready flop                         30
+Setup uncertainty                               30
+Local skew inside the hazard region             40
+Left before derate                              850
+Left after 5% derate (850 / 1.05)               about 810
+Held for the early close change                 40
+Logic and wire of the base loop                 about 770
+==============================================  ============
+
+The loop holds two 64-input reductions (the age compare of the pick and the
+row OR) and the distribution of the one-hot grant across the 75 um height of
+the region. The 40 ps held back covers the one AND-OR level that the early
+close change adds in front of the ready flops. The slack of this loop is read
+at every placement and recorded in the run table.
+
+5 Memories
+==========
+
+The thirteen macros are the register-file abstracts of the ASAP7 platform.
+They have separate read and write clocks, a bit-write mask and all pins on one
+edge (the west edge in R0), and they obstruct M1 to M4. The instances are
+listed below.
+
+==================  =================  ============  ============================
+Instances           Macro              Size (um)     Holds
+==================  =================  ============  ============================
+u_tag_bank 0 to 3   fakeregfile_32x46  6.08 x 16.80  Line address [43:6] (38
+                                                     bits), slot index (6),
+                                                     state (2)
+u_line_ram 0 to 7   fakeregfile_64x64  8.36 x 28.00  Bytes 8k to 8k+7 of each
+                                                     slot, for macro k
+u_valid_ram         fakeregfile_64x64  8.36 x 28.00  Byte-valid bitmap of each
+                                                     slot
+==================  =================  ============  ============================
+
+Reads are synchronous. The output changes after the read-clock edge at which
+the read enable was high, to the word held before that edge's write, so a read
+and a write of one address in the same edge return the old word. The output
+holds while the read enable is low. Both clocks of every macro are tied to
+core_clk and hang on the register tree.
+
+A slot's first write writes the whole bitmap word, which clears the bits left
+by its previous owner. Later merges write only the bitmap bits of the enabled
+bytes.
+
+The platform's Verilog for these macros does not match the LEF pins, so the
+project simulates them with its own models built from the LEF pin list. The
+Liberty of the macros is typical only, so every figure that rests on it is an
+estimate. The macros carry a 10% derate in timing, and each input is taken to
+need about 50 ps of hold (estimate).
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks and port budgets
+---------------------------
+
+The two clocks enter on the south edge and are asynchronous to each other.
+Their figures are listed below.
+
+=========  ===========================  =========================  ==========
+Clock      Period                       Uncertainty (setup, hold)  Skew limit
+=========  ===========================  =========================  ==========
+core_clk   1.0 ns (func), 10 ns (scan)  30 ps, 8 ps                80 ps
+cfg_clk    10 ns                        30 ps, 8 ps                80 ps
+=========  ===========================  =========================  ==========
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The
+port budgets outside the block are 350 ps for transaction-layer inputs and
+400 ps for its outputs, because the controller abuts the block. Those ports go
+straight to or from flops placed within 20 um of their pins. The AXI ports
+have 500 ps each way because the NoC router is across the die, and the AXI
+ready inputs drive only the control of the register slices. The register port
+has 4 ns each way. Every crossing between the clocks is bounded by a maximum
+delay of 1.0 ns with clock latency ignored, and its hold check is removed.
+SLVT cells are held to 35% of all cells, and LVT is the main flavour.
+
+6.2 Resets
+----------
+
+Each clock domain has its own active-low reset port. It is asserted
+asynchronously and released through a two-flop reset synchronizer in its own
+domain. The logic behind it uses synchronous reset from the synchronizer
+output, because no ASAP7 scan flop has an asynchronous reset. Each reset also
+forces its domain's clock gates on, so that the synchronous reset reaches
+every flop from any start state. tl_ready, axi_awvalid, axi_wvalid, axi_bready
+and csr_ack are gated by the synchronizer output, which falls asynchronously,
+so each of them falls in the cycle in which its reset is asserted and no port
+completes a handshake while the logic behind it is in reset.
+
+The effect of each reset is listed below.
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+core alone  Every slot is freed and the data held is discarded. Counters, the
+            count of writes awaiting B and the configuration shadow return to
+            their reset values. tl_ready stays low until the first
+            configuration transfer after the reset has landed, which carries
+            the registers as programmed. The registers keep their values.
+cfg alone   The registers return to their defaults, and the core takes the
+            defaults through a fresh transfer at once while traffic
+            continues. A change of AXI_ID follows the rule of section 3.2.
+both        Both of the above. The core runs with the defaults once the
+            first transfer has landed.
+==========  ==================================================================
+
+AXI allows no reset of one end of a link, so core_rst_n must be applied
+together with the reset of the NoC port and of the controller's
+transaction-layer interface, which also restarts the credit count.
+
+Each reset must be held low for at least the time given below. Both resets
+may be applied alone, together or overlapping, at any time.
+
+==========  =======  ===========================================================
+Reset       Minimum  Reason
+==========  =======  ===========================================================
+core_rst_n  40 ns    Four cfg_clk periods. The core itself needs four core_clk
+                     cycles (synchronizer and one reset edge with its gates
+                     on). The cfg_clk half of the crossings must also see a
+                     core reset, through a two-flop synchronizer that can need
+                     three cfg_clk periods in the worst phase. A shorter reset
+                     can begin and end between two cfg_clk edges and leave the
+                     two halves of a handshake in different states.
+cfg_rst_n   40 ns    Four cfg_clk periods. The cfg_clk synchronizer and one
+                     reset edge need three, and the fourth is margin. The core
+                     sees a cfg reset through the fresh transfer that follows.
+==========  =======  ===========================================================
+
+6.3 Crossings
+-------------
+
+The crossings are two handshakes, a reload request and the two reset
+synchronizers. Configuration goes from cfg to core as a held-data four-phase
+handshake carrying {CTRL[7:0], TIMEOUT[7:0]}. Status goes from core
+to cfg by the same handshake, running continuously, carrying IDLE, NONE_FREE,
+SLOTS_USED, DROPPED, BRESP_ERRORS and LINES. A reload request level goes from
+core to cfg, held from the end of a core reset until a configuration transfer
+has landed.
+
+In each handshake the requester holds the bundle stable in a register and
+raises req. The responder synchronizes req in two flops, captures the bundle
+and raises ack. The requester synchronizes ack, drops req, and the responder
+then drops ack. A requester raises req only while its synchronized ack is 0,
+so a reset of either side at any length leaves the handshake able to restart.
+The core keeps a shadow of the whole configuration, reloaded after either
+reset ends and after every register write. A write to a register that the
+core uses is acknowledged on csr_ack only after the core has taken the value.
+
+6.4 Modes
+---------
+
+There are two modes. In ``func`` scan_en and scan_mode are 0. In ``scan`` both
+clocks run at 100 MHz for shift, scan_mode is 1, and scan_en is 1 during
+shift. scan_mode bypasses both reset synchronizers so that the tester drives
+reset straight from the ports, and scan_en drives the test pin of every clock
+gate.
+
+7 Clock gating
+==============
+
+Clock gates are integrated gates (ICG) with scan_en on their test pin. There
+are two levels. One gate per unit sits high in the tree, enabled while the
+unit has work, has input arriving or is in reset. Below it, gates on register
+groups (each pipeline stage, each group of matrix rows, the line address flops
+and the timers) come from registers written only under an enable, which
+synthesis turns into gates. At least 92% of flops sit behind a gate, because
+the card's idle budget allows standard-cell power at idle of at most 15% of
+full load.
+
+The flops left free-running are the synchronizers, the skid buffer and
+register slice control, the credit and flush pulses and the status crossing,
+a few hundred of about 14,300. The tree is built with the gates as tree
+elements, so that gated and free-running branches meet the 80 ps skew limit.
+
+8 Scan
+======
+
+Scan has sixteen chains, fifteen on core_clk and one on cfg_clk. A chain holds
+one clock domain only. With about 14,000 core flops the core chains hold about
+930 flops each, which is about 9.3 us per load at 100 MHz. The cfg_clk chain
+holds the few hundred flops of that domain. Scan flops are swapped in after
+synthesis and stitched in placement order, so that the chain wiring stays
+local.
+
+No chain ends on the first stage of a synchronizer. That flop drives only the
+second stage, with a short wire, to keep its settling time, and a chain end
+would add the scan_out route to its load. The macros are not scanned.
+
+9 Floorplan
+===========
+
+9.1 Area budget
+---------------
+
+The estimates below set the first floorplan and are checked at the first
+synthesis and placement. SLOTS is then set within 48 to 64 so that the
+synthesized cell count comes nearest 48,000. Flop area is taken as 0.36 um2
+(scan flop). Other cells are taken as 0.10 um2 in the hazard matrix, which is
+made of small AND-OR gates, and as 0.165 um2 in the data path, which holds wide
+muxes, hash XORs and the buffers that fan the 512-bit bus out to eight macros.
+
+========================  ======  ======  ==========  ==========  ===========
+Unit                      Flops   Cells   Flop area   Other area  Total (um2)
+                                          (um2)       (um2)
+========================  ======  ======  ==========  ==========  ===========
+wcb_hazard                6,400   22,000  2,304       1,560       3,864
+wcb_ingress               2,650   9,000   954         1,048       2,002
+wcb_lookup, wcb_slot_ctl  3,580   10,500  1,289       1,142       2,431
+wcb_drain                 1,300   4,000   468         446         914
+wcb_csr                   400     1,500   144         182         326
+Total                     14,330  47,000  5,159       4,378       about 9,550
+========================  ======  ======  ==========  ==========  ===========
+
+The 64 x 38 line address flops (2,432) are counted in wcb_slot_ctl. Hold,
+repair and clock tree add 5,000 to 13,000 cells in the flow, of which about
+400 um2 of hold buffers are budgeted in the area. The macros take 4 x 102.1
+plus 9 x 234.1, or 2,515 um2.
+
+9.2 Outline
+-----------
+
+The core area follows from the cell and macro area at 46% utilization.
+
+* Cell and macro area: 9,550 + 400 + 2,515 = 12,465 um2.
+* Core area at 46%: 12,465 / 0.46 = 27,100 um2.
+* Width at 1.4:1 (height to width): sqrt(27,100 / 1.4) = 139 um.
+* Height: 1.4 x 139 = 195 um.
+
+The first core is therefore about 139 um wide and 195 um high. It is
+recomputed from the first placed cell area and fixed at RTL freeze, keeping
+46% and 1.4:1. RTL freeze has not been declared, so the outline is not yet a
+locked limit.
+
+9.3 Placement
+-------------
+
+The data bus runs west to east across the width, so the block is arranged in a
+south band that carries data and a north band that holds the matrix. The
+regions are listed below.
+
+====================  ==========================================================
+Region                Content
+====================  ==========================================================
+North band, centre    wcb_hazard in about 100 x 75 um, no data bus crossing it
+South band, west      wcb_ingress and wcb_lookup, with the four tag banks in a
+                      2 x 2 group whose pins face the lookup logic
+South band, centre    The nine line macros in three columns of three, R0 or MY
+                      only, each with a 10 um logic channel on its pin side
+South band, east and  wcb_drain, the line address flops and the AXI register
+east strip            slices
+South edge, centre    wcb_csr and the clock entry
+====================  ==========================================================
+
+A column of three line macros is 84 um high, or about 88 um with the gaps
+between macros, which sets the height of the south band below the 75 um
+hazard region. Each column is 8.36 um of macro plus its 10 um channel. The
+channel holds the column's input flops and hold buffers. Each macro has about
+142 inputs (data, mask, addresses and enables), so a column needs about 430
+hold buffers of 50 ps (estimate), well inside the 880 um2 of the channel at
+50% density.
+
+The hazard region holds 3,864 um2 of cells in 7,500 um2, or 52%, and about
+55% with scan and hold buffers. A denser region costs the one loop that cannot
+be pipelined, because legalization at 65% or more is expected to take about
+130 ps from it. The placed density is recorded in the run table.
+
+9.4 Pins
+--------
+
+The pin sides are fixed by the surroundings, as listed below.
+
+=====  =====  =================================================================
+Edge   Pins   Content
+=====  =====  =================================================================
+West   719    Transaction layer on M4, ordered by byte lane (8 data bits
+              beside their enable)
+East   662    AXI on M4, ordered by byte lane in the same order
+South  111    Clocks, resets, register port and scan on M5
+=====  =====  =================================================================
+
+At a pitch of four M4 tracks (0.192 um) the west pins span 138 um of the
+195 um edge and the east pins 127 um, so both sides fit with the data lanes
+facing the macro rows.
+
+9.5 Routing over the macro columns
+----------------------------------
+
+Signals route on M2 to M7. The macros obstruct M1 to M4, so over a column only
+M6 runs west to east. M6 has a pitch of 64 nm, which gives about 1,300 tracks
+over the 84 um of three macros. About 700 wires cross the most crowded column
+with the orientations above, or 54% of the tracks. M6 power straps are
+therefore kept off the columns, and the macros are fed by M5 straps and via
+stacks to M8. The first global route checks this crossing, and its overflow is
+recorded in the run table.
+
+10 Power grid and power
+=======================
+
+10.1 Grid
+---------
+
+The grid uses the layers below, with M8 and M9 reserved for power.
+
+======  ====================================================================
+Layer   Use
+======  ====================================================================
+M1, M2  Standard-cell rails
+M5      Vertical straps over the whole core, including the macros, where
+        they reach the macro supply stripes on M4
+M6      Horizontal straps outside the macro columns
+M8, M9  Mesh that carries the block's supply pins
+======  ====================================================================
+
+Vias above M6 use an explicit cut pitch to meet the rule deck. Strap pitches
+are chosen in the grid script for the IR drop budget below.
+
+10.2 Power and IR drop
+----------------------
+
+Standard cells take about 45 mW at full load (estimate) and the macros 39 mW,
+at the 3 mW per macro that the specification takes for IR drop. The total of
+about 84 mW draws about 133 mA at 0.63 V. Idle standard-cell power must stay
+below 15% of full load, which leaves about 7 mW for leakage and the ungated
+part of the tree.
+
+Static IR drop is held to 3% on each rail, about 19 mV at 0.63 V. The budget is
+shared as 1% for the M8 and M9 mesh with its vias, 1% for the M5 and M6 straps,
+and 1% for the rails and via stacks down to the cells and macro stripes. Each
+column of three macros draws about 14 mA through the M5 straps over it.
+
+11 Late changes
+===============
+
+Two changes are expected after netlist freeze. Each is applied as a script on
+the frozen routed database, with its RTL and test change as a patch, adds at
+most 150 cells and moves at most 2% of placed cells. New flops join an
+existing clock-tree leaf and an existing scan chain. What the base provides
+for each is listed below.
+
+=================  ===========================================================
+Change             What the base provides
+=================  ===========================================================
+Early close        Ready becomes (closed, or open while no slot is free) and
+                   no dependency, so every dependency still holds.
+                   slot_none_free is registered. S2 already treats a
+                   draining slot as a miss, so a merge cannot race the early
+                   pick. 40 ps of pick-loop slack is kept.
+No-free-way        S1 already forms a registered no-free-way condition for
+status             the stall, and the status crossing has its enables. The
+                   change adds a sticky flop, its launch and capture flops on
+                   those enables and one read-mux bit (STATUS bit 2).
+=================  ===========================================================
+
+The early close change awaits customer approval, since it ends
+combining early under load. The status flag belongs to the error reporting of
+the next stepping. Both revisions, base and changed, are delivered and signed
+off.
+
+12 Verification and sign-off
+============================
+
+12.1 Models
+-----------
+
+A reference model in SystemVerilog, written from this specification and the
+Interface Specification, predicts the final memory image and the AXI order for
+the testbench. Two Murphi models check the protocol before the RTL, at the
+smallest size at which requests collide on one line and one tag entry. The
+ordering model covers the messages (beats, fences, flushes, AW, W and B) and
+treats a message that a state does not expect as an error. The pipeline model
+steps S0 to S2 cycle by cycle with all its tables, the bypass and the replay,
+and the pick as second writer. Both check data, order and deadlock. They are
+run by ``make model``, outside CI.
+
+The models rest on these decisions, which this specification fixes:
+
+* the combining timer counts from allocation and is not restarted by merges,
+* a column clear wins over a set in the same edge,
+* the ready vector is formed from the state after the grant,
+* the count of writes awaiting B runs from the grant,
+* a new slot may depend on any one closed slot of its line,
+* a change of AXI ID waits for that count to reach zero.
+
+Their findings, the sizes used and what each leaves out are to be recorded in
+the run table, and each counterexample becomes a testbench case.
+
+12.2 Testbench
+--------------
+
+The self-checking testbench is written from the specification, separately
+from the RTL. It checks the final memory contents byte by byte against the
+model, and every ordering rule of the Interface Specification on the AXI
+trace. Its runs are listed below.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+test=workload   Relaxed full-line writes to distinct lines, tl_valid held
+                high, AXI always ready. Reports ingress_beats_per_cycle and
+                drain_lines_per_cycle over a window after the pipeline has
+                filled (at least 0.99 each). Its activity gives full-load
+                power.
+test=latency    Uncontended full-line and strict writes. Reports
+                close_to_axi_cycles, the largest seen (at most 10).
+test=combine    Merges, timeouts, COMBINE off, unaligned 256 B streams, 4 KB
+                TLPs, a line rewritten every 20 cycles
+test=fence      Back-to-back strict writes, flushes behind writes with
+                awready low, flushes with every slot open, strict streams
+                with their rate printed
+test=conflict   Same-line beats in consecutive cycles, equal-hash misses,
+                full slot and tag tables, dropped writes
+test=registers  Register map, handshake, AXI_ID change with writes awaiting
+                B, reads in the first cycle after each reset
+test=resets     Each reset alone and together, at the minimum length, in
+                mid-traffic, from a random start, in each cycle of a
+                crossing transfer
+test=random     Mixed random traffic with AXI back-pressure and B delay
+==============  ==============================================================
+
+An idle run with clocks on and no writes gives idle power. Further checks are
+a four-state simulation in which no control output is unknown after reset, a
+scan shift simulation through every chain, and the early close and status
+revisions on their own bench runs.
+
+12.3 Sign-off
+-------------
+
+The ``signoff`` command judges the level ``wcb`` in modes ``func`` and
+``scan`` with clocks core_clk and cfg_clk and resets core_rst_n and
+cfg_rst_n, against the locked limits. Each late change has its own sign-off
+configuration with the same limits and is proved equivalent to its changed
+RTL. No measured figure exists yet. Figures are to be recorded in the run
+table, and those that rest on the typical-only macro Liberty are marked as
+estimates there.
