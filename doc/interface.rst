@@ -94,9 +94,9 @@ A beat is accepted at a rising edge of core_clk at which tl_valid and tl_ready
 are both high. tl_ready comes from a flop and does not depend on tl_valid in
 the same cycle. The controller keeps a beat and its side signals stable while
 tl_valid is high and tl_ready is low. tl_ready is low while CTRL.ENABLE is 0,
-during a core reset and until the configuration has landed after it, and while the pipeline stalls for a free slot
-or a free tag way. A TLP may be interrupted by tl_ready low between any two
-beats.
+during a core reset and until the configuration has landed after it, and while
+the pipeline stalls for a free slot or a free tag way. A TLP may be
+interrupted by tl_ready low between any two beats.
 
 3.2 Header
 ----------
@@ -148,7 +148,8 @@ crosses it is not expected.
 
 When the last beat (tl_eop) of a write TLP is accepted, tl_ph_credit pulses
 for one cycle with tl_pd_credit equal to ceil(Length / 4) in the same cycle
-(256 for a Length of 0). The pulse has a latency of 1 cycle. Dropped writes
+(256 for a Length of 0). Both come from flops and rise exactly 1 cycle
+after the accepting edge. Dropped writes
 return credits in the same way. A flush is non-posted and returns no posted
 credit.
 
@@ -164,11 +165,12 @@ after it is issued on AXI before its tl_flush_done.
 ==================
 
 Each drained line is one AXI write of one 64-byte beat. The AW and W of a
-write are presented in the same cycle from two register slices, and each
-channel completes on its own handshake, so AW may be accepted before, with or
-after W. Writes are presented in grant order on both channels, and a valid
-stays high until its handshake. The ready inputs drive only the control of
-the register slices.
+write are presented in the same cycle from one two-entry buffer shared by
+both channels, and each channel completes on its own handshake, so AW may be
+accepted before, with or after W. The next write is presented once both
+handshakes of the current one have completed. Writes are presented in grant
+order, and a valid stays high until its handshake. The ready inputs drive
+only the control flops of the buffer.
 
 axi_wstrb is the slot's byte-valid bitmap, which holds the bytes written since
 the slot was allocated. Bytes not written have strobe 0 and undefined data.
@@ -196,11 +198,11 @@ slot, closed at once. A fence closes every open slot, drains after every slot
 that has not yet been granted, and every later slot drains after it.
 
 An open slot closes when a beat with all 64 enables is written to it, when a
-fence reaches S2, when CTRL.COMBINE is 0, or when its combining timer
-expires. While COMBINE is 0 every beat takes its own slot, closed at once. The timer starts when the slot is allocated
-and is not restarted by merges. The slot is closed TIMEOUT cycles after the
-edge that allocated it (a TIMEOUT of 0 acts as 1). Among ready slots the
-oldest by allocation is drained first.
+fence reaches S2, when CTRL.COMBINE is 0, or when its combining timer expires.
+While COMBINE is 0 every beat takes its own slot, closed at once. The timer
+starts when the slot is allocated and is not restarted by merges. The slot is
+closed TIMEOUT cycles after the edge that allocated it (a TIMEOUT of 0 acts as
+1). Among ready slots the oldest by allocation is drained first.
 
 The testbench checks the rules below on the issue order of AW and W pairs.
 
@@ -248,8 +250,8 @@ pipeline does not stall.
        drains after the fence.
    * - Flush against outstanding writes
      - tl_flush_done follows the B response of every write accepted before
-       the flush, including writes granted but not yet accepted on AW. It rises 1 cycle
-       after the edge of the last such B handshake.
+       the flush, including writes granted but not yet accepted on AW. It
+       rises 3 cycles after the edge of the last such B handshake.
    * - Early pick against merge (early close revision only)
      - While no slot is free, an open slot may be granted. A beat whose S2
        cycle is at or before the grant cycle is in that slot's AXI write. A
@@ -287,21 +289,22 @@ pipeline does not stall.
      - They complete in arrival order, the later one after the earlier one's
        tl_flush_done.
    * - Beat with no free slot or no free tag way
-     - S0 to S2 stall and the lookup is repeated when a slot or way is freed.
-       tl_ready falls once the skid buffer is full. A fence that waits still
-       closes every open slot.
+     - The beat waits in S2 and checks for a free slot or way in every
+       cycle, and the beats behind it hold. tl_ready falls once the skid
+       buffer is full. A fence that waits still closes every open slot.
    * - ENABLE cleared
      - tl_ready falls after the core takes the value, also within a TLP.
        Accepted beats and slots in use drain as usual.
    * - COMBINE cleared
-     - Every open slot closes in the edge in which the core takes the value,
-       and while COMBINE is 0 each beat takes its own slot, closed at once.
+     - Every open slot closes at the first edge after the core takes the
+       value, and while COMBINE is 0 each beat takes its own slot, closed at
+       once.
    * - TIMEOUT changed
      - Slots allocated after the core takes the value use it. A slot already
        open keeps the value that it was allocated with.
    * - Status read against events
-     - The value is the last one sampled by the status handshake and may be a
-       few cycles old.
+     - The value is the last one sampled by the status handshake and may be
+       about 10 cfg_clk cycles old.
 
 6 Registers
 ===========
@@ -320,7 +323,7 @@ Addr  Name          Access  Reset        Bits
 0x01  TIMEOUT       RW      0x0000_0020  [7:0] combining timeout in core cycles
 0x02  STATUS        RO      0x0000_0000  [0] IDLE (no slot in use), [1]
                                          NONE_FREE (no free slot), [2] 0,
-                                         [15:8] SLOTS_USED
+                                         [15:8] SLOTS_USED (0 to 56)
 0x03  DROPPED       RO      0x0000_0000  [15:0] writes dropped for address,
                                          saturating
 0x04  BRESP_ERRORS  RO      0x0000_0000  [15:0] B responses with a non-zero
@@ -403,8 +406,8 @@ axi_wvalid high
 Slot closed by timer or fence to axi_awvalid and           3
 axi_wvalid high
 Last beat of a TLP accepted to tl_ph_credit                1
-Flush accepted to tl_flush_done, no write awaiting B       4
-Last B handshake to tl_flush_done                          1
+Flush accepted to tl_flush_done, no write awaiting B       5
+Last B handshake to tl_flush_done                          3
 csr_req rising to csr_ack, read                            1 to 3
 csr_req rising to csr_ack, write to CTRL or TIMEOUT        at most 16
 Core reset released to tl_ready high                       under 20
@@ -413,6 +416,6 @@ Core reset released to tl_ready high                       under 20
 With tl_valid held high, distinct full-line relaxed writes and the AXI slave
 always ready, one beat is accepted and one line drained in every cycle. The
 testbench requires at least 0.99 of each over its window. The ingress stops
-only for the causes in section 3.1, and the drain only while a register slice
+only for the causes in section 3.1, and the drain only while its buffer
 is full, while an AXI_ID change waits for B responses, while 255 writes await
 B, or while no slot is ready.

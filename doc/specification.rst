@@ -10,15 +10,15 @@ transaction layer of the PCIe Gen5 x16 controller, merges writes to the same
 64-byte line while that line is open, and drains each closed line to the NoC
 as one AXI4 write of 64 bytes with strobes. Ordering between lines follows the
 PCIe rules for posted writes (PCI Express Base Specification, section 2.4) and
-is kept by a 64 x 64 dependency matrix with an age triangle. The block is one
+is kept by a 56 x 56 dependency matrix with an age triangle. The block is one
 flat level named ``wcb`` in ASAP7, clocked at 1.0 GHz, with a 100 MHz register
 port on its own clock.
 
 One beat of up to 64 bytes within a line is accepted, and one line is drained,
 in every cycle. At 1.0 GHz this is 64 GB/s, which covers the roughly 63 GB/s
-of the link. The number of line slots is the parameter ``SLOTS``, planned at 64
-and allowed from 48 to 64 after trial synthesis with throughput unchanged. The
-memories do not change with it.
+of the link. The number of line slots is the parameter ``SLOTS``, which is 56.
+The plan allows 48 to 64 with throughput unchanged, and the value was set by
+trial synthesis (section 9.1). The memories do not change with it.
 
 The block contains the units below. Memories, clock gates and synchronizers
 are placed behind wrappers, and each unit is one module.
@@ -30,13 +30,13 @@ wcb_ingress   Two-entry skid buffer with tl_ready from a flop, header decode,
               line address of each beat, credit return
 wcb_lookup    Four skewed hashes, reads of the four tag banks, way compare,
               bypass of allocations in flight, choice of a free way
-wcb_slot_ctl  Slot state, owner and line address (64 x 38 flops placed beside
+wcb_slot_ctl  Slot state, owner and line address (56 x 38 flops placed beside
               the drain), free-slot choice, combining timers, byte-valid
               update, writes of the line macros
 wcb_hazard    Dependency matrix, age triangle, ready vector, oldest-ready pick
               and column clear
-wcb_drain     Reads of the line macros, AW and W register slices, B tracking,
-              fence and flush completion
+wcb_drain     Reads of the line macros, two-entry AW and W buffer, B
+              tracking, fence and flush completion
 wcb_csr       Register file on cfg_clk and the handshake crossings to core_clk
 Wrappers      wcb_ram_tag, wcb_ram_line, wcb_icg, wcb_sync, wcb_rst_sync
 ============  ================================================================
@@ -70,12 +70,15 @@ P1     4      Grant registered and encoded to the read address of the line
               and bitmap macros
 P2     5      Read data on the macro outputs, AW formed from the slot's line
               address flops
-P3     6      AW and W held in the register slices, axi_awvalid and
+P3     6      AW and W held in the drain buffer, axi_awvalid and
               axi_wvalid high
 =====  =====  ===============================================================
 
 A closed line therefore reaches the AXI port six cycles after its closing beat
-is accepted, against a limit of ten in the specification.
+is accepted, against a limit of ten in the specification. The drain holds AW
+and W in one two-entry buffer shared by both channels, so the two valids of a
+line rise together. A granted flush passes P1 without a macro read, and
+tl_flush_done is loaded at the edge that ends P1.
 
 2.1 Lookup, bypass and replay
 -----------------------------
@@ -85,19 +88,28 @@ is held in flops as a 4 x 32 array of live bits, and each slot records its
 owner (bank and index). The drain frees a slot by clearing its owner's live
 bit, so no unit other than S2 writes a tag macro. The 2-bit state field in
 each tag entry is written at allocation only, and the live state is always
-taken from the flops.
+taken from the flops. Every write beat that allocates takes a tag entry, and a
+flush takes none.
 
-A hit counts only on a live entry whose slot is open. A hit on a closed slot
-allocates a new slot that depends on it. A hit on a draining slot is treated as
-a miss with no dependency, because that slot has already been granted and is
-ahead of any later grant. A miss allocates the lowest free slot, in the lowest
-bank whose hashed entry is not live. The bypass in S1 covers the entry that S2
-is allocating in the same cycle and the one written in the previous edge,
-which a macro read in that edge returns with its old contents.
+S1 reports only whether the line has a live entry, with that entry's slot and
+way. S2 decides from the registered state of that slot. An open slot takes the
+beat as a merge. A closed slot gives a new slot that depends on it. A draining
+or free slot gives a plain miss with no dependency, because a draining slot has
+already been granted and is ahead of any later grant. A new slot for a line
+that already has a live entry reuses that entry, in the same bank and index
+with the new slot number. The old slot loses ownership, so freeing it does not
+clear the live bit, and a line has at most one live entry. A line with no live
+entry takes the lowest free slot, in the lowest bank whose hashed entry is not
+live. The bypass in S1 covers the entry that S2 is allocating in the same cycle
+and the one written in the previous edge, which a macro read in that edge
+returns with its old contents.
 
-A miss with no free slot, or with no free way in any bank, stalls S0 to S2 and
-replays the lookup when the stall ends. A fence that waits for a free slot
-still closes every open slot while it waits.
+A beat that needs a slot when none is free, or a write with no live entry and
+no free way in any bank, waits in S2 and checks again in every cycle (the
+free-slot flag, and the live bits of its four hashed entries). S0 and S1 hold
+behind it, and the held S1 beat reads its tag entries again in every cycle
+with both bypasses applied. A fence that waits for a free slot still closes
+every open slot while it waits.
 
 2.2 The pick as second writer
 -----------------------------
@@ -118,8 +130,8 @@ Each slot is in one of four states, set as listed below.
 =========  ===================================================================
 State      Entered
 =========  ===================================================================
-FREE       After reset, when the drain has read a granted slot, and when a
-           flush is granted
+FREE       After reset, and in the cycle after the drain has read a granted
+           slot or taken a granted flush through P1
 OPEN       When a relaxed beat that does not close its line is allocated a
            slot
 CLOSED     At allocation for a fence, a full-line beat or any beat while
@@ -153,16 +165,18 @@ An open slot closes on the first of these events:
 * CTRL.COMBINE is 0, which closes every open slot at once,
 * its combining timer expires.
 
-The timer starts when the slot is allocated and is not restarted by merges. A
-slot allocated at edge n is closed at edge n + TIMEOUT (a TIMEOUT of 0 acts as
-1), counted from the value in force at allocation, and a merge decided in S2 in the cycle that ends at that edge is still
-written into the slot. A timer restarted by each write would leave a line
-rewritten more often than the timeout open indefinitely, so a stream of
-writes to one line every 20 cycles with the default of 32 would never reach
-memory. The default of 32 cycles also keeps lines that unaligned streams leave
-partly written from using up the slots. A line is not closed when it becomes
-complete through several beats, because the bitmap macro's read port belongs
-to the drain.
+The timer starts when the slot is allocated and is not restarted by merges.
+Each slot holds a close deadline, loaded at allocation from a shared 8-bit
+cycle counter plus TIMEOUT, and closes when the counter reaches it. A slot
+allocated at edge n is therefore closed at edge n + TIMEOUT (a TIMEOUT of 0
+acts as 1), counted with the value in force at allocation, and a merge decided
+in S2 in the cycle that ends at that edge is still written into the slot. A
+timer restarted by each write would leave a line rewritten more often than the
+timeout open indefinitely, so a stream of writes to one line every 20 cycles
+with the default of 32 would never reach memory. The default of 32 cycles also
+keeps lines that unaligned streams leave partly written from using up the
+slots. A line is not closed when it becomes complete through several beats,
+because the bitmap macro's read port belongs to the drain.
 
 3.2 AXI identifier
 ------------------
@@ -185,12 +199,13 @@ The matrix is held in flops. Its sizes and flop counts are listed below.
 ============================  ======  ======================================
 Array                         Flops   Content
 ============================  ======  ======================================
-Dependency matrix             4,096   dep[r][c] set when slot r must follow
-                                      slot c
-Age triangle                  2,016   One bit per pair of slots, set at
+Dependency matrix             3,080   dep[r][c] set when slot r must follow
+                                      slot c, 56 x 56 with no bit on the
+                                      diagonal
+Age triangle                  1,540   One bit per pair of slots, set at
                                       allocation (a new slot is youngest)
-Pending, fence, flush, ready    256   One of each per slot
-Total                         6,368   About 6,400 with grant and control
+Pending, fence, flush, ready    224   One of each per slot
+Total                         4,844   About 4,900 with grant and control
 ============================  ======  ======================================
 
 At allocation the new row is every pending slot for a fence, and otherwise the
@@ -211,11 +226,11 @@ only while the drain has room. Because the granted slot is removed from the
 next ready vector in the same edge, no slot is granted twice and a line can be
 drained in every cycle. The flag ``slot_none_free`` is also registered.
 
-The count of writes awaiting B rises at each write grant and falls at each B
-handshake, and it saturates at zero. It is 8 bits wide, and no write is
-granted while it stands at 255. It runs from the grant rather than from
-the AW handshake, so a flush right behind a write cannot complete while that
-write is still in P1 to P3.
+The count of writes awaiting B rises at each write grant and falls one cycle
+after each B handshake, which is registered first, and it saturates at zero.
+It is 8 bits wide, and no write is granted while it stands at 255. It runs
+from the grant rather than from the AW handshake, so a flush right behind a
+write cannot complete while that write is still in P1 to P3.
 
 4.3 Loop budget
 ---------------
@@ -239,7 +254,7 @@ Held for the early close change                 40
 Logic and wire of the base loop                 about 770
 ==============================================  ============
 
-The loop holds two 64-input reductions (the age compare of the pick and the
+The loop holds two 56-input reductions (the age compare of the pick and the
 row OR) and the distribution of the one-hot grant across the 75 um height of
 the region. The 40 ps held back covers the one AND-OR level that the early
 close change adds in front of the ready flops. The slack of this loop is read
@@ -271,9 +286,10 @@ and a write of one address in the same edge return the old word. The output
 holds while the read enable is low. Both clocks of every macro are tied to
 core_clk and hang on the register tree.
 
-A slot's first write writes the whole bitmap word, which clears the bits left
-by its previous owner. Later merges write only the bitmap bits of the enabled
-bytes.
+The line and bitmap macros are 64 words deep and word s holds slot s, so
+words 56 to 63 are unused. A slot's first write writes the whole bitmap word,
+which clears the bits left by its previous owner. Later merges write only the
+bitmap bits of the enabled bytes.
 
 The platform's Verilog for these macros does not match the LEF pins, so the
 project simulates them with its own models built from the LEF pin list. The
@@ -302,8 +318,8 @@ port budgets outside the block are 350 ps for transaction-layer inputs and
 400 ps for its outputs, because the controller abuts the block. Those ports go
 straight to or from flops placed within 20 um of their pins. The AXI ports
 have 500 ps each way because the NoC router is across the die, and the AXI
-ready inputs drive only the control of the register slices. The register port
-has 4 ns each way. Every crossing between the clocks is bounded by a maximum
+ready inputs drive only the control flops of the drain buffer. The register
+port has 4 ns each way. Every crossing between the clocks is bounded by a maximum
 delay of 1.0 ns with clock latency ignored, and its hold check is removed.
 SLVT cells are held to 35% of all cells, and LVT is the main flavour.
 
@@ -401,19 +417,20 @@ the card's idle budget allows standard-cell power at idle of at most 15% of
 full load.
 
 The flops left free-running are the synchronizers, the skid buffer and
-register slice control, the credit and flush pulses and the status crossing,
-a few hundred of about 14,300. The tree is built with the gates as tree
-elements, so that gated and free-running branches meet the 80 ps skew limit.
+drain buffer control, the credit and flush pulses and the status crossing,
+a few hundred of the 12,498 flops of the trial synthesis. The tree is built
+with the gates as tree elements, so that gated and free-running branches meet
+the 80 ps skew limit.
 
 8 Scan
 ======
 
 Scan has sixteen chains, fifteen on core_clk and one on cfg_clk. A chain holds
-one clock domain only. With about 14,000 core flops the core chains hold about
-930 flops each, which is about 9.3 us per load at 100 MHz. The cfg_clk chain
-holds the few hundred flops of that domain. Scan flops are swapped in after
-synthesis and stitched in placement order, so that the chain wiring stays
-local.
+one clock domain only. With about 12,350 core flops the core chains hold
+about 820 flops each, which is about 8.2 us per load at 100 MHz. The cfg_clk
+chain holds the roughly 150 flops of that domain. Scan flops are swapped in
+after synthesis and stitched in placement order, so that the chain wiring
+stays local.
 
 No chain ends on the first stage of a synchronizer. That flop drives only the
 second stage, with a short wire, to keep its settling time, and a chain end
@@ -422,15 +439,16 @@ would add the scan_out route to its load. The macros are not scanned.
 9 Floorplan
 ===========
 
-9.1 Area budget
----------------
+9.1 Area budget and slot count
+------------------------------
 
-The estimates below set the first floorplan and are checked at the first
-synthesis and placement. SLOTS is then set within 48 to 64 so that the
-synthesized cell count comes nearest 48,000. Flop area is taken as 0.36 um2
-(scan flop). Other cells are taken as 0.10 um2 in the hazard matrix, which is
-made of small AND-OR gates, and as 0.165 um2 in the data path, which holds wide
-muxes, hash XORs and the buffers that fan the 512-bit bus out to eight macros.
+The estimates below, made for 64 slots, set the first floorplan and are
+checked at the first synthesis and placement. SLOTS is set within 48 to 64 so
+that the synthesized cell count comes nearest 48,000. Flop area is taken as
+0.36 um2 (scan flop). Other cells are taken as 0.10 um2 in the hazard matrix,
+which is made of small AND-OR gates, and as 0.165 um2 in the data path, which
+holds wide muxes, hash XORs and the buffers that fan the 512-bit bus out to
+eight macros.
 
 ========================  ======  ======  ==========  ==========  ===========
 Unit                      Flops   Cells   Flop area   Other area  Total (um2)
@@ -448,6 +466,38 @@ The 64 x 38 line address flops (2,432) are counted in wcb_slot_ctl. Hold,
 repair and clock tree add 5,000 to 13,000 cells in the flow, of which about
 400 um2 of hold buffers are budgeted in the area. The macros take 4 x 102.1
 plus 9 x 234.1, or 2,515 um2.
+
+Trial synthesis with the flow's own synthesis script (yosys, ASAP7 LVT and
+SLVT cells at the SS corner) gave the totals below.
+
+=====  ======  ===================================
+SLOTS  Cells   Run
+=====  ======  ===================================
+52     44,228  2026-12-24 23:53, earlier RTL
+56     49,306  2026-12-25 00:12
+60     53,595  2026-12-25 00:12
+64     56,471  2026-12-24 23:54, flow run
+=====  ======  ===================================
+
+SLOTS is therefore 56, the value in the range nearest 48,000 cells. The counts
+by unit at 56 slots are listed below.
+
+==============  ======
+Unit            Cells
+==============  ======
+wcb_hazard      23,068
+wcb_slot_ctl    12,434
+wcb_ingress      6,083
+wcb_drain        3,606
+wcb_lookup       2,929
+wcb_csr          1,146
+Top level           40
+Total           49,306
+==============  ======
+
+The same run gave 12,498 flops and 9,410 um2 of cell area. The area is close
+to the estimate, so the outline of section 9.2 is kept until the first
+placement.
 
 9.2 Outline
 -----------
@@ -479,8 +529,8 @@ South band, west      wcb_ingress and wcb_lookup, with the four tag banks in a
                       2 x 2 group whose pins face the lookup logic
 South band, centre    The nine line macros in three columns of three, R0 or MY
                       only, each with a 10 um logic channel on its pin side
-South band, east and  wcb_drain, the line address flops and the AXI register
-east strip            slices
+South band, east and  wcb_drain, the line address flops and the AXI drain
+east strip            buffer
 South edge, centre    wcb_csr and the clock entry
 ====================  ==========================================================
 
@@ -611,11 +661,10 @@ The models rest on these decisions, which this specification fixes:
 * a column clear wins over a set in the same edge,
 * the ready vector is formed from the state after the grant,
 * the count of writes awaiting B runs from the grant,
-* a new slot may depend on any one closed slot of its line,
-* a change of AXI ID waits for that count to reach zero.
+* a new slot may depend on any one closed slot of its line.
 
-Their findings, the sizes used and what each leaves out are to be recorded in
-the run table, and each counterexample becomes a testbench case.
+Their findings, the sizes used and what each leaves out are given in the
+Skylark-WCB Protocol Models, and each counterexample becomes a testbench case.
 
 12.2 Testbench
 --------------
@@ -623,7 +672,9 @@ the run table, and each counterexample becomes a testbench case.
 The self-checking testbench is written from the specification, separately
 from the RTL. It checks the final memory contents byte by byte against the
 model, and every ordering rule of the Interface Specification on the AXI
-trace. Its runs are listed below.
+trace. Each run is selected by ``+test=NAME`` with its own seed. test=resets
+is run twice, once with cfg_clk at 9.93 ns, and test=soak runs with cfg_clk at
+10.06 ns. The runs are listed below.
 
 ==============  ==============================================================
 Run             Content
@@ -632,28 +683,37 @@ test=workload   Relaxed full-line writes to distinct lines, tl_valid held
                 high, AXI always ready. Reports ingress_beats_per_cycle and
                 drain_lines_per_cycle over a window after the pipeline has
                 filled (at least 0.99 each). Its activity gives full-load
-                power.
-test=latency    Uncontended full-line and strict writes. Reports
-                close_to_axi_cycles, the largest seen (at most 10).
-test=combine    Merges, timeouts, COMBINE off, unaligned 256 B streams, 4 KB
-                TLPs, a line rewritten every 20 cycles
-test=fence      Back-to-back strict writes, flushes behind writes with
-                awready low, flushes with every slot open, strict streams
-                with their rate printed
-test=conflict   Same-line beats in consecutive cycles, equal-hash misses,
-                full slot and tag tables, dropped writes
-test=registers  Register map, handshake, AXI_ID change with writes awaiting
-                B, reads in the first cycle after each reset
-test=resets     Each reset alone and together, at the minimum length, in
-                mid-traffic, from a random start, in each cycle of a
-                crossing transfer
-test=random     Mixed random traffic with AXI back-pressure and B delay
+                power, and the idle cycles that follow give idle power.
+test=latency    Uncontended relaxed and strict writes. Reports
+                close_to_axi_cycles, the largest seen (at most 10), and the
+                latency of the second of two strict writes.
+test=combine    Merges, a line rewritten every 20 cycles, COMBINE 0, TIMEOUT
+                at 0, 1, 5, 255 and 32, beats with no byte enabled, a full
+                line followed by the same line, unaligned multi-beat writes
+test=fence      Strict streams with their rate printed, 4 KB writes between
+                flushes, back-to-back fences, flushes behind a write held on
+                AW or W, fences behind every slot open, 255 writes awaiting
+                B, random fences under back-pressure
+test=conflict   Lines equal in their low address bits, misses on consecutive
+                beats, fences with every slot busy, merges that meet the
+                pick, STATUS bit 2
+test=registers  Every register, ENABLE, COMBINE and TIMEOUT changes, AXI_ID
+                change with writes awaiting B, dropped writes, B errors,
+                unaligned 256 B streams
+test=resets     Core reset with an AW taken and its W held back, each reset
+                alone, together and overlapping in mid-traffic, resets swept
+                across a configuration transfer at the minimum length, odd
+                and even write counts, a beat and a register read in the
+                first cycle after each reset
+test=random     Mixed random traffic with configuration changes, AXI
+                back-pressure, B delay and B errors, 12 phases
+test=soak       As test=random, 30 phases
 ==============  ==============================================================
 
-An idle run with clocks on and no writes gives idle power. Further checks are
-a four-state simulation in which no control output is unknown after reset, a
-scan shift simulation through every chain, and the early close and status
-revisions on their own bench runs.
+Further checks are planned: a four-state simulation in which no control
+output is unknown after reset, a scan shift simulation through every chain,
+and bench runs of the early close and status revisions, which are not built
+yet.
 
 12.3 Sign-off
 -------------
@@ -662,6 +722,24 @@ The ``signoff`` command judges the level ``wcb`` in modes ``func`` and
 ``scan`` with clocks core_clk and cfg_clk and resets core_rst_n and
 cfg_rst_n, against the locked limits. Each late change has its own sign-off
 configuration with the same limits and is proved equivalent to its changed
-RTL. No measured figure exists yet. Figures are to be recorded in the run
-table, and those that rest on the typical-only macro Liberty are marked as
-estimates there.
+RTL. Figures are recorded in the run table, and those that rest on the
+typical-only macro Liberty are marked as estimates there.
+
+The run of 2026-12-25 01:29 judged the RTL and the testbench only
+(``signoff run`` with ``--only lock,design,bench,coverage,mutants``). Its
+results are listed below, and every other check is still to be run.
+
+========  ======  ============================================================
+Check     Result  Figures
+========  ======  ============================================================
+lock      pass
+design    pass
+bench     pass    Ten runs. Ingress 1.0 beat per cycle, drain 1.0 line per
+                  cycle, close_to_axi_cycles 6
+coverage  pass
+mutants   pass    29 of 30 mutants over all modules and 18 of 20 in control
+                  logic caught
+========  ======  ============================================================
+
+The three mutants that survive are in the handshake bookkeeping of wcb_csr
+(reload_q, config_dirty_q and status_capture).

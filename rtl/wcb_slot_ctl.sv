@@ -298,6 +298,7 @@ module wcb_slot_ctl #(
   // Both candidates are formed ahead of the allocation, which only selects
   // between them at the end of the cycle.
   logic [SLOTS-1:0] free_base;
+  logic [SLOTS-1:0] free_masked;
   logic [63:0]      free_after_alloc;
   logic [63:0]      free_no_alloc;
   logic [6:0]       pick_after_alloc;
@@ -305,7 +306,8 @@ module wcb_slot_ctl #(
   logic [6:0]       pick;
 
   assign free_base        = is_free | (is_draining & free_hot);
-  assign free_after_alloc = 64'(free_base & ~pick_hot);
+  assign free_masked      = free_base & ~pick_hot;
+  assign free_after_alloc = 64'(free_masked);
   assign free_no_alloc    = 64'(free_base);
   assign pick_after_alloc = lowest64(free_after_alloc);
   assign pick_no_alloc    = lowest64(free_no_alloc);

@@ -1,0 +1,41 @@
+# ==============================================================================
+# final.tcl  Fill, extraction and hand-off views
+# ==============================================================================
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+read_db $out/8_route.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Extraction and timing
+# ------------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+write_db  $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
+
+report_checks -path_delay max -corner slow -digits 1 > $reports/final_timing.rpt
+report_checks -path_delay min -corner fast -digits 1 >> $reports/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_timing.rpt
+report_power -corner slow > $reports/final_power.rpt

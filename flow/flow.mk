@@ -1,0 +1,101 @@
+# ==============================================================================
+# flow.mk  Implementation flow targets, included by the top Makefile
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+FLOW_OUT      ?= build/flow
+FLOW_DESIGN   ?= design.json
+FLOW_SDC      ?= constraints/wcb_func.sdc
+FLOW_THREADS  ?= 8
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+export FLOW_OUT FLOW_DESIGN FLOW_SDC FLOW_THREADS
+export FLOW_LIB = $(FLOW_OUT)/lib
+export TMPDIR   = /tmp
+
+FLOW_LOGS     := $(FLOW_OUT)/logs
+FLOW_RTL      := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN) 2>/dev/null)
+FLOW_SETUP    := flow/setup.tcl flow/constraints.tcl
+FLOW_OPENROAD  = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+# Run one OpenROAD stage and keep its log: $(call flow_stage,script,log)
+define flow_stage
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(2).log; rm -f $@; exit 1)
+endef
+
+.PHONY: flow flow-lib flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-repair
+.PHONY: flow-cts flow-route flow-final flow-clean
+
+flow: flow-repair
+
+# ------------------------------------------------------------------------------
+# Liberty copies
+# ------------------------------------------------------------------------------
+
+FLOW_LIB_GZ := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
+                 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_FF_nldm_211120 \
+                 INVBUF_$(vt)_FF_nldm_220122 OA_$(vt)_FF_nldm_211120 SIMPLE_$(vt)_FF_nldm_211120,asap7sc7p5t_$(group).lib))
+
+flow-lib: $(addprefix $(FLOW_OUT)/lib/,$(FLOW_LIB_GZ))
+
+$(FLOW_OUT)/lib/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+flow-synth: $(FLOW_OUT)/synth.v
+flow-floorplan: $(FLOW_OUT)/2_floorplan.odb
+flow-pdn: $(FLOW_OUT)/3_pdn.odb
+flow-scan: $(FLOW_OUT)/4_scan.odb
+flow-place: $(FLOW_OUT)/5_place.odb
+flow-repair: $(FLOW_OUT)/6_repair.odb
+flow-cts: $(FLOW_OUT)/7_cts.odb
+flow-route: $(FLOW_OUT)/8_route.odb
+flow-final: $(FLOW_OUT)/final.odb
+
+$(FLOW_OUT)/synth.v: $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/wcb_icg_map.v | flow-lib
+	@mkdir -p $(FLOW_LOGS)
+	yosys -c flow/synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -30 $(FLOW_LOGS)/1_synth.log; rm -f $@; exit 1)
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,flow/floorplan.tcl,2_floorplan)
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/pdn.tcl,3_pdn)
+
+$(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/scan_swap.tcl,4_scan)
+
+$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,flow/place.tcl,5_place)
+
+$(FLOW_OUT)/6_repair.odb: $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,flow/repair.tcl,6_repair)
+
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_repair.odb flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,flow/cts.tcl,7_cts)
+
+$(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,flow/route.tcl,8_route)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/8_route.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,flow/final.tcl,9_final)
+
+flow-clean:
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth.v $(FLOW_OUT)/reports $(FLOW_LOGS)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+.PHONY: flow-image
+flow-image: $(FLOW_OUT)/6_repair.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_LOGS)/image.log 2>&1 \
+	  || (tail -30 $(FLOW_LOGS)/image.log; exit 1)

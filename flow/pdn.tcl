@@ -1,0 +1,146 @@
+# ==============================================================================
+# pdn.tcl  Power grid from the rails to the M8 and M9 mesh
+# ==============================================================================
+
+source flow/setup.tcl
+read_db $out/2_floorplan.odb
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Line macro columns
+# ------------------------------------------------------------------------------
+
+# The columns are found as the bounding box of the 64x64 banks. M6 is the
+# only layer that crosses them for signals, so an M6 obstruction keeps the
+# straps off them while the grid is built, and is removed afterwards.
+set line_macros {}
+set x_min 1e12
+set y_min 1e12
+set x_max 0
+set y_max 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  lappend line_macros [$inst getName]
+  set box [$inst getBBox]
+  set x_min [expr {min($x_min, [$box xMin])}]
+  set y_min [expr {min($y_min, [$box yMin])}]
+  set x_max [expr {max($x_max, [$box xMax])}]
+  set y_max [expr {max($y_max, [$box yMax])}]
+}
+set keep_out [odb::dbObstruction_create $block [$tech findLayer M6] \
+  $x_min [expr {$y_min - $dbu}] $x_max [expr {$y_max + $dbu}]]
+puts [format "PDN M6 kept off x %.2f to %.2f, y %.2f to %.2f" \
+  [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
+  [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}]]
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 2.0
+
+# Mesh
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 6.0
+
+# Vias above M6 need a cut pitch, because pdngen packs their cuts closer than
+# the deck allows (V6 and V8 spacing).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# Every macro takes its supply from the M5 straps that cross its M4 pins.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+odb::dbObstruction_destroy $keep_out
+
+# ------------------------------------------------------------------------------
+# Via stacks over the line columns
+# ------------------------------------------------------------------------------
+
+# M5 is too resistive to carry the macro current to the M6 straps beyond the
+# column ends, so each M5 strap over the columns climbs to every M8 strap of
+# its net through a stack of the grid's own V5, V6 and V7 arrays.
+foreach name {VDD VSS} {
+  set net   [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set vias  [dict create]
+  set m5    {}
+  set m8    {}
+  set boxes {}
+  foreach wire [$net getSWires] {
+    lappend boxes {*}[$wire getWires]
+  }
+  foreach box $boxes {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} continue
+      set pair "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+      set size [expr {[[$via getBBox] getDX] * [[$via getBBox] getDY]}]
+      if {![dict exists $vias $pair] || $size > [lindex [dict get $vias $pair] 1]} {
+        dict set vias $pair [list $via $size]
+      }
+      continue
+    }
+    if {[$box xMax] <= $x_min || [$box xMin] >= $x_max || [$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+    switch [[$box getTechLayer] getName] {
+      M5 { lappend m5 $box }
+      M8 { lappend m8 $box }
+    }
+  }
+
+  set stacks 0
+  foreach strap $m5 {
+    set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+    foreach mesh $m8 {
+      set y [expr {([$mesh yMin] + [$mesh yMax]) / 2}]
+      if {$y < max([$strap yMin], $y_min) || $y > min([$strap yMax], $y_max)} continue
+      foreach pair {M5-M6 M6-M7 M7-M8} {
+        odb::dbSBox_create $swire [lindex [dict get $vias $pair] 0] $x $y STRIPE
+      }
+      incr stacks
+    }
+  }
+  puts "PDN $name stacks over the line columns $stacks"
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $out/3_pdn.odb
+
+flow_record pdn "rails M1 M2, straps M5 M6 M7, mesh M8 M9, M6 off the line columns"

@@ -1,0 +1,37 @@
+# ==============================================================================
+# route.tcl  Global and detailed routing on M2 to M7
+# ==============================================================================
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+read_db $out/7_cts.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -output_drc           $reports/route_drc.rpt \
+  -droute_end_iter      64 \
+  -verbose              1
+
+write_db $out/8_route.odb
