@@ -198,10 +198,12 @@ The pipeline model leaves out the skid buffer and tl_ready (a beat enters S0
 whenever the pipeline moves), credits, the header, multi-beat TLPs, dropped
 addresses, CTRL.COMBINE, the AXI_ID change, B error responses, resets and the
 register port. AW and W are one handshake and the P3 slice holds one entry
-instead of two. axi_bready is always high. The byte-valid bitmap is the set of
-defined data bytes of a slot, and the first write of a slot replaces the
-whole bitmap. The hash is the small table above, and the sizes are far below
-56 slots, four banks of 32 entries and a timeout of 32.
+instead of two. axi_bready is always high, and the count of writes awaiting B
+falls in the edge of the B handshake. The specification registers the handshake
+first, which only delays a flush by one cycle. The byte-valid bitmap is the set
+of defined data bytes of a slot, and the first write of a slot replaces the
+whole bitmap. The hash is the small table above, and the sizes are far below 56
+slots, four banks of 32 entries and a timeout of 32.
 
 4 Running
 =========
@@ -235,20 +237,20 @@ shows that each check can fail.
 ==========
 
 The last run was ``make model`` followed by ``make model-early-close``, started
-2026-12-25 01:13 UTC on this project's build machine with 4 threads. Its
+2026-12-25 01:43 UTC on this project's build machine with 4 threads. Its
 results are listed below.
 
 =====================  ==========  ============  =======  ========
 Run                    States      Rules fired   Time     Result
 =====================  ==========  ============  =======  ========
-model-order            5,881,047   18,131,555    48 s     pass
-model-pipe             7,021,132   19,028,023    175 s    pass
-model-pipe-2slot       5,763,832   15,961,335    131 s    pass
-model-early-close      4,851,654   13,643,868    111 s    pass
+model-order            5,881,047   18,131,555    42 s     pass
+model-pipe             7,021,132   19,028,023    152 s    pass
+model-pipe-2slot       5,763,832   15,961,335    115 s    pass
+model-early-close      4,851,654   13,643,868    98 s     pass
 =====================  ==========  ============  =======  ========
 
-The verifiers use up to about 560 MB. ``make model`` takes about 6.5 minutes
-with compilation.
+The verifiers use up to about 560 MB. ``make model`` took 5 minutes 23 seconds
+with compilation. The times vary by about 15% with the load of the machine.
 
 6 Findings
 ==========
@@ -258,55 +260,58 @@ with compilation.
 
 Each fault value was run once and gave the counterexample below, the pipeline
 model with two slots. Fault On is ORDER_FAULT=n and fault Pn is PIPE_FAULT=n.
-The last column names the finding of the Skylark-WCB
-Design Review whose fix the fault removes, "spec" for a rule already in the
-Skylark-WCB Block Specification, or "model" for a rule that the models added
-(section 6.2). Every counterexample is also a testbench case.
+The last column names the finding of the Skylark-WCB Design Review whose fix
+the fault removes, "spec" for a rule already in the Skylark-WCB Block
+Specification, or "model" for a rule that the models added (section 6.2). Every
+counterexample is also a testbench case.
 
-=====  ==========================  ==========================================  ======
-Fault  Error put in                Counterexample                              Rule
-=====  ==========================  ==========================================  ======
-O1     Outstanding count from the  Strict write, then a flush. The flush is    DR-2
-       AW handshake                granted while the write waits for AW, and
-                                   tl_flush_done precedes its B.
-O2     Pending fences left out of  Strict write, flush, relaxed write to       spec
-       a relaxed write's row       another line. The relaxed write is issued
-                                   before the flush completes.
-P1     Dependency set wins over    Strict full line 0, next beat a relaxed     DR-1
-       the column clear            write to another line, whose row keeps a
-                                   bit on the slot granted in that edge.
-                                   With the dependency invariant removed, a
-                                   later write to that line reuses the slot
-                                   index behind the line's closed slot, and
-                                   the buffer deadlocks.
-P2     Way choice without the S2   Full lines 1 and 0, which share entry 0 of  DR-14
-       bypass                      bank 0, on consecutive beats take the
-                                   same entry.
-P3     Hit compare without the S2  Partial writes to line 0 on consecutive     spec
-       bypass                      beats. The second misses the slot being
-                                   allocated and opens a second slot.
-P4     Last-allocation register    Strict line 0, full line 0, partial line    model
-       reloaded during a stall     2 (stalls, no free slot), full line 0. The
-                                   last beat's word predates the second
-                                   beat's write, and the register that
-                                   covered it was lost in the stall, so the
-                                   compare reads a dead tag word.
-P5     Bypass adds a compare       Full line 0 drained, partial line 1 in the  model
-       instead of replacing the    same entry and slot, next beat full line
-       tag word                    0. The old word (line 0, slot 0) matches,
-                                   and line 0 is merged into line 1's slot.
-P6     Stalled beat keeps its way  Strict write, then three full lines to      model
-       choice                      line 0. The third finds both entries of
-                                   line 0 live and stalls, the entries free,
-                                   and it never moves.
-P7     Outstanding count from the  Write, then a flush two beats later. The    DR-2
-       AW handshake                flush is granted while the write is in P2.
-P8     Flush ready from the count  Write, flush on the next beat. The write's  DR-2
-       before the edge             grant and the flush's allocation share an
-                                   edge, and tl_flush_done precedes the B.
-P9     Macros read at the grant    With early close, a merge decided in the    DR-5
-       edge                        cycle of the grant is lost.
-=====  ==========================  ==========================================  ======
+=====  ======================  ========================================  =====
+Fault  Error put in            Counterexample                            Rule
+=====  ======================  ========================================  =====
+O1     Outstanding count from  Strict write, then a flush. The flush is  DR-2
+       the AW handshake        granted while the write waits for AW,
+                               and tl_flush_done precedes its B.
+O2     Pending fences left     Strict write, flush, relaxed write to     spec
+       out of a relaxed        another line. The relaxed write is
+       write's row             issued before the flush completes.
+P1     Dependency set wins     Strict full line 0, next beat a relaxed   DR-1
+       over the column clear   full line 0, whose row keeps a bit on
+                               the slot granted in that edge. With the
+                               dependency invariant removed, two later
+                               writes to line 0 reuse that slot index
+                               behind the line's closed slot, and the
+                               buffer deadlocks.
+P2     Way choice without the  Full lines 1 and 0, which share entry 0   DR-14
+       S2 bypass               of bank 0, on consecutive beats take the
+                               same entry.
+P3     Hit compare without     Partial writes to line 0 on consecutive   spec
+       the S2 bypass           beats. The second misses the slot being
+                               allocated and opens a second slot.
+P4     Last-allocation         Strict line 0, full line 2, full line 0   model
+       register reloaded       (stalls, no free slot), full line 2. The
+       during a stall          last beat's word predates the second
+                               beat's write, and the register that
+                               covered it was lost in the stall, so the
+                               compare reads a dead tag word.
+P5     Bypass adds a compare   Full line 1 drained, partial line 0 in    model
+       instead of replacing    the same entry and slot, full line 1 two
+       the tag word            stages behind it. The old word (line 1,
+                               slot 0) matches, and line 1 is merged
+                               into line 0's slot.
+P6     Stalled beat keeps its  Strict write, then three full lines to    model
+       way choice              line 1. The third finds both entries of
+                               line 1 live and stalls, the entries
+                               free, and it never moves.
+P7     Outstanding count from  Write, then a flush two cycles later.     DR-2
+       the AW handshake        The flush is granted while the write is
+                               in P2.
+P8     Flush ready from the    Write, flush on the next beat. The        DR-2
+       count before the edge   write's grant and the flush's allocation
+                               share an edge, and tl_flush_done
+                               precedes the B.
+P9     Macros read at the      With early close, a merge decided in the  DR-5
+       grant edge              cycle of the grant is lost.
+=====  ======================  ========================================  =====
 
 The first version of the pipeline model freed a strict write's slot by
 clearing the live bit of its owner, which a fence does not have. This gives
@@ -317,7 +322,7 @@ rule 4 of section 6.2.
 
 The design passes both models when the RTL follows the rules below. Rules 1
 to 4 refine section 2.1 of the Skylark-WCB Block Specification, and rules 5
-and 6 restate its sections 3.1 and 4.1.
+and 6 restate its sections 4.1 and 4.2.
 
 1. The last-allocation register of the S1 bypass holds the allocation made
    by the beat one stage ahead, not the allocation of the last edge. It is
@@ -343,9 +348,10 @@ and 6 restate its sections 3.1 and 4.1.
 ----------------
 
 The dependency of a new slot on a closed slot of its line never changes an
-outcome. With it removed both models explore the same number of states and
-pass, because the fence rows and the oldest-first pick already keep the slots
-of one line in order. It is kept, as the interface of the hazard unit has it.
+outcome. With it removed both models still pass, and the pipeline model with
+three slots explores exactly the same 7,021,132 states, because the fence rows
+and the oldest-first pick already keep the slots of one line in order. It is
+kept, as the interface of the hazard unit has it.
 
 In the base design the macros could be read at the grant edge (fault P9
 passes with EARLY_CLOSE 0), because a granted slot is closed in its grant

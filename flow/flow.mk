@@ -99,3 +99,28 @@ flow-clean:
 flow-image: $(FLOW_OUT)/6_repair.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_LOGS)/image.log 2>&1 \
 	  || (tail -30 $(FLOW_LOGS)/image.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Stream out
+# ------------------------------------------------------------------------------
+
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef \
+             $(FLOW_PLATFORM)/lef/fakeregfile_32x46.lef
+FLOW_GDS  := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: flow-gds
+flow-gds: $(FLOW_OUT)/final.gds
+
+# The register files have no layout, so their cells stay empty in the stream.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_OUT)/klayout.lyt \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_OUT) > $(FLOW_LOGS)/10_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=wcb \
+	  -rd in_def=$(FLOW_OUT)/final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/10_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/10_gds.log; rm -f $@; exit 1)
