@@ -60,36 +60,65 @@ flow-cts: $(FLOW_OUT)/7_cts.odb
 flow-route: $(FLOW_OUT)/8_route.odb
 flow-final: $(FLOW_OUT)/final.odb
 
-$(FLOW_OUT)/synth.v: $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/wcb_icg_map.v | flow-lib
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a checksum file that is rewritten only when a sum differs.
+FLOW_STAMPS := $(FLOW_OUT)/stamps
+
+.PHONY: FORCE
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_synth     := $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/wcb_icg_map.v
+INPUTS_floorplan := $(FLOW_OUT)/synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+INPUTS_scan      := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_route     := $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_final     := $(FLOW_OUT)/8_route.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
+
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_OUT)/synth.v
+$(FLOW_STAMPS)/pdn.sum: $(FLOW_OUT)/2_floorplan.odb
+$(FLOW_STAMPS)/scan.sum: $(FLOW_OUT)/3_pdn.odb
+$(FLOW_STAMPS)/place.sum: $(FLOW_OUT)/4_scan.odb
+$(FLOW_STAMPS)/repair.sum: $(FLOW_OUT)/5_place.odb
+$(FLOW_STAMPS)/cts.sum: $(FLOW_OUT)/6_repair.odb
+$(FLOW_STAMPS)/route.sum: $(FLOW_OUT)/7_cts.odb
+$(FLOW_STAMPS)/final.sum: $(FLOW_OUT)/8_route.odb
+
+$(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
 	yosys -c flow/synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -30 $(FLOW_LOGS)/1_synth.log; rm -f $@; exit 1)
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
 	$(call flow_stage,flow/floorplan.tcl,2_floorplan)
 
-$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sum
 	$(call flow_stage,flow/pdn.tcl,3_pdn)
 
-$(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(FLOW_OUT)/4_scan.odb: $(FLOW_STAMPS)/scan.sum
 	$(call flow_stage,flow/scan_swap.tcl,4_scan)
 
-$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/5_place.odb: $(FLOW_STAMPS)/place.sum
 	$(call flow_stage,flow/place.tcl,5_place)
 
-$(FLOW_OUT)/6_repair.odb: $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/6_repair.odb: $(FLOW_STAMPS)/repair.sum
 	$(call flow_stage,flow/repair.tcl,6_repair)
 
-$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_repair.odb flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/7_cts.odb: $(FLOW_STAMPS)/cts.sum
 	$(call flow_stage,flow/cts.tcl,7_cts)
 
-$(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call flow_stage,flow/route.tcl,8_route)
 
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/8_route.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/final.odb: $(FLOW_STAMPS)/final.sum
 	$(call flow_stage,flow/final.tcl,9_final)
 
 flow-clean:
-	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth.v $(FLOW_OUT)/reports $(FLOW_LOGS)
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth.v $(FLOW_OUT)/reports $(FLOW_LOGS) $(FLOW_STAMPS)
 
 # ------------------------------------------------------------------------------
 # Picture

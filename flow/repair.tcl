@@ -22,24 +22,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Buffers that the repair put inside the hazard fence join its group, so that
-# legalization keeps them next to the logic they drive.
 set region [$block findRegion hazard]
-if {$region ne "NULL"} {
-  set group [lindex [$region getGroups] 0]
-  set fence [lindex [$region getBoundaries] 0]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-      $group addInst $inst
-      incr joined
-    }
-  }
-  puts "REPAIR $joined new cells joined the hazard group"
-}
-
+set fence [lindex [$region getBoundaries] 0]
+join_hazard_group
 detailed_placement
 check_placement -verbose
 write_db $out/6_repair.odb

@@ -42,3 +42,30 @@ foreach corner $flow_corners {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_32x46.lib
 }
+
+# ------------------------------------------------------------------------------
+# Hazard fence
+# ------------------------------------------------------------------------------
+
+# Buffers that a repair or the clock tree put inside the hazard fence join its
+# group before each legalization, since the fence is exclusive to the group.
+proc join_hazard_group {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion hazard]
+  if {$region eq "NULL"} {
+    return 0
+  }
+  set group [lindex [$region getGroups] 0]
+  set fence [lindex [$region getBoundaries] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "FLOW $joined new cells joined the hazard group"
+  return $joined
+}
