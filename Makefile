@@ -29,6 +29,7 @@ bench-mutants:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include scripts/checks.mk
 -include model/murphi/model.mk
 
 # CI stops after global placement and judges the constraints and floorplan there.

@@ -58,9 +58,9 @@ of these ports within 20 um of their pins.
 5 Pins and layers
 =================
 
-The pin sides and layers are listed below. The outline is about 139 um wide
-and 195 um high until RTL freeze, which has not been declared. It is then
-fixed at 46% utilization and 1.4:1, height to width.
+The pin sides and layers are listed below. The outline is fixed at RTL
+freeze: the die is 125.98 um wide and 174.69 um high, and the core 121.66 um by
+170.37 um (46% starting utilization, 1.4:1 height to width).
 
 =======  ===========================================  =====  ======
 Edge     Ports                                        Pins   Layer

@@ -509,10 +509,20 @@ The core area follows from the cell and macro area at 46% utilization.
 * Width at 1.4:1 (height to width): sqrt(27,100 / 1.4) = 139 um.
 * Height: 1.4 x 139 = 195 um.
 
-The first core is therefore about 139 um wide and 195 um high. It is
-recomputed from the first placed cell area and fixed at RTL freeze, keeping
-46% and 1.4:1. RTL freeze has not been declared, so the outline is not yet a
-locked limit.
+The first core was therefore about 139 um wide and 195 um high. It was
+recomputed from the first synthesized cell area at 56 slots and is fixed at RTL
+freeze, which is declared with the first routed run (runs/r04), keeping 46% and
+1.4:1.
+
+* Cell and macro area (flow synthesis of 2026-12-25 01:20): 7,013.9 + 2,515.3
+  = 9,529.2 um2.
+* Core area at 46%: 9,529.2 / 0.46 = 20,716 um2.
+* Core: 121.66 um wide and 170.37 um high (1.400:1, 20,727 um2).
+* Die: 125.98 um wide and 174.69 um high (22,007 um2), with a 2.16 um margin on
+  each side for the pins.
+
+Later RTL changes need a reason from a report, a review or a failing test,
+and leave this outline as it is.
 
 9.3 Placement
 -------------

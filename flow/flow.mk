@@ -125,9 +125,14 @@ flow-clean:
 # ------------------------------------------------------------------------------
 
 .PHONY: flow-image
-flow-image: $(FLOW_OUT)/6_repair.odb
+IMAGE_ODB ?= $(FLOW_OUT)/final.odb
+export IMAGE_ODB
+
+# The README's picture is this run's image, cut to 400 pixels wide.
+flow-image: $(IMAGE_ODB)
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_LOGS)/image.log 2>&1 \
 	  || (tail -30 $(FLOW_LOGS)/image.log; exit 1)
+	convert $(FLOW_OUT)/reports/layout.png -resize 400x -colors 64 doc/images/layout.png
 
 # ------------------------------------------------------------------------------
 # Stream out

@@ -21,6 +21,25 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 source flow/scan_stitch.tcl
 
+# ------------------------------------------------------------------------------
+# Supply connections
+# ------------------------------------------------------------------------------
+
+# Every cell and macro pin of VDD and VSS must be on its net, because CI stops
+# here. The grid check itself waits for legal rows in the repair stage.
+global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are unconnected"
+}
 write_db $out/5_place.odb
 
 flow_record place "[llength [[ord::get_db_block] getInsts]] instances, [llength $chains] chains"

@@ -27,6 +27,8 @@ set fence [lindex [$region getBoundaries] 0]
 join_hazard_group
 detailed_placement
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 write_db $out/6_repair.odb
 
 # ------------------------------------------------------------------------------

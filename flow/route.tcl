@@ -28,14 +28,13 @@ join_hazard_group
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+write_db $out/8_groute.odb
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $reports/route_drc.rpt \
   -droute_end_iter      64 \
   -verbose              1

@@ -57,11 +57,12 @@ module wcb_csr (
     logic [31:0] lines;
   } status_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    axi_id:  4'd0,
-    combine: 1'b1,
-    enable:  1'b1,
-    timeout: TIMEOUT_DEFAULT
+  // Packed concatenations in field order: Icarus reads no named struct patterns
+  localparam config_t CONFIG_DEFAULT = {
+    4'd0,
+    1'b1,
+    1'b1,
+    TIMEOUT_DEFAULT
   };
 
   // cfg_clk domain
@@ -361,13 +362,13 @@ module wcb_csr (
 
   always_ff @(posedge core_clk) begin
     if (status_start) begin
-      status_bundle_core_q <= '{
-        idle:         st_idle,
-        none_free:    st_none_free,
-        slots_used:   st_slots_used,
-        dropped:      dropped_q,
-        bresp_errors: bresp_errors_q,
-        lines:        lines_q
+      status_bundle_core_q <= {
+        st_idle,
+        st_none_free,
+        st_slots_used,
+        dropped_q,
+        bresp_errors_q,
+        lines_q
       };
     end
   end

@@ -5,6 +5,10 @@
 include = "signoff/wcb.limits.toml"
 design  = "design.json"
 
+# A flat block of 60,000 cells with 13 macros: every tool gets three times its
+# default time-out.
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
