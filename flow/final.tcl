@@ -12,8 +12,15 @@ source flow/constraints.tcl
 # Fill
 # ------------------------------------------------------------------------------
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Rows hold LVT and SLVT cells on sites of their own, so each flavour
+# needs its own fillers.
+set fillers {}
+foreach flavour {L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 

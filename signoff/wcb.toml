@@ -9,10 +9,13 @@ design  = "design.json"
 # default time-out.
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
