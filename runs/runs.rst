@@ -17,5 +17,6 @@ C1     2026-12-25 01:49  clock tree  +0.07        0           -156.1      n/a   
 C2     2026-12-25 02:01  clock tree  n/a          n/a         -53.4       n/a       n/a    n/a             r03: buffer per macro, RSZ-0060
 C3     2026-12-25 02:12  clock tree  +0.82        0           -27.9       n/a       n/a    n/a             r03: macro branch, RSZ-0060
 C4     2026-12-25 02:18  clock tree  -0.3         n/a         -0.9        n/a       n/a    n/a             r03: HB cells for hold, kept
-R1     2026-12-25 02:38  global rt.  +0.08        0           +2.0        0         n/a    n/a             r04: no overflow on any layer
+R1     2026-12-25 02:38  global rt.  +0.08        0           +2.0        0         n/a    9,176           r04: no overflow on any layer
+R1     2026-12-25 04:10  det. route  n/a          n/a         n/a         n/a       1,948  9,176           r04: third pass, not converged
 =====  ================  ==========  ===========  ==========  ==========  ========  =====  ==============  ==========================================
