@@ -120,17 +120,24 @@ idle-power   Netlist with every clock gate held open              gate_workload
 8 Results
 =========
 
-The figures of the last run on the final database are listed below.
+No final database exists yet, so the figures below come from earlier ones:
+the scan shift from the repaired placement of run P1 (2026-12-25 01:30), the
+X check from the RTL of 2026-12-25 03:20, and the rest from the clock-tree
+database of run C4 (2026-12-25 02:18) with parasitics estimated from
+placement. The power figures are from a gate-level run with the kit's flop
+models, which Verilator orders so that some captures see new data; the same
+binary fails another bench run, so they are not yet trusted.
 
-===================  ==================  ==============================  ================
+===================  ==================  ==============================  ====================
 Check                Item                Limit                           Figure
-===================  ==================  ==============================  ================
-scan-shift           chain_0 to 15       delay equal to chain length     to be recorded
-xcheck               control outputs     no unknown value after reset    to be recorded
-clock-tree           core_clk skew       80 ps, each corner and mode     to be recorded
-clock-tree           insertion delay     none                            to be recorded
-clock-tree           gated flops         at least 92%                    to be recorded
-vt-mix               SLVT share          at most 35%                     to be recorded
-idle-power           load power          none                            to be recorded
-idle-power           idle power          at most 15% of load             to be recorded
-===================  ==================  ==============================  ================
+===================  ==================  ==============================  ====================
+scan-shift           chain_0 to 15       delay equal to chain length     16 of 16, 147 to 824
+xcheck               control outputs     no unknown value after reset    0 unknown
+clock-tree           core_clk skew SS    80 ps, each corner and mode     115.0 ps (fails)
+clock-tree           core_clk skew FF    80 ps, each corner and mode     75.1 ps
+clock-tree           insertion delay     none                            360 to 475 ps (SS)
+clock-tree           gated flops         at least 92%                    98.5%
+vt-mix               SLVT share          at most 35%                     8.2%
+idle-power           load power          none                            32.6 mW (TT)
+idle-power           idle power          at most 15% of load             0.66 mW, 2.0%
+===================  ==================  ==============================  ====================

@@ -177,7 +177,6 @@ module wcb_slot_ctl #(
   logic [7:0]       deadline;
   logic [SLOTS-1:0] expire;
   logic [SLOTS-1:0] close;
-  logic [7:0]       deadline_q [SLOTS];
 
   assign close_all    = (s2_valid & s2_fence) | ~cfg_combine;
   assign close_merge  = merge & s2_full;
@@ -189,12 +188,17 @@ module wcb_slot_ctl #(
     else now_q <= now_q + 8'd1;
   end
 
+  // Each deadline is a register of its own in the loop. As one unpacked array
+  // written from every iteration, synthesis merged it into a single vector and
+  // the netlist's register names stopped matching the RTL's.
   for (genvar s = 0; s < SLOTS; s++) begin : g_close
-    assign expire[s] = deadline_q[s] == now_q;
+    logic [7:0] deadline_q;
+
+    assign expire[s] = deadline_q == now_q;
     assign close[s]  = is_open[s] & (close_all | expire[s] | (close_merge & match_hot[s]));
 
     always_ff @(posedge gclk) begin
-      if (alloc_hot[s]) deadline_q[s] <= deadline;
+      if (alloc_hot[s]) deadline_q <= deadline;
     end
 
     assign closed_next[s] = is_closed[s] | close[s] | (alloc_hot[s] & alloc_closed);

@@ -59,6 +59,96 @@ module wcb_tb;
 
   logic [15:0]  scan_out;
 
+  // ==========================================================================
+  // Port timing
+  // ==========================================================================
+
+  // The flops of a netlist see each clock edge some delta cycles after the
+  // bench does, behind clock gates and buffers. Inputs therefore reach the
+  // block 100 ps after the edge that launched them, and outputs reach the
+  // bench 50 ps late, so that every edge samples the values that stood just
+  // before it. The resets are driven 100 ps after an edge by the bench itself.
+  localparam realtime DRIVE_NS  = 0.1;
+  localparam realtime SAMPLE_NS = 0.05;
+
+  // inputs
+  wire          tl_valid_port;
+  wire [127:0]  tl_hdr_port;
+  wire [511:0]  tl_data_port;
+  wire [63:0]   tl_be_port;
+  wire          tl_sop_port;
+  wire          tl_eop_port;
+  wire          axi_awready_port;
+  wire          axi_wready_port;
+  wire          axi_bvalid_port;
+  wire [3:0]    axi_bid_port;
+  wire [1:0]    axi_bresp_port;
+  wire          csr_req_port;
+  wire          csr_we_port;
+  wire [5:0]    csr_addr_port;
+  wire [31:0]   csr_wdata_port;
+
+  assign #(DRIVE_NS) tl_valid_port    = tl_valid;
+  assign #(DRIVE_NS) tl_hdr_port      = tl_hdr;
+  assign #(DRIVE_NS) tl_data_port     = tl_data;
+  assign #(DRIVE_NS) tl_be_port       = tl_be;
+  assign #(DRIVE_NS) tl_sop_port      = tl_sop;
+  assign #(DRIVE_NS) tl_eop_port      = tl_eop;
+  assign #(DRIVE_NS) axi_awready_port = axi_awready;
+  assign #(DRIVE_NS) axi_wready_port  = axi_wready;
+  assign #(DRIVE_NS) axi_bvalid_port  = axi_bvalid;
+  assign #(DRIVE_NS) axi_bid_port     = axi_bid;
+  assign #(DRIVE_NS) axi_bresp_port   = axi_bresp;
+  assign #(DRIVE_NS) csr_req_port     = csr_req;
+  assign #(DRIVE_NS) csr_we_port      = csr_we;
+  assign #(DRIVE_NS) csr_addr_port    = csr_addr;
+  assign #(DRIVE_NS) csr_wdata_port   = csr_wdata;
+
+  // outputs
+  wire          tl_ready_port;
+  wire          tl_ph_credit_port;
+  wire [8:0]    tl_pd_credit_port;
+  wire          tl_flush_done_port;
+  wire          axi_awvalid_port;
+  wire [3:0]    axi_awid_port;
+  wire [43:0]   axi_awaddr_port;
+  wire [7:0]    axi_awlen_port;
+  wire [2:0]    axi_awsize_port;
+  wire [1:0]    axi_awburst_port;
+  wire          axi_awlock_port;
+  wire [3:0]    axi_awcache_port;
+  wire [2:0]    axi_awprot_port;
+  wire [3:0]    axi_awqos_port;
+  wire          axi_wvalid_port;
+  wire [511:0]  axi_wdata_port;
+  wire [63:0]   axi_wstrb_port;
+  wire          axi_wlast_port;
+  wire          axi_bready_port;
+  wire [31:0]   csr_rdata_port;
+  wire          csr_ack_port;
+
+  assign #(SAMPLE_NS) tl_ready      = tl_ready_port;
+  assign #(SAMPLE_NS) tl_ph_credit  = tl_ph_credit_port;
+  assign #(SAMPLE_NS) tl_pd_credit  = tl_pd_credit_port;
+  assign #(SAMPLE_NS) tl_flush_done = tl_flush_done_port;
+  assign #(SAMPLE_NS) axi_awvalid   = axi_awvalid_port;
+  assign #(SAMPLE_NS) axi_awid      = axi_awid_port;
+  assign #(SAMPLE_NS) axi_awaddr    = axi_awaddr_port;
+  assign #(SAMPLE_NS) axi_awlen     = axi_awlen_port;
+  assign #(SAMPLE_NS) axi_awsize    = axi_awsize_port;
+  assign #(SAMPLE_NS) axi_awburst   = axi_awburst_port;
+  assign #(SAMPLE_NS) axi_awlock    = axi_awlock_port;
+  assign #(SAMPLE_NS) axi_awcache   = axi_awcache_port;
+  assign #(SAMPLE_NS) axi_awprot    = axi_awprot_port;
+  assign #(SAMPLE_NS) axi_awqos     = axi_awqos_port;
+  assign #(SAMPLE_NS) axi_wvalid    = axi_wvalid_port;
+  assign #(SAMPLE_NS) axi_wdata     = axi_wdata_port;
+  assign #(SAMPLE_NS) axi_wstrb     = axi_wstrb_port;
+  assign #(SAMPLE_NS) axi_wlast     = axi_wlast_port;
+  assign #(SAMPLE_NS) axi_bready    = axi_bready_port;
+  assign #(SAMPLE_NS) csr_rdata     = csr_rdata_port;
+  assign #(SAMPLE_NS) csr_ack       = csr_ack_port;
+
   wcb dut (
     .core_clk      (core_clk),
     .cfg_clk       (cfg_clk),
@@ -68,42 +158,42 @@ module wcb_tb;
     .scan_mode     (1'b0),
     .scan_in       (16'b0),
     .scan_out      (scan_out),
-    .tl_valid      (tl_valid),
-    .tl_ready      (tl_ready),
-    .tl_hdr        (tl_hdr),
-    .tl_data       (tl_data),
-    .tl_be         (tl_be),
-    .tl_sop        (tl_sop),
-    .tl_eop        (tl_eop),
-    .tl_ph_credit  (tl_ph_credit),
-    .tl_pd_credit  (tl_pd_credit),
-    .tl_flush_done (tl_flush_done),
-    .axi_awvalid   (axi_awvalid),
-    .axi_awready   (axi_awready),
-    .axi_awid      (axi_awid),
-    .axi_awaddr    (axi_awaddr),
-    .axi_awlen     (axi_awlen),
-    .axi_awsize    (axi_awsize),
-    .axi_awburst   (axi_awburst),
-    .axi_awlock    (axi_awlock),
-    .axi_awcache   (axi_awcache),
-    .axi_awprot    (axi_awprot),
-    .axi_awqos     (axi_awqos),
-    .axi_wvalid    (axi_wvalid),
-    .axi_wready    (axi_wready),
-    .axi_wdata     (axi_wdata),
-    .axi_wstrb     (axi_wstrb),
-    .axi_wlast     (axi_wlast),
-    .axi_bvalid    (axi_bvalid),
-    .axi_bready    (axi_bready),
-    .axi_bid       (axi_bid),
-    .axi_bresp     (axi_bresp),
-    .csr_req       (csr_req),
-    .csr_we        (csr_we),
-    .csr_addr      (csr_addr),
-    .csr_wdata     (csr_wdata),
-    .csr_rdata     (csr_rdata),
-    .csr_ack       (csr_ack)
+    .tl_valid      (tl_valid_port),
+    .tl_ready      (tl_ready_port),
+    .tl_hdr        (tl_hdr_port),
+    .tl_data       (tl_data_port),
+    .tl_be         (tl_be_port),
+    .tl_sop        (tl_sop_port),
+    .tl_eop        (tl_eop_port),
+    .tl_ph_credit  (tl_ph_credit_port),
+    .tl_pd_credit  (tl_pd_credit_port),
+    .tl_flush_done (tl_flush_done_port),
+    .axi_awvalid   (axi_awvalid_port),
+    .axi_awready   (axi_awready_port),
+    .axi_awid      (axi_awid_port),
+    .axi_awaddr    (axi_awaddr_port),
+    .axi_awlen     (axi_awlen_port),
+    .axi_awsize    (axi_awsize_port),
+    .axi_awburst   (axi_awburst_port),
+    .axi_awlock    (axi_awlock_port),
+    .axi_awcache   (axi_awcache_port),
+    .axi_awprot    (axi_awprot_port),
+    .axi_awqos     (axi_awqos_port),
+    .axi_wvalid    (axi_wvalid_port),
+    .axi_wready    (axi_wready_port),
+    .axi_wdata     (axi_wdata_port),
+    .axi_wstrb     (axi_wstrb_port),
+    .axi_wlast     (axi_wlast_port),
+    .axi_bvalid    (axi_bvalid_port),
+    .axi_bready    (axi_bready_port),
+    .axi_bid       (axi_bid_port),
+    .axi_bresp     (axi_bresp_port),
+    .csr_req       (csr_req_port),
+    .csr_we        (csr_we_port),
+    .csr_addr      (csr_addr_port),
+    .csr_wdata     (csr_wdata_port),
+    .csr_rdata     (csr_rdata_port),
+    .csr_ack       (csr_ack_port)
   );
 
   wcb_tl_source u_tl (
@@ -305,13 +395,6 @@ module wcb_tb;
   // Core reset: the NoC port and the controller interface are reset with the
   // block, so whatever has not completed on AXI is lost.
   always @(negedge core_rst_n) begin
-    if (started) begin
-      #0.01;
-      check(!tl_ready,    "dr7_tl_ready_in_reset", "tl_ready high just after core_rst_n fell");
-      check(!axi_awvalid, "dr7_awvalid_in_reset",  "axi_awvalid high just after core_rst_n fell");
-      check(!axi_wvalid,  "dr7_wvalid_in_reset",   "axi_wvalid high just after core_rst_n fell");
-      check(!axi_bready,  "dr7_bready_in_reset",   "axi_bready high just after core_rst_n fell");
-    end
     model.reset_core();
     aw_fifo.delete();
     w_fifo.delete();
@@ -328,19 +411,26 @@ module wcb_tb;
     bresp_errors_since_reset = 0;
     core_reload_open         = 1;
     config_unsettle();
+    if (started) begin
+      #(SAMPLE_NS + 0.01);
+      check(!tl_ready,    "dr7_tl_ready_in_reset", "tl_ready high just after core_rst_n fell");
+      check(!axi_awvalid, "dr7_awvalid_in_reset",  "axi_awvalid high just after core_rst_n fell");
+      check(!axi_wvalid,  "dr7_wvalid_in_reset",   "axi_wvalid high just after core_rst_n fell");
+      check(!axi_bready,  "dr7_bready_in_reset",   "axi_bready high just after core_rst_n fell");
+    end
   end
 
   always @(negedge cfg_rst_n) begin
-    if (started) begin
-      #0.01;
-      check(!csr_ack, "dr7_csr_ack_in_reset", "csr_ack high just after cfg_rst_n fell");
-    end
     reg_ctrl       = CTRL_DEFAULT;
     reg_timeout    = TIMEOUT_DEFAULT;
     cfg_reset_time = $realtime;
     cfg_reset_open = 1;
     cfg_reset_generation++;
     config_unsettle();
+    if (started) begin
+      #(SAMPLE_NS + 0.01);
+      check(!csr_ack, "dr7_csr_ack_in_reset", "csr_ack high just after cfg_rst_n fell");
+    end
   end
 
   // The core takes the defaults at once after a cfg reset, well within 50 cfg
@@ -791,20 +881,42 @@ module wcb_tb;
   task automatic power_on();
     core_rst_n = 1;
     cfg_rst_n  = 1;
-    #2;
-    core_rst_n = 0;
-    cfg_rst_n  = 0;
-    #100;
-    cfg_rst_n = 1;
-    #20;
-    core_rst_n = 1;
+    fork
+      begin
+        repeat (2) @(posedge core_clk);
+        #(DRIVE_NS) core_rst_n = 0;
+        repeat (120) @(posedge core_clk);
+        #(DRIVE_NS) core_rst_n = 1;
+      end
+      begin
+        @(posedge cfg_clk);
+        #(DRIVE_NS) cfg_rst_n = 0;
+        repeat (9) @(posedge cfg_clk);
+        #(DRIVE_NS) cfg_rst_n = 1;
+      end
+    join
+    @(negedge core_clk);
     started = 1;
     u_csr.armed = 1;
     wait_ready();
   endtask
 
-  // A reset pulse of one or both domains, asserted at a random point inside
-  // a cycle. Each domain's pulse has its own start offset and length.
+  // a reset change, launched by the first edge of its own clock after a delay
+  task automatic core_reset_after(real delay_ns, bit value);
+    #(delay_ns);
+    @(posedge core_clk);
+    #(DRIVE_NS) core_rst_n = value;
+  endtask
+
+  task automatic cfg_reset_after(real delay_ns, bit value);
+    #(delay_ns);
+    @(posedge cfg_clk);
+    #(DRIVE_NS) cfg_rst_n = value;
+  endtask
+
+  // A reset pulse of one or both domains from a random point inside a cycle.
+  // Each domain's pulse has its own start offset and length, and each change
+  // waits for the next rising edge of that domain's clock.
   task automatic pulse_resets(bit core, bit cfg, real core_ns = 40.0, real cfg_ns = 40.0,
                               real cfg_offset_ns = 0.0);
     real phase = 0.05 + 0.4 * ($urandom_range(1000) / 1000.0);
@@ -813,15 +925,16 @@ module wcb_tb;
     #(phase * period_ns);
     fork
       if (core) begin
-        core_rst_n = 0;
-        #(core_ns);
-        core_rst_n = 1;
+        fork
+          core_reset_after(0.0, 0);
+          core_reset_after(core_ns, 1);
+        join
       end
       if (cfg) begin
-        #(cfg_offset_ns);
-        cfg_rst_n = 0;
-        #(cfg_ns);
-        cfg_rst_n = 1;
+        fork
+          cfg_reset_after(cfg_offset_ns, 0);
+          cfg_reset_after(cfg_offset_ns + cfg_ns, 1);
+        join
       end
     join
   endtask

@@ -10,10 +10,10 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the filled layout of route run R1 before detailed routing,
-made by `make flow-image` (`flow/image.tcl`, cut to 400 pixels): the hazard
-matrix fills the north, the tag banks and the three line-macro columns sit in
-the south, with the transaction-layer pins on the west edge and AXI on the east.
+The picture is the routed layout of run R1, made by `make flow-image`
+(`flow/image.tcl`, cut to 400 pixels). The hazard matrix fills the north;
+the tag banks and the three line-macro columns sit in the south, with the
+transaction-layer pins on the west edge and AXI on the east.
 
 **Status: not signed off.** The figures below come from the runs named in
 each row, on the RTL and flow of commit `229a12c`. Open items stand in
