@@ -12,12 +12,12 @@ cell area (7,013.9 um2) and the macros (2,515.3 um2) at 46% and 1.4:1.
 =============  =====  =======================================================
 Stage          Time   Result
 =============  =====  =======================================================
-synthesis      87 s   49,255 cells, 12,498 flops, 193 clock gates
-floorplan      19 s   core 121.66 x 170.37 um, gated flops 98.5%
-power grid     59 s   rails M1 M2, straps M5 M6 M7, mesh M8 M9
-scan swap       7 s   12,494 flops to SDFHx1, 188 gate test pins on scan_en
-placement     453 s   53,009 instances, 16 chains stitched
-repair         75 s   50,196 cells, 52.6% utilization, hazard region 54.0%
+synthesis       87 s  49,255 cells, 12,498 flops, 193 clock gates
+floorplan       19 s  core 121.66 x 170.37 um, gated flops 98.5%
+power grid      59 s  rails M1 M2, straps M5 M6 M7, mesh M8 M9
+scan swap        7 s  12,494 flops to SDFHx1, 188 gate test pins on scan_en
+placement      453 s  53,009 instances, 16 chains stitched
+repair          75 s  50,196 cells, 52.6% utilization, hazard region 54.0%
 =============  =====  =======================================================
 
 2 Timing

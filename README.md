@@ -16,8 +16,9 @@ the tag banks and the three line-macro columns sit in the south, with the
 transaction-layer pins on the west edge and AXI on the east.
 
 **Status: not signed off.** The figures below come from the runs named in
-each row, on the RTL and flow of commit `229a12c`. Open items stand in
-`signoff/pending`.
+each row. The routed database was built from the flow of commit `ff09bf6`
+(clock tree) and `229a12c` (final stage); the README and records are of the
+commit that adds them. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,49 +28,66 @@ measured figure and the run that produced it. Runs are described in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off of 2026-12-25 03:36 | met |
+| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F1 | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | same | met |
-| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, same | met |
-| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 49,141 | sign-off `size`, same | met |
-| Outline | 1.4:1 taller than wide, 46% | 121.66 x 170.37 um core, 1.400:1, 46.0% | floorplan check in CI | met |
-| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south, none above M7 | floorplan check in CI | met |
-| Scan | 16 chains, one clock each | 16 chains, 147 to 824 flops | floorplan check, scan shift check (R02 database) | met |
-| Flops behind clock gates | at least 92% | 98.5% | own clock check, clock-tree run C4 | met |
-| SLVT share | at most 35% | 8.2% | own Vt check, run C4 | met |
-| Idle standard-cell power | at most 15% of full load | 2.0% (0.66 against 32.6 mW, TT, parasitics from placement) | own power check, run C4 | met, estimate |
-| core_clk skew at registers | at most 80 ps | 115 ps at SS, 75 ps at FF | own clock check, run C4 | open |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +0.08 ps at global route (flow estimate) | route run R1 | open: no detailed route yet |
-| Hold at FF, 8 ps uncertainty | no negative slack | +2.0 ps at global route (flow estimate) | route run R1 | open: no detailed route yet |
-| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained and checked by `sdc` at placement | early sign-off in CI | open: judged on the routed layout |
-| Static IR drop | 3% per rail, 3 mW per macro | not measured | | open |
-| Routing, DRC, LVS | no violation | DRC 0 on the stream of the global-route database, detailed route not finished | sign-off of 2026-12-25 03:36 | open |
+| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F1 | met |
+| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 49,141 | sign-off F1 `size` | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | -23.9 ps (40 endpoints) | sign-off F1 `slack` | open |
+| Hold at FF and TT, 8 ps uncertainty | no negative slack | -8.0 ps FF, -2.8 ps TT | sign-off F1 `slack` | open |
+| Scan mode at 100 MHz | no negative slack | setup +785.7 ps; removal -120 ps at the reset synchronizers | sign-off F1 `slack` | open |
+| core_clk skew at registers | at most 80 ps | 127.6 ps SS, 83.2 ps FF | own clock check on the routed database | open |
+| Clock-pin slew (TT) | at most 60 ps | 116 ps on 68 pins | sign-off F1 `clocks` | open |
+| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 52.3 ps against 50 ps on 3 registers | sign-off F1 `sdc`, `clocks` | open |
+| Vt mix | SLVT at most 35% of cells | 8.3% | own Vt check on the routed database | met |
+| Flops behind clock gates | at least 92% | 98.5% | own clock check on the routed database | met |
+| Idle standard-cell power | at most 15% of full load | 2.0% (0.66 against 32.6 mW, TT) | own power check, run C4 | estimate, see below |
+| Full-load power | none | 144.9 mW, of which 111.5 mW in the macros (estimate, typical-only macro views) | sign-off F1 `power` | recorded |
+| Static IR drop | 3% per rail, 3 mW per macro | 6.93% VDD, 7.19% VSS, at the tag banks | sign-off F1 `ir` | open |
+| Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 46.0% | floorplan check in CI | met |
+| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F1 `routing` | met |
+| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops | floorplan check; scan shift on the final netlist | met, see below |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC 0 (27,406 markers in stock rules), LVS clean | sign-off F1 | met |
+
+Sign-off F1 is `signoff run signoff/wcb.toml` of 2026-12-25 04:30 on the
+routed database of run R1 (verdict SIGNOFF FAIL before its pending rows were
+pruned, 15 checks passed).
 
 ## What is closed and what is open
 
-These sign-off checks pass in the run of 2026-12-25 03:36 (`build/so_gr`,
-on the globally routed database): lock, design, bench, coverage (100% of
-lines, 99.6% of branches), mutants (29 of 30, 18 of 20), gatesim, size, equiv,
-structure, crossings, placement, macros, grid, antenna and drc. CI
-(`bash .ci/run`) passes from a fresh clone: the sources checks, the flow to
-global placement, the early sign-off (sdc, constrained, exceptions, taps)
+The block is not signed off. In sign-off F1 these checks pass: lock,
+design, bench, coverage (100% of lines, 99.6% of branches), mutants (28 of
+30, 18 of 20), gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, power, drc, lvs, corners, parasitics, sdc,
+constrained, exceptions and goals. CI (`bash .ci/run`) passes from a fresh
+clone: the sources checks, the flow to global placement, the early sign-off
 and the floorplan check.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its figure in `signoff/pending`:
 
-- Detailed routing had not converged when these figures were taken
-  (1,948 violations after the third pass), so routing, LVS, extraction and
-  every timing, power and IR check have no verdict on a routed layout.
-- `rtl`: the combining deadlines `deadline_q` lose their per-slot names in
-  synthesis, so the netlist's registers do not pair with the RTL's (runs/r04).
-- Clock skew at the slow corner is 115 ps against 80 ps. Gated branches
-  under two levels of clock gates are balanced coarsely by the tree builder.
-- `record`: no whole run on a routed layout has been recorded yet.
+- `slack`: setup misses by 23.9 ps on the drain's 56-way read of the line
+  addresses, hold by 8.0 ps at FF on macro data pins, and in scan mode the
+  reset synchronizer flops, which scan_mode bypasses, miss removal.
+- `clocks` and the own skew check: the tree builder balances the gated
+  branches under two levels of clock gates coarsely (127.6 ps at SS against
+  80 ps), and 68 leaf pins have slow clock edges.
+- `electrical`: 10 pins over the slew limit by at most 5 ps.
+- `ir`: 7.2% static drop at the tag banks against 3%.
+- `record`: no passing whole run has been recorded yet.
+- The own scan shift check shifts every chain correctly on the final netlist,
+  but fails on membership, because the chain report in the build folder comes
+  from a later placement run than the routed database.
+- The own idle-power figure comes from a gate-level run with the kit's flop
+  models, which Verilator orders so that some captures see new data, so it
+  is not yet trusted.
 - The two late changes (early close and the no-free-way flag) are not built.
 - The pipeline model checks a variant of the lookup that differs from the
   RTL in three details (doc/models.rst, section 6.2): the RTL's strict
   writes take a tag entry, its last-allocation register follows the previous
   edge, and its flush completes one edge later. The bench covers the RTL as
   built.
+- Each combining deadline became a register of its own in the RTL after the
+  run on the globally routed database failed `rtl` on their names (runs/r04).
+  With that change, sign-off F1 passes `rtl` on the routed database.
 
 RTL freeze is declared with this outline: the die is 125.98 um by 174.69 um
 (22,008 um2), the core 121.66 um by 170.37 um. Later RTL changes need a reason
