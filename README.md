@@ -32,6 +32,7 @@ measured figure and the run that produced it. Runs are described in
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | same | met |
 | Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F1 | met |
 | Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 49,141 | sign-off F1 `size` | met |
+| Placed setup slack at SS | within 50 ps of the period at placement | -32.2 ps | run P1 (runs/r02) | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | -23.9 ps (40 endpoints) | sign-off F1 `slack` | open |
 | Hold at FF and TT, 8 ps uncertainty | no negative slack | -8.0 ps FF, -2.8 ps TT | sign-off F1 `slack` | open |
 | Scan mode at 100 MHz | no negative slack | setup +785.7 ps; removal -120 ps at the reset synchronizers | sign-off F1 `slack` | open |
