@@ -58,11 +58,17 @@ check-floorplan-negative: $(FLOW_OUT)/5_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: flow-final
-	$(MAKE) signoff-run own-checks
+# Both the sign-off command and the own checks run, and either failing fails.
+SIGNOFF_ARGS ?=
+
+signoff: flow-gds
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 signoff-run:
-	signoff run signoff/wcb.toml
+	signoff run signoff/wcb.toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

@@ -116,6 +116,11 @@ set_input_delay  {*}$core_arrival -min 0    [get_ports core_rst_n]
 set_input_delay  {*}$cfg_arrival  -max 2000 [get_ports cfg_rst_n]
 set_input_delay  {*}$cfg_arrival  -min 0    [get_ports cfg_rst_n]
 
+# With scan_mode at 1 the synchronizer stages reach no load, since rst_n_out
+# takes rst_n_in (proved by the reset_bypass check). Their removal check against
+# the tester's reset is dropped, and the ports keep their hold checks to the flops.
+set_false_path -hold -to [get_pins {u_core_rst.rst_stage*_q*/RESETN u_cfg_rst.rst_stage*_q*/RESETN}]
+
 # ============================================================================
 # Crossings between core_clk and cfg_clk
 # ============================================================================

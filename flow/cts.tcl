@@ -23,11 +23,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Tree
 # ------------------------------------------------------------------------------
 
+# Leaves of the stock 50 um diameter reached 119 ps of clock slew at the slow
+# corner once routed, against the 60 ps asked for at the typical corner.
 clock_tree_synthesis \
-  -balance_levels \
-  -root_buf               BUFx12_ASAP7_75t_L \
-  -buf_list               {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -root_buf                      BUFx12_ASAP7_75t_L \
+  -buf_list                      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size          12 \
+  -sink_clustering_max_diameter  20 \
+  -macro_clustering_size         2 \
+  -macro_clustering_max_diameter 20
 repair_clock_nets
 join_hazard_group
 write_db $out/7_cts_tree.odb
@@ -40,13 +45,22 @@ write_db $out/7_cts_tree.odb
 # that the tree exists.
 set ::clock_tree_built 1
 source flow/constraints.tcl
+
+source flow/clock_balance.tcl
+balance_clock_tree
+join_hazard_group
+detailed_placement
+
+# The margins cover the gap between these estimates and the extracted
+# parasitics of sign-off, which read 24 ps worse for setup and 10 ps worse for
+# hold on the first routed layout.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner
 # needs some. Setup repair must never pick them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 join_hazard_group
 detailed_placement

@@ -4,7 +4,7 @@
 
 set flow_corners {slow fast}
 source flow/setup.tcl
-read_db $out/8_route.odb
+read_db $out/9_eco.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 

@@ -28,8 +28,9 @@ proc dbu {value} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is sized from the netlist: cells and macros at 46% of the core, the
-# core 1.4 times taller than wide, snapped to the site and row pitch.
+# The outline is frozen. It was sized at RTL freeze from that netlist, with
+# cells and macros at 46% of the core and the core 1.4 times taller than wide,
+# snapped to the site and row pitch. Later netlists keep it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,13 +43,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization  0.46
-set aspect       1.4
-set site_width   0.054
-set row_height   0.270
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_width   [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height  [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+set core_width   121.662
+set core_height  170.370
 
 # Pins sit on the die edge, and the margin leaves room for their wires to turn.
 set margin       2.16

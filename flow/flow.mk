@@ -28,7 +28,7 @@ define flow_stage
 endef
 
 .PHONY: flow flow-lib flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-repair
-.PHONY: flow-cts flow-route flow-final flow-clean
+.PHONY: flow-cts flow-route flow-eco flow-final flow-clean
 
 flow: flow-repair
 
@@ -58,6 +58,7 @@ flow-place: $(FLOW_OUT)/5_place.odb
 flow-repair: $(FLOW_OUT)/6_repair.odb
 flow-cts: $(FLOW_OUT)/7_cts.odb
 flow-route: $(FLOW_OUT)/8_route.odb
+flow-eco: $(FLOW_OUT)/9_eco.odb
 flow-final: $(FLOW_OUT)/final.odb
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -76,9 +77,10 @@ INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
 INPUTS_scan      := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
 INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_route     := $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_final     := $(FLOW_OUT)/8_route.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_final     := $(FLOW_OUT)/9_eco.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_OUT)/synth.v
 $(FLOW_STAMPS)/pdn.sum: $(FLOW_OUT)/2_floorplan.odb
@@ -87,7 +89,8 @@ $(FLOW_STAMPS)/place.sum: $(FLOW_OUT)/4_scan.odb
 $(FLOW_STAMPS)/repair.sum: $(FLOW_OUT)/5_place.odb
 $(FLOW_STAMPS)/cts.sum: $(FLOW_OUT)/6_repair.odb
 $(FLOW_STAMPS)/route.sum: $(FLOW_OUT)/7_cts.odb
-$(FLOW_STAMPS)/final.sum: $(FLOW_OUT)/8_route.odb
+$(FLOW_STAMPS)/eco.sum: $(FLOW_OUT)/8_route.odb
+$(FLOW_STAMPS)/final.sum: $(FLOW_OUT)/9_eco.odb
 
 $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
@@ -114,8 +117,13 @@ $(FLOW_OUT)/7_cts.odb: $(FLOW_STAMPS)/cts.sum
 $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call flow_stage,flow/route.tcl,8_route)
 
+# The ECO repairs what the extracted parasitics still show, and passes the
+# database on unchanged when nothing misses.
+$(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum
+	$(call flow_stage,flow/eco.tcl,9_eco)
+
 $(FLOW_OUT)/final.odb: $(FLOW_STAMPS)/final.sum
-	$(call flow_stage,flow/final.tcl,9_final)
+	$(call flow_stage,flow/final.tcl,10_final)
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth.v $(FLOW_OUT)/reports $(FLOW_LOGS) $(FLOW_STAMPS)
@@ -153,8 +161,8 @@ flow-gds: $(FLOW_OUT)/final.gds
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_OUT)/klayout.lyt \
-	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_OUT) > $(FLOW_LOGS)/10_gds.log 2>&1
+	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_OUT) > $(FLOW_LOGS)/11_gds.log 2>&1
 	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=wcb \
 	  -rd in_def=$(FLOW_OUT)/final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/10_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/10_gds.log; rm -f $@; exit 1)
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/11_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/11_gds.log; rm -f $@; exit 1)

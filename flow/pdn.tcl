@@ -77,10 +77,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ------------------------------------------------------------------------------
 
-# Every macro takes its supply from the M5 straps that cross its M4 pins.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
+# Each macro draws about 12 mA, which the core straps at a 5.4 um pitch
+# cannot carry into its M4 pins: one M5 strap of each net crosses a tag bank.
+# Every bank gets M5 straps at 1.08 um, so each M4 pin line meets several.
+define_pdn_grid -name tag_banks -voltage_domains CORE -macro -cells fakeregfile_32x46 \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_stripe -grid tag_banks -layer M5 -width 0.12  -spacing 0.42  -pitch 1.08 -offset 0.30
+add_pdn_stripe -grid tag_banks -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.60
+add_pdn_stripe -grid tag_banks -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.50
+add_pdn_connect -grid tag_banks -layers {M4 M5}
+add_pdn_connect -grid tag_banks -layers {M5 M6}
+add_pdn_connect -grid tag_banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tag_banks -layers {M7 M8}
+
+# The line banks keep M6 free for the signals that cross their columns, so
+# their M5 straps climb to M8 through the via stacks below.
+define_pdn_grid -name line_banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid line_banks -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.30
+add_pdn_connect -grid line_banks -layers {M4 M5}
 
 pdngen
 odb::dbObstruction_destroy $keep_out

@@ -19,7 +19,7 @@ buffer_ports
 # Case analysis holds scan_en at 0, which hides its 12,000 loads from the
 # repair, so it is released for the electrical repair and held again after.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 set region [$block findRegion hazard]

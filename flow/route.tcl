@@ -17,12 +17,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner
 # needs some. Setup repair must never pick them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 join_hazard_group
 detailed_placement

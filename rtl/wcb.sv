@@ -137,6 +137,7 @@ module wcb #(
 
   logic                 rd_en;
   logic [SLOT_BITS-1:0] rd_slot;
+  logic [SLOTS-1:0]     rd_slot_hot;
   logic [511:0]         rd_data;
   logic [63:0]          rd_strb;
   logic [37:0]          rd_line;
@@ -258,6 +259,7 @@ module wcb #(
     .grant_slot       (grant_slot),
     .rd_en            (rd_en),
     .rd_slot          (rd_slot),
+    .rd_slot_hot      (rd_slot_hot),
     .rd_data          (rd_data),
     .rd_strb          (rd_strb),
     .rd_line          (rd_line),
@@ -306,6 +308,7 @@ module wcb #(
     .writes_idle_next (writes_idle_next),
     .rd_en            (rd_en),
     .rd_slot          (rd_slot),
+    .rd_slot_hot      (rd_slot_hot),
     .rd_data          (rd_data),
     .rd_strb          (rd_strb),
     .rd_line          (rd_line),

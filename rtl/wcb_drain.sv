@@ -18,6 +18,7 @@ module wcb_drain #(
 
   output logic                 rd_en,
   output logic [SLOT_BITS-1:0] rd_slot,
+  output logic [SLOTS-1:0]     rd_slot_hot,
   input  logic [511:0]         rd_data,
   input  logic [63:0]          rd_strb,
   input  logic [37:0]          rd_line,
@@ -158,6 +159,8 @@ module wcb_drain #(
       end
     end
   end
+
+  assign rd_slot_hot = p1_slot_q;
 
   // A stalled P2 keeps its line on the macro outputs, so no new read is
   // started until P2 moves.

@@ -45,6 +45,7 @@ module wcb_slot_ctl #(
 
   input  logic                 rd_en,
   input  logic [SLOT_BITS-1:0] rd_slot,
+  input  logic [SLOTS-1:0]     rd_slot_hot,
   output logic [511:0]         rd_data,
   output logic [63:0]          rd_strb,
   output logic [37:0]          rd_line,
@@ -271,7 +272,15 @@ module wcb_slot_ctl #(
   assign live_clear       = free_valid & owner_valid_q[free_slot];
   assign live_clear_bank  = owner_bank_q[free_slot];
   assign live_clear_index = owner_index_q[free_slot];
-  assign rd_line          = line_q[rd_slot];
+
+  // The line address is selected by the one-hot grant with an AND-OR tree,
+  // which is shorter than a binary-indexed mux behind the encoder.
+  always_comb begin
+    rd_line = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      rd_line = rd_line | (line_q[s] & {38{rd_slot_hot[s]}});
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Free slot pick

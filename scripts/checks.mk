@@ -22,7 +22,7 @@ export CHECKS_OUT CHECK_THREADS SCAN_NETLIST SCAN_CHAINS TREE_ODB VT_ODB POWER_N
 
 .PHONY: own-checks own-checks-negative check-scan-shift check-xcheck check-clock-tree check-vt-mix check-idle-power
 .PHONY: check-scan-shift-negative check-xcheck-negative check-clock-tree-negative check-vt-mix-negative
-.PHONY: check-idle-power-negative
+.PHONY: check-idle-power-negative check-reset-bypass check-reset-bypass-negative
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -31,7 +31,7 @@ export CHECKS_OUT CHECK_THREADS SCAN_NETLIST SCAN_CHAINS TREE_ODB VT_ODB POWER_N
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	@failed=""; \
-	for check in scan-shift xcheck clock-tree vt-mix idle-power; do \
+	for check in scan-shift xcheck clock-tree vt-mix idle-power reset-bypass; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -51,6 +51,9 @@ check-vt-mix:
 
 check-idle-power: $(filter $(CHECKS_OUT)/%,$(POWER_NETLIST))
 	python3 scripts/idle_power.py
+
+check-reset-bypass:
+	python3 scripts/reset_bypass.py
 
 # Netlist of an earlier database, for development runs
 $(CHECKS_OUT)/%.v: build/flow/%.odb
@@ -76,7 +79,7 @@ endef
 
 own-checks-negative:
 	@failed=""; \
-	for check in scan-shift xcheck clock-tree vt-mix idle-power; do \
+	for check in scan-shift xcheck clock-tree vt-mix idle-power reset-bypass; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) check-$$check-negative || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "negative cases not shown:$$failed"; exit 1; fi; \
@@ -115,3 +118,9 @@ check-idle-power-negative: $(filter $(CHECKS_OUT)/%,$(POWER_NETLIST))
 	python3 tests/cases/idle_power_negative.py $(POWER_NETLIST) $(CHECKS_NEG)/idle_power.v
 	$(call expect_fail,$(CHECKS_NEG)/idle_power.log,gate_workload, \
 	  CHECKS_OUT=$(CHECKS_NEG)/idle_power POWER_NETLIST=$(CHECKS_NEG)/idle_power.v python3 scripts/idle_power.py)
+
+check-reset-bypass-negative:
+	@mkdir -p $(CHECKS_NEG)
+	$(call expect_fail,$(CHECKS_NEG)/reset_bypass.log,scan_bypass, \
+	  tests/cases/reset_bypass_negative.sh $(CHECKS_NEG)/rst_sync_bad.sv && \
+	  CHECKS_OUT=$(CHECKS_NEG)/reset_bypass BYPASS_RTL=$(CHECKS_NEG)/rst_sync_bad.sv python3 scripts/reset_bypass.py)
