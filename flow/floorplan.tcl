@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set site_width   0.054
+set row_height   0.270
 set core_width   121.662
 set core_height  170.370
 
