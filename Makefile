@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 
 .PHONY: all lint bench bench-mutants early ci-flow check-floorplan check-floorplan-negative
-.PHONY: signoff signoff-run own-checks clean
+.PHONY: signoff signoff-run own-checks clean handoff
 
 all: handoff
 
@@ -69,6 +69,34 @@ signoff: flow-gds
 
 signoff-run:
 	signoff run signoff/wcb.toml $(SIGNOFF_ARGS)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF     := build/handoff/base
+HANDOFF_LIB := build/handoff/lib
+
+$(HANDOFF_LIB)/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+HANDOFF_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
+                  INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120, \
+                  $(HANDOFF_LIB)/asap7sc7p5t_$(group).lib)))
+
+# One extraction rule set serves every corner, so the three SPEF files are one.
+handoff: $(FLOW_OUT)/final.gds $(HANDOFF_LIBS)
+	@mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_LIB=$(HANDOFF_LIB) \
+	    openroad -threads 4 -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_OUT)/final.gds $(HANDOFF)/wcb.gds
+	cp $(FLOW_OUT)/final.v $(HANDOFF)/wcb.v
+	cp $(FLOW_OUT)/final.spef $(HANDOFF)/wcb.spef
+	cp constraints/wcb_func.sdc constraints/wcb_scan.sdc $(HANDOFF)/
 
 clean:
 	rm -rf build/*

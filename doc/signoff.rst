@@ -14,8 +14,8 @@ FAIL line per item with its figure, keeps the same lines in
 run, because a file or tool is missing, a tool stops or times out, or a line
 that it needs cannot be parsed, fails.
 
-``make own-checks`` runs all five, and ``make check-NAME`` runs one of them
-(scan-shift, xcheck, clock-tree, vt-mix, idle-power). Each input can be set on
+``make own-checks`` runs all six, and ``make check-NAME`` runs one of them
+(scan-shift, xcheck, clock-tree, vt-mix, idle-power, reset-bypass). Each input can be set on
 the command line, so that an earlier database can be checked during
 development, for example ``TREE_ODB=build/flow/7_cts.odb``. The tools run on
 four threads.
@@ -83,22 +83,48 @@ the SLVT suffix.
 ============
 
 The workload run of the main testbench (``+test=workload``) is simulated in
-Verilator on the final netlist, with the kit's cell models and the register
-file models. The testbench drives and samples its ports on the rising clock
-edge, which races with flops behind the netlist's clock gates and buffers in a
-simulation without delays, so every port except the clocks passes a 50 ps
-delay on its way to and from the netlist. The run must end with BENCH PASS.
-It prints the start and end of the load window and of the idle window (clocks
-on, no writes), and each window is simulated again with a value change dump of
-the netlist. OpenROAD reads the database, the parasitics, the functional
-constraints and each dump at the typical (TT) corner, and report_power gives
-the standard-cell power (sequential, combinational and clock groups, macros
-left out). The check fails when the idle power is more than 15% of the load
-power, when under 95% of the pins take their activity from the dump, or when
-the workload fails on the netlist. A Verilator build of the netlist takes
-about nine minutes and 3.5 GB, and each run a few seconds.
+Verilator on the final netlist, with the kit's combinational cell models, the
+register file models and the project's own models of the sequential cells
+(``tests/cells_seq.v``). The own models have the kit's pin names and
+functions, and cover the cells below in both threshold flavours.
 
-7 Negative cases
+===============  =======================================================
+Cell             Function
+===============  =======================================================
+SDFHx1, x2, x4   QN = !(SE ? SI : D), loaded on the rising edge of CLK
+DFFASRHQNx1      QN = !D, loaded on the rising edge of CLK, QN = 1
+                 while RESETN is low, QN = 0 while SETN is low (SETN
+                 wins when both are low)
+ICGx1            GCLK = CLK & (ENA | SE), the enable held in a latch
+                 that is transparent while CLK is low
+===============  =======================================================
+
+Every flop output changes 10 ps after the event that loads it. Because the
+netlist has no delays, each clock edge then reaches every flop through the
+clock gates and buffers before any captured data changes. The testbench drives
+and samples its ports on the rising clock edge, and every port except the
+clocks passes a 50 ps delay on its way to and from the netlist. The run must
+end with BENCH PASS. It prints the start and end of the load window and of the
+idle window (clocks on, no writes), and each window is simulated again with a
+value change dump of the netlist. OpenROAD reads the database, the parasitics,
+the functional constraints and each dump at the typical (TT) corner, and
+report_power gives the standard-cell power (sequential, combinational and
+clock groups, macros left out). The check fails when the idle power is more
+than 15% of the load power, when under 95% of the pins take their activity
+from the dump, or when the workload fails on the netlist. A Verilator build of
+the netlist takes about nine minutes and 3.5 GB, and each run a few seconds.
+
+7 Reset bypass
+==============
+
+The scan SDC drops the removal check at the two stages of each reset
+synchronizer, which is valid only if no stage reaches a load while scan_mode
+is 1. SymbiYosys proves with ABC PDR that the output of wcb_rst_sync equals its
+reset input in every state while scan_mode is 1 (``tests/formal``). The stages
+have no other load in the RTL. The check fails when the proof fails, times out
+or gives no verdict.
+
+8 Negative cases
 ================
 
 Each check is shown to fail on a bad input by ``make own-checks-negative``,
@@ -115,9 +141,11 @@ clock-tree   Database with 1,200 flops tied to the bare           gated_flops,
              core_clk                                             skew_func_slow
 vt-mix       Database with every second LVT cell made SLVT        slvt_share
 idle-power   Netlist with every clock gate held open              gate_workload
+reset-       Synchronizer whose output ignores scan_mode          scan_bypass
+bypass
 ===========  ===================================================  =========================
 
-8 Results
+9 Results
 =========
 
 No final database exists yet, so the figures below come from earlier ones:

@@ -522,7 +522,18 @@ freeze, which is declared with the first routed run (runs/r04), keeping 46% and
   each side for the pins.
 
 Later RTL changes need a reason from a report, a review or a failing test,
-and leave this outline as it is.
+and leave this outline as it is. The changes made since freeze are listed in
+the table below.
+
+=================================  ==========================================
+Change                             Reason
+=================================  ==========================================
+The drain selects the line         Sign-off run F1 missed setup by 23.9 ps at
+address for P2 with the one-hot    SS on 40 endpoints from u_drain.p1_slot_q
+grant (AND-OR over the 56 slots)   to u_drain.p2_line_q, through the encoder
+instead of the encoded slot        and the 56-way binary mux
+number
+=================================  ==========================================
 
 9.3 Placement
 -------------

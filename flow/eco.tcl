@@ -1,15 +1,45 @@
 # ==============================================================================
-# eco.tcl  Timing ECO on the routed database with extracted parasitics
+# eco.tcl  Threshold-swap timing ECO on the routed database
 # ==============================================================================
+
+# An LVT cell and its SLVT twin share footprint and pins, so a swap between
+# them leaves every wire in place. Buffers or resized cells would need the
+# router again, which took longer on the whole block than the first detailed
+# route. Each round picks the swaps with extracted parasitics and applies them
+# in a session of its own, because swapMaster crashes with a SPEF loaded.
 
 set flow_corners {slow fast}
 source flow/setup.tcl
-read_db $out/8_route.odb
+set step  $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+read_db $out/9_eco_work.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set block   [ord::get_db_block]
+set tech_db [ord::get_db]
+set picks   $out/eco_picks_$round.txt
+
+# ------------------------------------------------------------------------------
+# Apply the picks of a round
+# ------------------------------------------------------------------------------
+
+if {$step eq "apply"} {
+  set channel [open $picks]
+  set applied 0
+  while {[gets $channel line] >= 0} {
+    lassign $line name twin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO no instance $name" }
+    $inst swapMaster [$tech_db findMaster $twin]
+    incr applied
+  }
+  close $channel
+  check_placement
+  write_db $out/9_eco_work.odb
+  puts "ECO round $round applied $applied swaps"
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Extracted timing
@@ -17,107 +47,60 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_before.spef
-read_spef -corner slow $out/eco_before.spef
-read_spef -corner fast $out/eco_before.spef
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
 
-set setup_before [sta::worst_slack -max]
-set hold_before  [sta::worst_slack -min]
-report_checks -path_delay max -corner slow -digits 1 > $reports/eco_before.rpt
-report_checks -path_delay min -corner fast -digits 1 >> $reports/eco_before.rpt
-report_check_types -max_slew -max_capacitance -violators >> $reports/eco_before.rpt
-puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set setup [sta::worst_slack -max]
+set hold  [sta::worst_slack -min]
+report_checks -path_delay max -corner slow -digits 1 > $reports/eco_round_$round.rpt
+report_checks -path_delay min -corner fast -digits 1 >> $reports/eco_round_$round.rpt
+puts [format "ECO round %d timing: setup %.1f ps, hold %.1f ps" $round $setup $hold]
 
 # ------------------------------------------------------------------------------
-# Repair
+# Picks on failing paths
 # ------------------------------------------------------------------------------
 
-# Cells as routed, to find what the repair adds or resizes
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# The twin of a cell in the other threshold flavour, or NULL
+proc eco_twin {master from to} {
+  set name [$master getName]
+  if {![string match *_ASAP7_75t_$from $name]} { return "NULL" }
+  return [$::tech_db findMaster [regsub "_$from\$" $name "_$to"]]
 }
 
-# The global router tracks the nets that change from here on.
-global_route -start_incremental
-
-# The margins are small, because these parasitics are the routed ones.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100 -setup_margin 5
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
-set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+# The cells that drive along each failing path, read from the path report,
+# since walking path objects from Tcl crashed the timer here. A hold swap
+# keeps keep_ps of setup slack at the cell, and a setup swap the same of hold.
+proc eco_pick {side corner margin from to keep_ps} {
+  set report $::out/eco_paths.rpt
+  report_checks -path_delay $side -corner $corner -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max [expr {$margin - 1e-3}] -format full -digits 1 > $report
+  set other [expr {$side eq "min" ? "slack_max" : "slack_min"}]
+  set chosen [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+)/(Y|QN|Q|CON|SN)\s+\((\S+)\)} $line -> name pin cell]} continue
+    set driver [sta::find_pin $name/$pin]
+    if {$driver eq "NULL"} { error "ECO no pin $name/$pin" }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[[$inst getMaster] isBlock] || [regexp {^(clkbuf|clkpad|delaybuf)} [$inst getName]]} continue
+    set twin [eco_twin [$inst getMaster] $from $to]
+    if {$twin eq "NULL"} continue
+    if {[get_property $driver $other] < $keep_ps} continue
+    dict set chosen [$inst getName] [$twin getName]
   }
-}
-puts "ECO [llength $changed] cells added or resized"
-
-# ------------------------------------------------------------------------------
-# Legal placement and routing of the changed nets
-# ------------------------------------------------------------------------------
-
-if {[llength $changed] > 0} {
-  # Only new and resized cells may move, so unchanged cells are locked while
-  # the placement is legalized.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  join_hazard_group
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Every net on a changed cell loses its wires and is routed again.
-  set nets {}
-  foreach inst $changed {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO [llength $nets] nets routed again"
-
-  global_route -end_incremental
-  detailed_route \
-    -output_drc      $reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
-} else {
-  global_route -end_incremental
+  close $channel
+  return $chosen
 }
 
-write_db $out/9_eco.odb
-
-# ------------------------------------------------------------------------------
-# Extracted timing after the ECO
-# ------------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_after.spef
-read_spef -corner slow $out/eco_after.spef
-read_spef -corner fast $out/eco_after.spef
-set setup_after [sta::worst_slack -max]
-set hold_after  [sta::worst_slack -min]
-report_checks -path_delay max -corner slow -digits 1 > $reports/eco_after.rpt
-report_checks -path_delay min -corner fast -digits 1 >> $reports/eco_after.rpt
-
-flow_record eco [format "%d cells changed, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-  [llength $changed] $setup_before $setup_after $hold_before $hold_after]
+# Setup goes to SLVT, hold to LVT, and a cell picked for both stays.
+set setup_picks [eco_pick max slow 3.0 L SL 10.0]
+set hold_picks  [eco_pick min fast 3.0 SL L 40.0]
+set channel [open $picks w]
+dict for {name twin} [dict merge $hold_picks $setup_picks] {
+  puts $channel [list $name $twin]
+}
+close $channel
+puts [format "ECO round %d picks: %d for setup, %d for hold" $round [dict size $setup_picks] [dict size $hold_picks]]
+flow_record eco [format "round %d, setup %.1f ps, hold %.1f ps, %d swaps for setup and %d for hold" \
+  $round $setup $hold [dict size $setup_picks] [dict size $hold_picks]]

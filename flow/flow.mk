@@ -119,8 +119,19 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 
 # The ECO repairs what the extracted parasitics still show, and passes the
 # database on unchanged when nothing misses.
+# Up to three rounds of swaps, each picked in one session and applied in
+# another; the last pick only reports.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum
-	$(call flow_stage,flow/eco.tcl,9_eco)
+	@mkdir -p $(FLOW_LOGS)
+	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
+	for round in 1 2 3 4; do \
+	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_pick_$$round.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/9_eco_pick_$$round.log; exit 1; }; \
+	  if [ $$round -eq 4 ] || [ ! -s $(FLOW_OUT)/eco_picks_$$round.txt ]; then break; fi; \
+	  ECO_STEP=apply ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_apply_$$round.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/9_eco_apply_$$round.log; exit 1; }; \
+	done
+	mv $(FLOW_OUT)/9_eco_work.odb $@
 
 $(FLOW_OUT)/final.odb: $(FLOW_STAMPS)/final.sum
 	$(call flow_stage,flow/final.tcl,10_final)
