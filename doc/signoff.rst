@@ -112,7 +112,8 @@ report_power gives the standard-cell power (sequential, combinational and
 clock groups, macros left out). The check fails when the idle power is more
 than 15% of the load power, when under 95% of the pins take their activity
 from the dump, or when the workload fails on the netlist. A Verilator build of
-the netlist takes about nine minutes and 3.5 GB, and each run a few seconds.
+the netlist takes nine to seventeen minutes and 3.5 GB, and the workload run
+under a minute.
 
 7 Reset bypass
 ==============

@@ -74,30 +74,36 @@ class Report:
 # Cell models
 # ------------------------------------------------------------------------------
 
-KIT_MODELS = [
+KIT_COMBINATIONAL = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-    "empty.v",
 ]
+KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
-def cell_models(report, folder):
+def cell_models(report, folder, sequential=None):
     """The kit's RVT models renamed for the LVT (_L) and SLVT (_SL) cells.
 
     The kit ships Verilog for RVT only, and the cells of one function share it
-    across threshold flavours. The renamed copy stays in the build folder.
+    across threshold flavours. A sequential file given, with RVT names, takes
+    the place of the kit's flops and clock gates. The renamed copy stays in the
+    build folder.
     """
     os.makedirs(folder, exist_ok=True)
     target = os.path.join(folder, "asap7_cells.v")
-    sources = [os.path.join(PLATFORM, "verilog", "stdcell", name) for name in KIT_MODELS]
+    kit = os.path.join(PLATFORM, "verilog", "stdcell")
+    sources = ([os.path.join(kit, name) for name in KIT_COMBINATIONAL]
+               + [sequential or os.path.join(kit, KIT_SEQUENTIAL), os.path.join(kit, "empty.v")])
     for source in sources:
         report.need_file(source, "cell_models")
-    if os.path.isfile(target) and os.path.getmtime(target) > max(map(os.path.getmtime, sources)):
+    heading = "// " + " ".join(sources) + "\n"
+    if (os.path.isfile(target) and os.path.getmtime(target) > max(map(os.path.getmtime, sources))
+            and open(target).readline() == heading):
         return target
     with open(target + ".part", "w") as channel:
+        channel.write(heading)
         for flavour in ("L", "SL"):
             for source in sources:
                 text = open(source).read()

@@ -47,7 +47,10 @@ if renamed != 1:
 if not os.path.isfile(netlist) or open(netlist).read() != text:
     open(netlist, "w").write(text)
 
-models = cell_models(report, os.path.join(CHECKS, "cells"))
+# Own flop and clock gate models with a clock-to-Q delay replace the kit's.
+# The kit's zero-delay flops race across the clock tree, where a flop can
+# capture data that another flop updated in the same time step.
+models = cell_models(report, os.path.join(work, "cells"), os.path.join(ROOT, "tests", "cells_seq.v"))
 macros = [os.path.join(ROOT, "rtl", "macros", name) for name in sorted(os.listdir(os.path.join(ROOT, "rtl", "macros")))]
 sources = ([models] + macros + [netlist, os.path.join(ROOT, "tests", "power_shim.sv")]
            + [os.path.join(ROOT, name) for name in bench["files"]] + [os.path.join(ROOT, "tests", "power_dump.sv")])
