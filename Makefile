@@ -58,17 +58,16 @@ check-floorplan-negative: $(FLOW_OUT)/5_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both the sign-off command and the own checks run, and either failing fails.
-SIGNOFF_ARGS ?=
+# The sign-off command and the own checks run side by side, and either one
+# failing fails the target.
+SIGNOFF_ARGS    ?=
+SIGNOFF_THREADS ?= 10
 
 signoff: flow-gds
-	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	$(MAKE) -k -j2 signoff-run own-checks
 
 signoff-run:
-	signoff run signoff/wcb.toml $(SIGNOFF_ARGS)
+	signoff run signoff/wcb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
