@@ -104,9 +104,9 @@ directly.
 7 Hand-off views
 ================
 
-Both revisions are delivered, the base and the revision with the late
-changes. ``make handoff`` builds the views below into build/handoff/base and
-build/handoff/eco.
+Both revisions are to be delivered, the base and the revision with the late
+changes. ``make handoff`` builds the views of the base revision below into
+build/handoff/base. The revision with the late changes is not built yet.
 
 =========  ===================================================================
 View       Content
@@ -115,12 +115,15 @@ GDS        Layout of the block
 LEF        Abstract with pins, obstructions and the M8 and M9 supply pins
 Liberty    Timing model at the SS, TT and FF corners
 Netlist    Verilog netlist of the routed block
-SPEF       Extracted parasitics at each corner
+SPEF       Extracted parasitics, one file for every corner, since the kit
+           has a single set of extraction rules
 SDC        Constraints for func and scan
 =========  ===================================================================
 
 The Liberty model includes paths through the register-file macros, whose own
-Liberty is typical only, so its figures for those paths are estimates.
+Liberty is typical only, so its figures for those paths are estimates. Each
+model is written in a session that loads only its own corner, and without the
+driving cell of the SDC, so its arcs leave the input drive to the chip.
 
 8 Late changes
 ==============

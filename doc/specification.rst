@@ -419,8 +419,12 @@ full load.
 The flops left free-running are the synchronizers, the skid buffer and
 drain buffer control, the credit and flush pulses and the status crossing,
 a few hundred of the 12,498 flops of the trial synthesis. The tree is built
-with the gates as tree elements, so that gated and free-running branches meet
-the 80 ps skew limit.
+with the gates as tree elements. The tree builder balances the branches behind
+two levels of gates coarsely, so after it the flow times the tree and puts a
+buffer in front of each group of loads whose whole fan-out arrives more than
+56 ps before the latest register, as high in the tree as possible, until none
+is left. That brings gated and free-running branches inside the 80 ps skew
+limit.
 
 8 Scan
 ======
@@ -609,14 +613,19 @@ The grid uses the layers below, with M8 and M9 reserved for power.
 Layer   Use
 ======  ====================================================================
 M1, M2  Standard-cell rails
-M5      Vertical straps over the whole core, including the macros, where
-        they reach the macro supply stripes on M4
-M6      Horizontal straps outside the macro columns
-M8, M9  Mesh that carries the block's supply pins
+M5      Vertical straps at 5.4 um over the core, and at 1.08 um over each
+        macro, where they reach the macro supply stripes on M4
+M6      Horizontal straps at 5.4 um outside the macro columns, and at
+        1.08 um over each tag bank
+M7      Vertical straps at 21.6 um, and at 2.16 um over each tag bank
+M8, M9  Mesh at 10.8 um that carries the block's supply pins
 ======  ====================================================================
 
-Vias above M6 use an explicit cut pitch to meet the rule deck. Strap pitches
-are chosen in the grid script for the IR drop budget below.
+Vias above M6 use an explicit cut pitch to meet the rule deck. Over the line
+columns, where M6 stays free for the signals that cross them, every M5 strap
+climbs to each M8 strap that crosses it through a stack of V5, V6 and V7. With
+the core straps alone, one M5 strap of each net crossed a tag bank and drop
+reached 7% there, which the macro straps remove.
 
 10.2 Power and IR drop
 ----------------------

@@ -20,4 +20,9 @@ C4   2026-12-25 02:18  clock tree  -0.3          n/a       -0.9         n/a     
 R1   2026-12-25 02:38  global rt.  +0.08 (flow)  0         +2.0 (flow)  0         n/a  9,176           r04: no overflow on any layer
 R1   2026-12-25 04:25  det. route  -23.9 (flow)  n/a       n/a          0         0    9,176           r04: converged in 1 h 43 min
 F1   2026-12-25 04:30  sign-off    -23.9         -191      -8.0 (FF)    0         0    9,176           r04: 15 checks pass, 5 open
+X1   2026-12-25 06:25  clock tree  -344.6        n/a       n/a          n/a       n/a  6,897           r05: outline from netlist, repair stalled
+E1   2026-12-25 07:12  ECO on R1   +3.4          n/a       -8.0 (FF)    n/a       n/a  9,176           r05: 227 threshold swaps
+K1   2026-12-25 06:26  repair      +3.7          0         n/a          n/a       n/a  6,897 (synth)   r05: clean make signoff, kept
+K1   2026-12-25 06:39  clock tree  +26.0         n/a       +14.1        n/a       n/a  n/a             r05: skew 70.9 ps (estimate)
+K1   2026-12-25 07:36  global rt.  +6.7 (flow)   n/a       +15.0 (flow) 0         n/a  n/a             r05: 677,496 um, no overflow
 ===  ================  ==========  ============  ========  ===========  ========  ===  ==============  ========================================
