@@ -719,7 +719,9 @@ test=latency    Uncontended relaxed and strict writes. Reports
                 latency of the second of two strict writes.
 test=combine    Merges, a line rewritten every 20 cycles, COMBINE 0, TIMEOUT
                 at 0, 1, 5, 255 and 32, beats with no byte enabled, a full
-                line followed by the same line, unaligned multi-beat writes
+                line followed by the same line, unaligned multi-beat writes,
+                and lone lines at 31 TIMEOUT values, each of which must reach
+                AXI exactly TIMEOUT + 6 cycles after it is accepted
 test=fence      Strict streams with their rate printed, 4 KB writes between
                 flushes, back-to-back fences, flushes behind a write held on
                 AW or W, fences behind every slot open, 255 writes awaiting
@@ -729,12 +731,17 @@ test=conflict   Lines equal in their low address bits, misses on consecutive
                 pick, STATUS bit 2
 test=registers  Every register, ENABLE, COMBINE and TIMEOUT changes, AXI_ID
                 change with writes awaiting B, dropped writes, B errors,
-                unaligned 256 B streams
+                unaligned 256 B streams, and 16 register writes from an idle
+                port whose acknowledge delays differ by at most one cfg_clk
+                cycle
 test=resets     Core reset with an AW taken and its W held back, each reset
                 alone, together and overlapping in mid-traffic, resets swept
                 across a configuration transfer at the minimum length, odd
                 and even write counts, a beat and a register read in the
-                first cycle after each reset
+                first cycle after each reset, 16 short core resets after
+                which the configuration must be reloaded, and a cfg reset
+                inside a long core reset, during which STATUS and the
+                counters read as after reset
 test=random     Mixed random traffic with configuration changes, AXI
                 back-pressure, B delay and B errors, 12 phases
 test=soak       As test=random, 30 phases
@@ -771,5 +778,12 @@ mutants   pass    29 of 30 mutants over all modules and 18 of 20 in control
                   logic caught
 ========  ======  ============================================================
 
-The three mutants that survive are in the handshake bookkeeping of wcb_csr
-(reload_q, config_dirty_q and status_capture).
+Four mutants survived that run and later ones: one deadline bit of a
+combining timer, and three in the handshake bookkeeping of wcb_csr
+(reload_q, config_dirty_q and status_capture). The checks added to
+test=combine, test=registers and test=resets above catch each of them, and the
+run of 2026-12-25 08:30 caught 30 of 30 mutants and 20 of 20 in control logic,
+with line coverage 100% and branch coverage 99.6%. The short core resets of
+test=resets are 4 to 5 ns long, below the 40 ns minimum of section 6.2, and
+rest on the rule of section 6.3 that a core reset of any length leaves the
+handshake able to restart.

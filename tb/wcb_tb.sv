@@ -355,6 +355,7 @@ module wcb_tb;
   int     dropped_total         = 0;
   longint last_accept_cycle     = 0;
   longint last_pair_valid_cycle = 0;
+  longint pair_valid_cycles[$];
   bit     last_pair_split       = 0;
   longint last_progress_cycle   = 0;
   longint last_b_cycle          = 0;
@@ -631,6 +632,7 @@ module wcb_tb;
           w = w_fifo.pop_front();
           last_pair_valid_cycle = (a.valid_cycle > w.valid_cycle) ? a.valid_cycle : w.valid_cycle;
           last_pair_split       = a.valid_cycle != w.valid_cycle;
+          pair_valid_cycles.push_back(last_pair_valid_cycle);
           model.axi_write(a.addr[43:6], w.data, w.strb, int'(a.id), a.cycle, cyc);
           pairs_total++;
         end
@@ -826,9 +828,9 @@ module wcb_tb;
     u_csr.access(0, addr, '0, value, ok, n);
   endtask
 
-  task automatic reg_write(bit [5:0] addr, bit [31:0] value, output bit ok);
+  // n is the acknowledge delay in cfg cycles
+  task automatic reg_write_timed(bit [5:0] addr, bit [31:0] value, output bit ok, output int n);
     bit [31:0] unused;
-    int        n;
     bit        config_reg = (addr == REG_CTRL || addr == REG_TIMEOUT);
     if (config_reg) begin
       csr_write_open = 1;
@@ -847,6 +849,11 @@ module wcb_tb;
       enable_off = !reg_ctrl[0];
       config_update();
     end
+  endtask
+
+  task automatic reg_write(bit [5:0] addr, bit [31:0] value, output bit ok);
+    int n;
+    reg_write_timed(addr, value, ok, n);
   endtask
 
   task automatic set_reg(bit [5:0] addr, bit [31:0] value);
@@ -1228,6 +1235,40 @@ module wcb_tb;
       end
     end
 
+    // Lone lines closed by their timers. A line allocated at its S2 edge (three
+    // cycles after acceptance) closes TIMEOUT cycles later and reaches AXI three
+    // cycles after that, so AW and W rise exactly TIMEOUT + 6 cycles after the
+    // accepting edge. A burst takes the free slots lowest first, which times
+    // every slot. Random gaps in the burst spread the deadlines of each slot
+    // over all values of the cycle counter.
+    measure_slots();
+    begin
+      int values[] = '{0, 1, 2, 5, 8, 11, 13, 16, 19, 24, 31, 32, 40, 47, 56, 63, 64, 70, 77, 90, 100, 111, 127, 128,
+                       140, 160, 181, 200, 229, 254, 255};
+      foreach (values[r]) begin
+        line_t base     = random_line() & ~line_t'(63);
+        int    expected = ((values[r] == 0) ? 1 : values[r]) + 6;
+        int    from;
+        set_config(reg_ctrl, values[r]);
+        from = pairs_total;
+        for (int i = 0; i < slots; i++) begin
+          send_line(base + line_t'(i), partial_be(), 0);
+          cycles(($urandom_range(3) == 0) ? $urandom_range(4, 2) : 1);
+        end
+        wait_quiet();
+        check(pairs_total - from == slots, "case3_timer_close_exact",
+              $sformatf("%0d lone lines drained as %0d writes with TIMEOUT %0d", slots, pairs_total - from, values[r]));
+        for (int k = from; k < pairs_total; k++) begin
+          entry_t head    = model.entries[model.pairs[k].first];
+          int     latency = int'(pair_valid_cycles[k] - 1 - head.cycle);
+          check(model.pairs[k].size == 1 && latency == expected, "case3_timer_close_exact",
+                $sformatf("lone line %s reached AXI %0d cycles after its accepting edge, expected %0d with TIMEOUT %0d",
+                hex_line(head.line), latency, expected, values[r]));
+        end
+      end
+    end
+    set_config(reg_ctrl, TIMEOUT_DEFAULT);
+
     // a beat with no bytes enabled still takes a slot and drains with no strobes
     send_line(random_line(), '0, 0);
     wait_quiet();
@@ -1546,6 +1587,30 @@ module wcb_tb;
     expect_reg(REG_CTRL, 32'h0000_0053, '1, "reg_ctrl_fields");
     set_reg(REG_TIMEOUT, 32'h0000_1234);
     expect_reg(REG_TIMEOUT, 32'h0000_0034, '1, "reg_timeout_fields");
+    set_config(CTRL_DEFAULT, TIMEOUT_DEFAULT);
+
+    // Configuration writes to an idle port. The shadow is reloaded only after a
+    // reset or a register write, so each of these writes waits for one transfer
+    // and is acknowledged after the same delay, give or take a cycle of phase
+    // between the clocks.
+    begin
+      int shortest = 1000;
+      int longest  = 0;
+      for (int i = 0; i < 16; i++) begin
+        bit [5:0] addr = (i % 2) ? REG_TIMEOUT : REG_CTRL;
+        int       n;
+        cfg_cycles($urandom_range(30, 12));
+        reg_write_timed(addr, (i % 2) ? 32'(TIMEOUT_DEFAULT + i) : CTRL_DEFAULT, ok, n);
+        check(ok, "csr_write_ack", $sformatf("write of 0x%02h cut short", addr));
+        if (n < shortest)
+          shortest = n;
+        if (n > longest)
+          longest = n;
+      end
+      $display("idle-port configuration writes acknowledged after %0d to %0d cfg cycles", shortest, longest);
+      check(longest - shortest <= 1, "csr_config_write_one_transfer",
+            $sformatf("writes from an idle port acknowledged after %0d to %0d cfg cycles", shortest, longest));
+    end
     set_config(CTRL_DEFAULT, TIMEOUT_DEFAULT);
 
     // read-only and unmapped addresses ignore writes
@@ -1884,6 +1949,53 @@ module wcb_tb;
       else
         check(model.pairs[model.pairs.size() - 1].id == 0 && model.pairs[model.pairs.size() - 1].size == 2,
               "dr8_defaults_after_cfg_reset", $sformatf("after %0d writes and a cfg reset the core does not use the defaults", writes));
+    end
+    set_config(CTRL_DEFAULT, TIMEOUT_DEFAULT);
+
+    // cfg reset inside a long core reset. The core has cleared its counters, so
+    // once the cfg side leaves reset the status registers read 0 whether or not
+    // a status transfer has landed. Values sampled before the core reset must
+    // not come back.
+    for (int round = 0; round < 4; round++) begin
+      u_axi.error_percent = 30;
+      for (int i = 0; i < 16; i++)
+        send_line(random_line(), random_be(), i % 5 == 0);
+      send_dropped(1, 0);
+      wait_quiet();
+      u_axi.error_percent = 0;
+      cfg_cycles(30);
+      expect_reg(REG_LINES, 32'(aw_since_reset), '1, "lines_count");
+      core_reset_after(0.0, 0);
+      cfg_cycles($urandom_range(5, 1));
+      cfg_reset_after(0.0, 0);
+      cfg_reset_after(40.0, 1);
+      cfg_cycles(4);
+      expect_reg(REG_LINES,        0, '1,            "status_cleared_in_core_reset");
+      expect_reg(REG_DROPPED,      0, '1,            "status_cleared_in_core_reset");
+      expect_reg(REG_BRESP_ERRORS, 0, '1,            "status_cleared_in_core_reset");
+      expect_reg(REG_STATUS,       0, 32'hffff_fffe, "status_cleared_in_core_reset");
+      core_reset_after(0.0, 1);
+      wait_ready();
+      cycles(50);
+    end
+
+    // Core resets shorter than the minimum, with the register port idle. Each
+    // still gives the core the four cycles that it needs. The reload request is
+    // held from the end of the reset until a transfer lands, so tl_ready returns
+    // with the registers as programmed even when the cfg side never sees the
+    // reset.
+    set_config(32'h0000_0061, 32'd48);
+    for (int round = 0; round < 16; round++) begin
+      line_t line = random_line();
+      cycles($urandom_range(60, 5));
+      pulse_resets(1, 0, 4.0 + real'(round % 2));
+      wait_ready();
+      send_line(line, 64'h0000_0000_0000_00ff, 0);
+      send_line(line, 64'h0000_0000_0000_ff00, 0);
+      wait_quiet();
+      check(model.pairs[model.pairs.size() - 1].size == 1 && model.pairs[model.pairs.size() - 2].size == 1 &&
+            model.pairs[model.pairs.size() - 1].id == 6,
+            "short_core_reset_reload", "after a short core reset the core does not use CTRL 00000061");
     end
     set_config(CTRL_DEFAULT, TIMEOUT_DEFAULT);
   endtask
