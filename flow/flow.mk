@@ -119,15 +119,15 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 
 # The ECO repairs what the extracted parasitics still show, and passes the
 # database on unchanged when nothing misses.
-# Up to three rounds of swaps, each picked in one session and applied in
+# Up to two rounds of swaps, each picked in one session and applied in
 # another; the last pick only reports.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
-	for round in 1 2 3 4; do \
+	for round in 1 2 3; do \
 	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_pick_$$round.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/9_eco_pick_$$round.log; exit 1; }; \
-	  if [ $$round -eq 4 ] || [ ! -s $(FLOW_OUT)/eco_picks_$$round.txt ]; then break; fi; \
+	  if [ $$round -eq 3 ] || [ ! -s $(FLOW_OUT)/eco_picks_$$round.txt ]; then break; fi; \
 	  ECO_STEP=apply ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_apply_$$round.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/9_eco_apply_$$round.log; exit 1; }; \
 	done
