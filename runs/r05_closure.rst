@@ -84,3 +84,49 @@ A pick of clock drivers was tried as well: the four leaf buffers whose flops
 saw more than 70 ps of clock slew at SS went to SLVT, and the worst slew moved
 only from 119.3 to 116.6 ps, since the wire sets the edge there. The stage
 keeps no such swap.
+
+5 Run K1, clean rebuild
+=======================
+
+Run K1 is ``make signoff`` in a fresh clone at commit 4279a22 with an empty
+build folder, eight threads. Later commits changed no input of its stages up
+to routing. The stages read:
+
+=============  ================  ===========================================
+Stage          Time (UTC)        Result
+=============  ================  ===========================================
+synthesis      06:15             48,124 cells, 12,499 flops, 193 clock gates
+placement      06:24             51,797 instances, 16 chains
+repair         06:26             52.0% utilization, WNS +3.7 ps (ideal clocks)
+clock tree     06:39             65,507 instances, setup +26.0 ps, hold
+                                 +14.1 ps; padding 7 buffers, arrivals
+                                 378-470 to 415-469 ps
+global route   07:36             no overflow, 677,496 um; setup +6.7 ps,
+                                 hold +15.0 ps (flow estimates)
+=============  ================  ===========================================
+
+The own clock-tree check on the tree database, with parasitics from
+placement, read 70.9 ps of skew at SS (insertion 419 to 490 ps). An early
+sign-off on the global-route database passed sdc, constrained and
+exceptions, with the scan removal exception in place. Setup repair after the
+tree started at -94 ps with 269 endpoints and ended at +28 ps. Hold repair
+inserted 6,767 buffers for the 15 ps margin, against 3,672 at 2 ps in run C4,
+and global routing needed 15% more wire than run R1 (677,496 against
+585,852 um).
+
+Detailed routing converged more slowly than in run R1:
+
+=========  ==========
+Iteration  Markers
+=========  ==========
+0          37,246
+1           8,594
+2           6,254
+3           1,432
+4           1,087
+5             900 at 70% (10:52)
+=========  ==========
+
+The session ended with the run in its sixth pass (iteration 5), about 3 h 15 min after
+detailed routing began, so K1 reached no sign-off verdict. The extra hold
+buffers and wire are the likely cause of the slower convergence.

@@ -25,4 +25,5 @@ E1   2026-12-25 07:12  ECO on R1   +3.4          n/a       -8.0 (FF)    n/a     
 K1   2026-12-25 06:26  repair      +3.7          0         n/a          n/a       n/a  6,897 (synth)   r05: clean make signoff, kept
 K1   2026-12-25 06:39  clock tree  +26.0         n/a       +14.1        n/a       n/a  n/a             r05: skew 70.9 ps (estimate)
 K1   2026-12-25 07:36  global rt.  +6.7 (flow)   n/a       +15.0 (flow) 0         n/a  n/a             r05: 677,496 um, no overflow
+K1   2026-12-25 10:52  det. route  n/a           n/a       n/a          0         900  n/a             r05: sixth pass, no verdict this session
 ===  ================  ==========  ============  ========  ===========  ========  ===  ==============  ========================================

@@ -86,8 +86,10 @@ so far are flow estimates. They stay open until a sign-off run judges them:
 - `make signoff` from a clean checkout has not yet reached a verdict. Run K1
   started from an empty build folder at commit `4279a22` (every stage input
   is unchanged up to the current commit) and was in detailed routing, at
-  4,868 markers in its fourth pass, when this was written. Its global route
-  left no overflow.
+  900 markers in its sixth pass (37,246 after the first) at 10:52, when this
+  was written; the run ends with the session. Its global route left no
+  overflow, and the 6,767 hold buffers of the 15 ps margin and 15% more wire
+  than run R1 are the likely cause of the slow convergence (runs/r05).
 - The own clock-tree check reads 70.9 ps of skew at SS on the tree database
   of K1 with parasitics from placement; the routed figure is not measured.
 - The clock-pin slew at TT depends on leaf spread. Swapping the leaf drivers
