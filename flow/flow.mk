@@ -36,9 +36,10 @@ flow: flow-repair
 # Liberty copies
 # ------------------------------------------------------------------------------
 
-FLOW_LIB_GZ := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
-                 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_FF_nldm_211120 \
-                 INVBUF_$(vt)_FF_nldm_220122 OA_$(vt)_FF_nldm_211120 SIMPLE_$(vt)_FF_nldm_211120,asap7sc7p5t_$(group).lib))
+# SS and FF serve every stage; TT serves the ECO's picks of clock-pin slew.
+FLOW_LIB_GZ := $(foreach corner,SS FF TT,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
+                 INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120, \
+                 asap7sc7p5t_$(group).lib)))
 
 flow-lib: $(addprefix $(FLOW_OUT)/lib/,$(FLOW_LIB_GZ))
 
@@ -79,7 +80,8 @@ INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $
 INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_route     := $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl $(FLOW_SETUP) \
+                    constraints/wcb_func.sdc constraints/wcb_scan.sdc
 INPUTS_final     := $(FLOW_OUT)/9_eco.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_OUT)/synth.v
@@ -118,12 +120,19 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call flow_stage,flow/route.tcl,8_route)
 
 # The ECO repairs what the extracted parasitics still show, and passes the
-# database on unchanged when nothing misses.
-# Up to two rounds of swaps, each picked in one session and applied in
-# another; the last pick only reports.
-$(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum
+# database on unchanged when nothing misses. First a buffer round: hold cells
+# and copies of leaf drivers whose clock pins miss the slew limit, picked in
+# one session for each hold corner and mode and applied with a detailed route
+# of the changed nets. Then up to two rounds of threshold swaps, each picked
+# in one session and applied in another; the last pick only reports.
+$(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
+	for session in FF_func TT_func FF_scan TT_scan; do \
+	  ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
+	    > $(FLOW_LOGS)/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix_pick_$$session.log; exit 1; }; \
+	done
+	$(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix.log; exit 1; }
 	for round in 1 2 3; do \
 	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_pick_$$round.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/9_eco_pick_$$round.log; exit 1; }; \

@@ -1,0 +1,150 @@
+# ==============================================================================
+# eco_fix.tcl  Buffer ECO on the routed database: hold and clock-pin slew
+# ==============================================================================
+
+# Picks are made from extracted parasitics in sessions of their own (steps
+# hold_pick and clock_pick); this step, fix_apply, makes the edits without
+# parasitics loaded, legalizes the new cells with every other cell locked, and
+# routes again only the nets whose pins changed.
+#
+#  hold   ENDPOINT_PIN CELL    a delay cell ahead of one load pin
+#  clock  LEAF_NET SINK_PINS   a copy of the leaf's driver, fed from the same
+#                              parent net, for the far sinks of a leaf whose
+#                              clock-pin slew misses; latency stays one stage
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+read_db $out/9_eco_work.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+set block   [ord::get_db_block]
+set tech_db [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
+
+# Hold picks of the four sessions are merged per pin, keeping the largest
+# delay cell; clock picks come from the TT session in func mode.
+set picks {}
+set hold_cell [dict create]
+set cell_rank {HB1xp67_ASAP7_75t_L 1 HB2xp67_ASAP7_75t_L 2 HB3xp67_ASAP7_75t_L 3 HB4xp67_ASAP7_75t_L 4}
+foreach session {FF_func TT_func FF_scan TT_scan} {
+  set file $out/eco_fix_$session.txt
+  if {![file exists $file]} { error "ECO pick file $file missing" }
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    switch [lindex $line 0] {
+      hold {
+        lassign $line kind pin cell
+        if {![dict exists $hold_cell $pin] ||
+            [dict get $cell_rank $cell] > [dict get $cell_rank [dict get $hold_cell $pin]]} {
+          dict set hold_cell $pin $cell
+        }
+      }
+      clock { lappend picks $line }
+      default { error "ECO unparsed pick line in $file: $line" }
+    }
+  }
+  close $channel
+}
+dict for {pin cell} $hold_cell { lappend picks [list hold $pin $cell] }
+if {[llength $picks] == 0} {
+  puts "ECO fix: no picks"
+  exit
+}
+
+# The same global-route settings as the route stage
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# A pin by its timing name (from a report) or its database name
+proc eco_iterm {name} {
+  set iterm [$::block findITerm $name]
+  if {$iterm ne "NULL"} { return $iterm }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "ECO no pin $name" }
+  return [sta::sta_to_db_pin $pin]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set touched [dict create]
+set count_hold 0
+set count_clock 0
+
+foreach pick $picks {
+  set kind [lindex $pick 0]
+  if {$kind eq "hold"} {
+    lassign $pick kind pin_name cell
+    set iterm [eco_iterm $pin_name]
+    set net [$iterm getNet]
+    dict set touched [$net getName] 1
+    # The cell goes beside the pin, on the side of the driver.
+    lassign [$iterm getAvgXY] ok px py
+    set name eco_hold_$count_hold
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $pin_name] \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to the names it is given.
+    dict set touched [[[eco_iterm $pin_name] getNet] getName] 1
+    incr count_hold
+  } elseif {$kind eq "clock"} {
+    lassign $pick kind leaf_name sinks
+    set leaf [$block findNet $leaf_name]
+    if {$leaf eq "NULL"} { error "ECO no net $leaf_name" }
+    set driver [$leaf getFirstOutput]
+    set driver_inst [$driver getInst]
+    set parent [[$driver_inst findITerm A] getNet]
+    set xs 0; set ys 0
+    foreach sink $sinks {
+      set iterm [eco_iterm $sink]
+      lassign [$iterm getAvgXY] ok px py
+      set xs [expr {$xs + $px}]; set ys [expr {$ys + $py}]
+    }
+    set name eco_clk_$count_clock
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    $copy setLocation [expr {int($xs / [llength $sinks])}] [expr {int($ys / [llength $sinks])}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$leaf getNonDefaultRule] }
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $net
+    foreach sink $sinks {
+      set iterm [eco_iterm $sink]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach n [list $leaf_name [$parent getName] ${name}_net] { dict set touched $n 1 }
+    incr count_clock
+  } else {
+    error "ECO unknown pick: $pick"
+  }
+}
+
+# Legalize the new cells alone: every other placed cell is locked meanwhile.
+join_hazard_group
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+global_connect
+
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route \
+  -output_drc           $reports/eco_route_drc.rpt \
+  -droute_end_iter      64 \
+  -verbose              1
+write_db $out/9_eco_work.odb
+puts "ECO fix applied: $count_hold hold cells, $count_clock leaf copies, [dict size $touched] nets routed again"
+flow_record eco_fix "$count_hold hold cells, $count_clock leaf copies, [dict size $touched] nets routed again"
