@@ -23,11 +23,11 @@ set tech_db [ord::get_db]
 set dbu     [$block getDbUnitsPerMicron]
 
 # Hold picks of the four sessions are merged per pin, keeping the largest
-# delay cell; clock picks come from the TT session in func mode.
+# delay cell; clock picks come from the clock session at TT.
 set picks {}
 set hold_cell [dict create]
 set cell_rank {HB1xp67_ASAP7_75t_L 1 HB2xp67_ASAP7_75t_L 2 HB3xp67_ASAP7_75t_L 3 HB4xp67_ASAP7_75t_L 4}
-foreach session {FF_func TT_func FF_scan TT_scan} {
+foreach session {FF_func TT_func FF_scan TT_scan TT_clock} {
   set file $out/eco_fix_$session.txt
   if {![file exists $file]} { error "ECO pick file $file missing" }
   set channel [open $file]

@@ -5,8 +5,9 @@
 # One session for each corner and mode, as sign-off times them: ECO_CORNER is
 # FF or TT (the hold corner), always with SS for the setup guard; ECO_MODE is
 # func or scan. The first session (FF, func) extracts and writes the SPEF that
-# the others read. Clock-pin slew is picked at TT in func mode, where the
-# specification sets its limit.
+# the others read. Clock-pin slew is picked in a session of its own, ECO_MODE
+# clock, with the func constraints and TT alone loaded, since a pin's slew
+# property gives the worst over every loaded corner.
 #
 # Output: $out/eco_fix_<corner>_<mode>.txt, one pick a line (see eco_fix.tcl).
 
@@ -23,9 +24,10 @@ set started  [clock seconds]
 set hold_target_ps  1.5
 set clock_slew_ps  54.0
 
-define_corners hold slow
+set scenes [expr {$mode eq "clock" ? [list hold $corner] : [list hold $corner slow SS]}]
+define_corners {*}[dict keys $scenes]
 source $platform/liberty_suppressions.tcl
-foreach {scene tag} [list hold $corner slow SS] {
+foreach {scene tag} $scenes {
   foreach vt {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
       read_liberty -corner $scene $::env(FLOW_LIB)/asap7sc7p5t_[format $group $vt $tag].lib
@@ -37,7 +39,7 @@ foreach {scene tag} [list hold $corner slow SS] {
 }
 read_db $out/9_eco_work.odb
 set ::clock_tree_built 1
-set ::env(FLOW_SDC) constraints/wcb_$mode.sdc
+set ::env(FLOW_SDC) constraints/wcb_[expr {$mode eq "scan" ? "scan" : "func"}].sdc
 source flow/constraints.tcl
 
 set spef $out/eco_fix.spef
@@ -46,8 +48,7 @@ if {$corner eq "FF" && $mode eq "func"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 }
-read_spef -corner hold $spef
-read_spef -corner slow $spef
+foreach scene [dict keys $scenes] { read_spef -corner $scene $spef }
 
 set picks [open $out/eco_fix_${corner}_$mode.txt w]
 
@@ -64,11 +65,12 @@ set hold_cells {
   HB4xp67_ASAP7_75t_L {FF 30 TT 40 SS 55}
 }
 
+set hold_picks 0
+set hold_skipped 0
+if {$mode ne "clock"} {
 set report $reports/eco_fix_hold_${corner}_$mode.rpt
 report_checks -path_delay min -corner hold -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max [expr {$hold_target_ps - 1e-3}] -format end -digits 2 > $report
-set hold_picks 0
-set hold_skipped 0
 set channel [open $report]
 while {[gets $channel line] >= 0} {
   if {![regexp {^(\S+)\s+\(\S+\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> pin required arrival slack]} continue
@@ -88,6 +90,7 @@ while {[gets $channel line] >= 0} {
   incr hold_picks
 }
 close $channel
+}
 puts "ECO $corner $mode: $hold_picks hold picks, $hold_skipped skipped for setup"
 
 # ------------------------------------------------------------------------------
@@ -95,7 +98,7 @@ puts "ECO $corner $mode: $hold_picks hold picks, $hold_skipped skipped for setup
 # ------------------------------------------------------------------------------
 
 set clock_picks 0
-if {$corner eq "TT" && $mode eq "func"} {
+if {$mode eq "clock"} {
   set block [ord::get_db_block]
   set bad [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -112,19 +115,45 @@ if {$corner eq "TT" && $mode eq "func"} {
       continue
     }
     lassign [$driver getAvgXY] ok dx dy
-    # The far half of the sinks, by distance from the driver, moves to the copy.
+    set worst 0.0
+    foreach pin_name $over { set worst [expr {max($worst, [get_property [get_pins $pin_name] slew_max])}] }
+    # The sinks are cut into groups along the longer side of the leaf, one
+    # group for each 45 ps of the worst slew. The group nearest the driver
+    # stays; each other group gets a copy of the driver at its centre.
+    set groups [expr {max(2, int(ceil($worst / 45.0)))}]
     set sinks {}
+    set xs {}; set ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] ok x y
-      lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend sinks [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend xs $x; lappend ys $y
     }
-    set sinks [lsort -real -index 0 $sinks]
-    set keep [expr {[llength $sinks] / 2}]
-    set moved {}
-    foreach sink [lrange $sinks $keep end] { lappend moved [lindex $sink 1] }
-    puts $picks [list clock $net_name $moved]
-    puts "ECO clock leaf $net_name: [llength $over] pins over $clock_slew_ps ps, [llength $moved] of [llength $sinks] sinks move"
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set parts {}
+    for {set i 0} {$i < [llength $sinks]} {incr i $size} {
+      lappend parts [lrange $sinks $i [expr {$i + $size - 1}]]
+    }
+    set nearest -1
+    set best 1e30
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+      set cx 0.0; set cy 0.0
+      foreach sink [lindex $parts $i] { set cx [expr {$cx + [lindex $sink 0]}]; set cy [expr {$cy + [lindex $sink 1]}] }
+      set n [llength [lindex $parts $i]]
+      set d [expr {abs($cx / $n - $dx) + abs($cy / $n - $dy)}]
+      if {$d < $best} { set best $d; set nearest $i }
+    }
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+      if {$i == $nearest} continue
+      set moved {}
+      foreach sink [lindex $parts $i] { lappend moved [lindex $sink 2] }
+      puts $picks [list clock $net_name $moved]
+    }
+    puts [format "ECO clock leaf %s: %d pins over %.0f ps, worst %.1f ps, %d sinks in %d groups" \
+      $net_name [llength $over] $clock_slew_ps $worst [llength $sinks] [llength $parts]]
     incr clock_picks
   }
 }

@@ -128,7 +128,7 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
-	for session in FF_func TT_func FF_scan TT_scan; do \
+	for session in FF_func TT_func FF_scan TT_scan TT_clock; do \
 	  ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
 	    > $(FLOW_LOGS)/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix_pick_$$session.log; exit 1; }; \
 	done
