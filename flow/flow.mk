@@ -10,6 +10,9 @@ FLOW_OUT      ?= build/flow
 FLOW_DESIGN   ?= design.json
 FLOW_SDC      ?= constraints/wcb_func.sdc
 FLOW_THREADS  ?= 8
+# 1 adds the buffer round (hold cells, leaf-driver copies and their detailed
+# route) to the ECO stage; 0 keeps the threshold swaps alone.
+ECO_FIX       ?= 0
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_OUT FLOW_DESIGN FLOW_SDC FLOW_THREADS
@@ -81,7 +84,7 @@ INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW
 INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_route     := $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl $(FLOW_SETUP) \
-                    constraints/wcb_func.sdc constraints/wcb_scan.sdc
+                    constraints/wcb_func.sdc constraints/wcb_scan.sdc $(FLOW_STAMPS)/eco_fix.setting
 INPUTS_final     := $(FLOW_OUT)/9_eco.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_OUT)/synth.v
@@ -91,7 +94,13 @@ $(FLOW_STAMPS)/place.sum: $(FLOW_OUT)/4_scan.odb
 $(FLOW_STAMPS)/repair.sum: $(FLOW_OUT)/5_place.odb
 $(FLOW_STAMPS)/cts.sum: $(FLOW_OUT)/6_repair.odb
 $(FLOW_STAMPS)/route.sum: $(FLOW_OUT)/7_cts.odb
-$(FLOW_STAMPS)/eco.sum: $(FLOW_OUT)/8_route.odb
+$(FLOW_STAMPS)/eco.sum: $(FLOW_OUT)/8_route.odb $(FLOW_STAMPS)/eco_fix.setting
+
+# The ECO setting is an input of its stage like a file.
+$(FLOW_STAMPS)/eco_fix.setting: FORCE
+	@mkdir -p $(@D)
+	@echo "ECO_FIX=$(ECO_FIX)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(FLOW_STAMPS)/final.sum: $(FLOW_OUT)/9_eco.odb
 
 $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.sum | flow-lib
@@ -120,19 +129,22 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call flow_stage,flow/route.tcl,8_route)
 
 # The ECO repairs what the extracted parasitics still show, and passes the
-# database on unchanged when nothing misses. First a buffer round: hold cells
-# and copies of leaf drivers whose clock pins miss the slew limit, picked in
-# one session for each hold corner and mode and applied with a detailed route
-# of the changed nets. Then up to two rounds of threshold swaps, each picked
-# in one session and applied in another; the last pick only reports.
+# database on unchanged when nothing misses. With ECO_FIX=1 it starts with a
+# buffer round: hold cells and copies of leaf drivers whose clock pins miss
+# the slew limit, picked in one session for each hold corner and mode and
+# applied with a detailed route of the changed nets. Then up to two rounds of
+# threshold swaps, each picked in one session and applied in another; the
+# last pick only reports.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
-	for session in FF_func TT_func FF_scan TT_scan TT_clock; do \
-	  ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
-	    > $(FLOW_LOGS)/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix_pick_$$session.log; exit 1; }; \
-	done
-	$(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix.log; exit 1; }
+	if [ "$(ECO_FIX)" = 1 ]; then \
+	  for session in FF_func TT_func FF_scan TT_scan TT_clock; do \
+	    ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
+	      > $(FLOW_LOGS)/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix_pick_$$session.log; exit 1; }; \
+	  done; \
+	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix.log; exit 1; }; \
+	fi
 	for round in 1 2 3; do \
 	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_pick_$$round.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/9_eco_pick_$$round.log; exit 1; }; \
