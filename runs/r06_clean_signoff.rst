@@ -11,21 +11,33 @@ global-route database ``8_groute.odb``. The run was resumed there on
 2026-12-25 at 11:07 with the same detailed-route command as
 ``flow/route.tcl`` at commit 4279a22, read from that database, at 12 threads
 instead of 8 (every other stage of K1 ran at 8). The stage checksums of K1
-still matched every input, so ``make signoff`` then went on from the routed
-database at the latest commit without redoing any earlier stage.
+still matched every input, so ``make signoff`` could go on from the routed
+database without redoing any earlier stage.
 
-The resumed passes gave the same marker counts as the first attempt at 8
-threads:
+The resumed passes repeated the marker counts of the first attempt at 8
+threads, and then went on:
 
-=========  ===========  ==========================
-Iteration  Markers      Time of the pass (12 thr.)
-=========  ===========  ==========================
-0          37,246       @ITER0@
-1           8,594       @ITER1@
-2           6,254       @ITER2@
-3           1,432       @ITER3@
-@DRTREST@
-=========  ===========  ==========================
+=========  ===========  ===========  ================
+Iteration  Markers      Elapsed      CPU
+=========  ===========  ===========  ================
+0          37,246       26 min 51 s  5 h 09 min
+1           8,594       40 min 44 s  7 h 27 min (K2 ran beside it)
+2           6,254       28 min 09 s  5 h 18 min
+3           1,432       23 min 52 s  3 h 10 min
+4           1,087       17 min 08 s  1 h 21 min
+5             814       15 min 26 s  45 min
+6             670       19 min 11 s  38 min
+7             623       17 min 11 s  30 min
+8             588       13 min 11 s  26 min
+=========  ===========  ===========  ================
+
+From the sixth pass on, each pass removed 5 to 18% of the markers in 13 to 19
+minutes, and used two to three of the twelve threads. At that rate the
+router's 64 passes would not end in this session, so the run was stopped at
+14:36, in its tenth pass, about 3 h 25 min after it was resumed. Run R1 had
+gone from 1,948 markers to 43 in one pass and ended clean after 1 h 43 min.
+The router holds 21.5 GB through the passes and peaked at 26.2 GB, so a
+second detailed route cannot run beside it on this machine.
 
 2 A second start of the same commit
 ===================================
@@ -76,9 +88,79 @@ On the routed database of run R1 the pick sessions read the same figures as
 sign-off F1 (44 hold endpoints below zero and -7.95 ps at FF, against -8.0 ps;
 68 clock pins over 60 ps and 116.1 ps at TT, against 68 and 116.09 ps). They
 picked 138 hold cells and 11 leaves (12 copies); legalization and global
-routing passed there. Detailed routing of the ECO was first run on K1.
+routing passed there. Its detailed route has not run yet: the round is off by
+default (``ECO_FIX=0``) until it has, and run K1 did not use it.
 
-4 ECO and sign-off of K1
-========================
+4 Bounded detailed routing and sign-off run F2
+==============================================
 
-@ECO@
+To reach a verdict in the session, K1 was resumed a second time from
+``8_groute.odb`` at 14:37, with the same detailed-route command bounded at
+iteration 2 (three passes) and 14 threads. It wrote ``8_route.odb`` at 15:43
+with 6,254 markers, the count of the same pass before. ``make signoff
+SIGNOFF_ARGS=--record`` then ran at commit 6fdc381 from that database; every
+earlier stage kept its checksum.
+
+The router's marker report (``route_drc.rpt``) places the markers at the
+macros: 826 and 383 in the 10 um squares at x 70 to 80 um, y 20 to 40 um, the
+channel between the line-macro columns at x 66 and x 76 um, whose pins face
+west on M4, and 315, 236 and 176 at x 50 to 60 um, y 40 to 70 um, west of
+line macro 0. VSS and VDD are named in 855 of them, so the M5 straps that the
+macro grids put over the macros meet the pin-access wires at the pin edges.
+Cell density per 10 um square is highest along the west edge (76 to 90% of
+the area, x 0 to 20 um), but the markers there are fewer (up to 124).
+
+ECO stage (threshold swaps only, flow estimates with extracted parasitics):
+
+=====  ============  ===========  =============
+Round  Setup (SS)    Hold (FF)    Swaps
+=====  ============  ===========  =============
+1      -31.8 ps      -10.0 ps     364 for setup
+2      -21.8 ps      -10.0 ps     142 for setup
+3      -21.8 ps      -10.0 ps     report only
+=====  ============  ===========  =============
+
+Sign-off run F2 (``signoff run signoff/wcb.toml -j 10 --record``, 2026-12-25
+15:50 to 16:17) gave SIGNOFF FAIL: 19 checks passed; rtl, routing, ir, drc,
+lvs and record failed; slack, clocks and electrical stayed open. ir and
+record failed only because their pending rows no longer matched a miss:
+
+==========  ================================================================
+Check       F2
+==========  ================================================================
+ir          passes: 1.79% on VDD and 1.56% on VSS (F1: 6.93% and 7.19%)
+slack       setup -7.9 ps at SS on 3 endpoints (F1: -23.9 ps on 40); hold
+            passes at every corner and mode, +5.2 ps at FF (F1: -8.0 ps)
+clocks      clock-pin slew at TT 344.8 ps on 1,027 pins; port skew 65.0 ps
+            at SS on 2 registers
+electrical  slew over 320 ps on 32 pins at SS, worst 354 ps
+routing     5,542 rule violations and 796 shorts, no open
+drc         11 rules, 192 markers
+lvs         346 shorts
+rtl         76 of 11,224 registers differ, 16 macro inputs undecided
+record      runs/signoff.csv written, 22 figures
+==========  ================================================================
+
+The worst clock pins of F2, u_slot_ctl.line_q[0][729] to [756] (344.8 ps at
+TT), already read 342 to 353 ps at TT on the global-route database, with
+parasitics from global routing, in a probe that also warned of missing
+routes to many pins; with parasitics from placement the worst clock pin of
+the same database read 97.4 ps and 244 pins read over 60 ps. So the largest
+clock slews, and with them the electrical misses and the own check's skew of
+181.0 ps at SS, come from how those nets were routed, not from the tree's
+structure alone. The routed figure of the tree is not yet measured on a
+converged route.
+
+The rtl check is new in F2: F1 passed it on the netlist of R1. The netlist
+now names u_slot_ctl.line_q as line_q[0][n] and line_q[1][n], and 1,279
+registers of the RTL find no partner. The bench, gatesim (20 of 20) and
+equiv (6 of 6) pass on the same netlist. The cause is not yet found.
+
+5 What the next run needs
+=========================
+
+* Detailed routing that converges: the macro straps must stay clear of the
+  pin edges, and the channels between the macro columns need room for the
+  pin-access wires, judged at the first router pass.
+* The buffer ECO's detailed route, run once on a routed database.
+* The rtl check's unmatched registers of u_slot_ctl.line_q.

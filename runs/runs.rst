@@ -7,23 +7,28 @@ reached and its figures at that stage. Setup and hold are worst slacks at the
 slow and fast corners with 5% derates. A record of each run that decided
 something stands beside this table.
 
-===  ================  ==========  ============  ========  ===========  ========  ===  ==============  ========================================
-Run  Date (UTC)        Stage       Setup (ps)    TNS (ps)  Hold (ps)    Overflow  DRC  Cell area um2   Record and outcome
-===  ================  ==========  ============  ========  ===========  ========  ===  ==============  ========================================
-S1   2026-12-24 23:47  synthesis   n/a           n/a       n/a          n/a       n/a  8,653 (64 sl.)  r01: 62,583 cells at 64 slots, over plan
-S2   2026-12-25 00:12  synthesis   n/a           n/a       n/a          n/a       n/a  6,894           r01: 56 slots, 49,306 cells, chosen
-P1   2026-12-25 01:30  repair      -32.2         -784.6    n/a          n/a       n/a  7,014 (synth)   r02: placement kept
-C1   2026-12-25 01:49  clock tree  +0.07         0         -156.1       n/a       n/a  n/a             r03: macro leaves 250 ps late, DPL-0036
-C2   2026-12-25 02:01  clock tree  n/a           n/a       -53.4        n/a       n/a  n/a             r03: buffer per macro, RSZ-0060
-C3   2026-12-25 02:12  clock tree  +0.82         0         -27.9        n/a       n/a  n/a             r03: macro branch, RSZ-0060
-C4   2026-12-25 02:18  clock tree  -0.3          n/a       -0.9         n/a       n/a  n/a             r03: HB cells for hold, kept
-R1   2026-12-25 02:38  global rt.  +0.08 (flow)  0         +2.0 (flow)  0         n/a  9,176           r04: no overflow on any layer
-R1   2026-12-25 04:25  det. route  -23.9 (flow)  n/a       n/a          0         0    9,176           r04: converged in 1 h 43 min
-F1   2026-12-25 04:30  sign-off    -23.9         -191      -8.0 (FF)    0         0    9,176           r04: 15 checks pass, 5 open
-X1   2026-12-25 06:25  clock tree  -344.6        n/a       n/a          n/a       n/a  6,897           r05: outline from netlist, repair stalled
-E1   2026-12-25 07:12  ECO on R1   +3.4          n/a       -8.0 (FF)    n/a       n/a  9,176           r05: 227 threshold swaps
-K1   2026-12-25 06:26  repair      +3.7          0         n/a          n/a       n/a  6,897 (synth)   r05: clean make signoff, kept
-K1   2026-12-25 06:39  clock tree  +26.0         n/a       +14.1        n/a       n/a  n/a             r05: skew 70.9 ps (estimate)
-K1   2026-12-25 07:36  global rt.  +6.7 (flow)   n/a       +15.0 (flow) 0         n/a  n/a             r05: 677,496 um, no overflow
-K1   2026-12-25 10:52  det. route  n/a           n/a       n/a          0         900  n/a             r05: sixth pass, no verdict this session
-===  ================  ==========  ============  ========  ===========  ========  ===  ==============  ========================================
+===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================
+Run  Date (UTC)        Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC   Cell area um2   Record and outcome
+===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================
+S1   2026-12-24 23:47  synthesis   n/a           n/a       n/a           n/a       n/a   8,653 (64 sl.)  r01: 62,583 cells at 64 slots, over plan
+S2   2026-12-25 00:12  synthesis   n/a           n/a       n/a           n/a       n/a   6,894           r01: 56 slots, 49,306 cells, chosen
+P1   2026-12-25 01:30  repair      -32.2         -784.6    n/a           n/a       n/a   7,014 (synth)   r02: placement kept
+C1   2026-12-25 01:49  clock tree  +0.07         0         -156.1        n/a       n/a   n/a             r03: macro leaves 250 ps late, DPL-0036
+C2   2026-12-25 02:01  clock tree  n/a           n/a       -53.4         n/a       n/a   n/a             r03: buffer per macro, RSZ-0060
+C3   2026-12-25 02:12  clock tree  +0.82         0         -27.9         n/a       n/a   n/a             r03: macro branch, RSZ-0060
+C4   2026-12-25 02:18  clock tree  -0.3          n/a       -0.9          n/a       n/a   n/a             r03: HB cells for hold, kept
+R1   2026-12-25 02:38  global rt.  +0.08 (flow)  0         +2.0 (flow)   0         n/a   9,176           r04: no overflow on any layer
+R1   2026-12-25 04:25  det. route  -23.9 (flow)  n/a       n/a           0         0     9,176           r04: converged in 1 h 43 min
+F1   2026-12-25 04:30  sign-off    -23.9         -191      -8.0 (FF)     0         0     9,176           r04: 15 checks pass, 5 open
+X1   2026-12-25 06:25  clock tree  -344.6        n/a       n/a           n/a       n/a   6,897           r05: outline from netlist, repair stalled
+E1   2026-12-25 07:12  ECO on R1   +3.4          n/a       -8.0 (FF)     n/a       n/a   9,176           r05: 227 threshold swaps
+K1   2026-12-25 06:26  repair      +3.7          0         n/a           n/a       n/a   6,897 (synth)   r05: clean make signoff, kept
+K1   2026-12-25 06:39  clock tree  +26.0         n/a       +14.1         n/a       n/a   n/a             r05: skew 70.9 ps (estimate)
+K1   2026-12-25 07:36  global rt.  +6.7 (flow)   n/a       +15.0 (flow)  0         n/a   n/a             r05: 677,496 um, no overflow
+K1   2026-12-25 10:52  det. route  n/a           n/a       n/a           0         900   n/a             r05: sixth pass, no verdict this session
+K2   2026-12-25 12:01  clock tree  +18.0         n/a       -12.4         n/a       n/a   n/a             r06: same commit as K1, other placement
+K1   2026-12-25 14:36  det. route  n/a           n/a       n/a           0         588   n/a             r06: resumed, stopped in pass 10
+K1   2026-12-25 15:43  det. route  n/a           n/a       n/a           0         6254  n/a             r06: resumed, three passes
+K1   2026-12-25 15:48  ECO         -21.8 (flow)  n/a       -10.0 (flow)  n/a       n/a   n/a             r06: 506 threshold swaps
+F2   2026-12-25 16:17  sign-off    -7.9          -12.8     +5.2 (FF)     0         5542  9,699           r06: 19 pass; rtl, routing, drc, lvs fail
+===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================

@@ -10,18 +10,21 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the routed layout of run R1, made by `make flow-image`
-(`flow/image.tcl`, cut to 400 pixels). The hazard matrix fills the north;
-the tag banks and the three line-macro columns sit in the south, with the
-transaction-layer pins on the west edge and AXI on the east.
+The picture is the final layout of run K1, made by `make flow-image`
+(`flow/image.tcl`, cut to 400 pixels). Its detailed routing was stopped after
+three passes, so it still holds router markers. The hazard matrix fills the
+north; the tag banks and the three line-macro columns sit in the south, with
+the transaction-layer pins on the west edge and AXI on the east.
 
-**Status: not signed off.** The last whole sign-off run, F1, judged the
-routed database of run R1, built from the flow of commit `ff09bf6` (clock
-tree) and `229a12c` (final stage). The closure changes of runs/r05 (drain
-line read, macro power grids, clock balancing, repair margins, scan removal
-exception, threshold-swap ECO) came after it. Their clean rebuild, run K1
-(`make signoff` from an empty build folder), was in detailed routing when
-these figures were written, so no sign-off run judges them yet. Each row
+**Status: not signed off.** Sign-off run F2 (2026-12-25 16:17) is the first
+verdict of `make signoff SIGNOFF_ARGS=--record` from a clean checkout: run K1
+started from an empty build folder at commit `4279a22`, its detailed routing
+was resumed from its saved global-route database and bounded at three passes
+(runs/r06), and the ECO, final, GDS and sign-off stages ran at commit
+`6fdc381`, whose stage inputs up to routing are those of `4279a22`. The
+verdict is SIGNOFF FAIL: 19 checks pass; rtl, routing, drc and lvs fail;
+slack, clocks and electrical stay open; ir and record failed only because
+their pending rows no longer matched a miss, and are removed. Each row below
 names the run behind its figure. Open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -32,75 +35,73 @@ measured figure and the run that produced it. Runs are described in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F1 | met |
+| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F2 | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | same | met |
-| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F1 | met |
-| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,124 | flow synthesis of run K1 (49,141 in sign-off F1) | met |
+| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F2 | met |
+| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,111 | sign-off F2 `size` (48,124 in the flow's count) | met |
 | Placed setup slack at SS | within 50 ps of the period at placement | +3.7 ps | run K1 repair stage (runs/r05) | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | -23.9 ps (40 endpoints) in F1; +6.7 ps flow estimate at global route of K1 | sign-off F1 `slack`; run K1 | open |
-| Hold at FF and TT, 8 ps uncertainty | no negative slack | -8.0 ps FF, -2.8 ps TT in F1; +15.0 ps flow estimate at global route of K1 | sign-off F1 `slack`; run K1 | open |
-| Scan mode at 100 MHz | no negative slack | setup +785.7 ps; removal -120 ps at the reset synchronizers in F1, now excepted with the reset-bypass proof | sign-off F1 `slack`; early sign-off of K1 (`sdc`, `constrained`, `exceptions` pass) | open |
-| core_clk skew at registers | at most 80 ps | 127.6 ps SS, 83.2 ps FF on R1; 70.9 ps SS on the tree database of K1 (parasitics from placement) | own clock check | open |
-| Clock-pin slew (TT) | at most 60 ps | 116 ps on 68 pins | sign-off F1 `clocks` | open |
-| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 52.3 ps against 50 ps on 3 registers | sign-off F1 `sdc`, `clocks` | open |
-| Vt mix | SLVT at most 35% of cells | 8.3% | own Vt check on the routed database | met |
-| Flops behind clock gates | at least 92% | 98.5% | own clock check on the routed database | met |
-| Idle standard-cell power | at most 15% of full load | 2.0% (0.664 against 32.985 mW, TT) | own power check on the routed netlist of R1, race-free flop models | met on R1 |
-| Full-load power | none | 144.9 mW, of which 111.5 mW in the macros (estimate, typical-only macro views) | sign-off F1 `power` | recorded |
-| Static IR drop | 3% per rail, 3 mW per macro | 6.93% VDD, 7.19% VSS, at the tag banks in F1; 1.03% with the macro grids in the flow's own analysis of the placed database (7.50% with the old grid) | sign-off F1 `ir`; runs/r05 | open |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | -7.9 ps on 3 of 26,696 endpoints (-12.8 ps in all) | sign-off F2 `slack` | open |
+| Hold at FF and TT, 8 ps uncertainty | no negative slack | +5.2 ps FF, +11.7 ps TT, both modes | sign-off F2 `slack` | met |
+| Scan mode at 100 MHz | no negative slack | setup +832.5 ps, hold +5.2 ps, recovery +7.9 ns | sign-off F2 `slack` | met |
+| core_clk skew at registers | at most 80 ps | 181.0 ps SS, 158.1 ps FF on the unfinished routing of K1 | own clock check beside F2 | open |
+| Clock-pin slew (TT) | at most 60 ps | 344.8 ps on 1,027 of 12,499 pins, on the unfinished routing | sign-off F2 `clocks` | open |
+| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 65.0 ps at SS against 50 ps on 2 registers | sign-off F2 `sdc`, `clocks` | open |
+| Vt mix | SLVT at most 35% of cells | 9.5% | own Vt check on the final database of K1 | met |
+| Flops behind clock gates | at least 92% | 98.5% | own clock check on the final database of K1 | met |
+| Idle standard-cell power | at most 15% of full load | 2.0% (0.664 against 32.985 mW, TT) | own power check on the routed netlist of R1 | met on R1 |
+| Full-load power | none | 143.3 mW (estimate, typical-only macro views) | sign-off F2 `power` | recorded |
+| Static IR drop | 3% per rail, 3 mW per macro | 1.79% VDD, 1.56% VSS | sign-off F2 `ir` | met |
 | Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 46.0% | floorplan check in CI | met |
-| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F1 `routing` | met |
-| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops | floorplan check; scan shift on the final netlist | met, see below |
-| Routing, DRC, LVS | no violation | 0 router violations, DRC 0 (27,406 markers in stock rules), LVS clean | sign-off F1 | met |
+| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F2 `routing` | met |
+| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check on K1 | met |
+| Routing, DRC, LVS | no violation | 5,542 routing violations and 796 shorts, 192 DRC markers, 346 LVS shorts, no open | sign-off F2 | open |
+| RTL against netlist | equal | 76 of 11,224 registers differ, 16 macro inputs undecided; outputs, clocks and resets equal | sign-off F2 `rtl` | open |
 
-Sign-off F1 is `signoff run signoff/wcb.toml` of 2026-12-25 04:30 on the
-routed database of run R1 (verdict SIGNOFF FAIL before its pending rows were
-pruned, 15 checks passed).
+Sign-off F2 is `signoff run signoff/wcb.toml -j 10 --record` of 2026-12-25
+15:50 to 16:17 on the final database of run K1, started by `make signoff`.
+Its figures are in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
-The block is not signed off. In sign-off F1 these checks pass: lock,
-design, bench, coverage (100% of lines, 99.6% of branches), mutants (28 of
-30, 18 of 20), gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, power, drc, lvs, corners, parasitics, sdc,
-constrained, exceptions and goals. Since then the bench catches every
-mutant of the seeded draw (30 of 30, 20 of 20 in control logic; coverage
-100% of lines, 99.6% of branches, run of 2026-12-25 08:30), and gatesim
-passes with the new bench on the netlist of R1. CI (`bash .ci/run`) passes
-from a fresh clone of commit `d9d1b2c` with an empty HOME (4 passed, 0
-failed): the sources checks with coverage and mutants, the flow to global
-placement, the early sign-off and the floorplan check.
+The block is not signed off. In sign-off F2 these checks pass: design,
+bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, power, corners, parasitics, sdc, constrained,
+exceptions and goals (lock, frozen, antenna, rebuilt, levels and faults do
+not apply); ir and record failed only on their stale pending rows, with
+every other item passing. Against F1, IR drop now meets its limit with the
+macro grids (1.79% against 6.93%), hold passes at every corner (+5.2 ps against -8.0 ps), and
+setup misses by 7.9 ps on 3 endpoints instead of 23.9 ps on 40. CI (`bash
+.ci/run`) passes from a fresh clone of commit `797a03a` with an empty HOME
+(4 passed, 0 failed): the sources checks with coverage and mutants, the flow
+to global placement, the early sign-off and the floorplan check.
 
-The closure changes answer each miss of F1 (runs/r05): the drain reads the
-line address with the one-hot grant, the macros get their own M5 to M7
-straps, the clock tree is padded to a 56 ps window, repair keeps 25 ps of
-setup and 15 ps of hold margin, the scan SDC drops the removal check at the
-bypassed synchronizer stages behind the own reset-bypass proof, and a
-scripted ECO swaps threshold flavours on the routed database. Their figures
-so far are flow estimates. They stay open until a sign-off run judges them:
+Open:
 
-- `slack`, `clocks`, `electrical` and `ir`, with the figures of F1 in
-  `signoff/pending`.
-- `record`: runs/signoff.csv is written by the first whole run with
-  `--record`.
-- `make signoff` from a clean checkout has not yet reached a verdict. Run K1
-  started from an empty build folder at commit `4279a22` (every stage input
-  is unchanged up to the current commit) and was in detailed routing, at
-  900 markers in its sixth pass (37,246 after the first) at 10:52, when this
-  was written; the run ends with the session. Its global route left no
-  overflow, and the 6,767 hold buffers of the 15 ps margin and 15% more wire
-  than run R1 are the likely cause of the slow convergence (runs/r05).
-- The own clock-tree check reads 70.9 ps of skew at SS on the tree database
-  of K1 with parasitics from placement; the routed figure is not measured.
-- The clock-pin slew at TT depends on leaf spread. Swapping the leaf drivers
-  to SLVT on R1 moved the worst slow-corner slew only from 119.3 to 116.6 ps,
-  so the ECO does not do it, and smaller leaves are the fix in the tree.
-- The own idle-power check now uses race-free flop models; on R1 the
-  workload and seven other bench runs pass on the netlist, and both resets
-  runs fail at their first check because the power shim's 50 ps port delays
-  move the outputs past the bench's sample point.
-- The ECO fixes setup only: hold paths hold no SLVT cell to swap, so hold
-  rests on the 15 ps margin of the flow.
+- Detailed routing does not converge on the layout of K1. The first attempt
+  went from 37,246 markers to 588 in nine passes, each of the last four
+  removing 5 to 18% in 13 to 19 minutes, and was stopped (runs/r06). The
+  router's marker report puts the markers at the macro pin edges, in the
+  channels between the macro columns and against the macro power straps.
+  Sign-off F2 ran on the routing stopped after three passes, so routing, drc
+  and lvs fail, and clock slew, electrical slew and skew read the detours of
+  the unfinished nets. The routed figures of the tree are not measured.
+- `rtl`: the netlist names u_slot_ctl.line_q as line_q[0][n] and
+  line_q[1][n] since the drain change, 1,279 RTL registers find no partner
+  and 76 registers' next states differ. F1 passed this check on the netlist
+  of R1. Bench, gatesim and equiv pass on the same netlist. The cause is not
+  yet found.
+- Setup misses by 7.9 ps at SS on u_lookup.s2_match_slot[0] to
+  u_hazard.ready_q[24]; the ECO's threshold swaps took the flow's figure
+  from -31.8 to -21.8 ps.
+- Port-register skew is 65.0 ps at SS on 2 of 2,576 registers.
+- The ECO stage has a buffer round for hold and clock-pin slew
+  (`ECO_FIX=1`). Its picks match sign-off F1's figures on the routed database
+  of R1 (runs/r06), but its detailed route has not run, so it is off by
+  default and K1 did not use it.
+- Two starts of the same commit at the same thread count placed the design
+  differently (runs/r06, run K2), so runs do not repeat exactly here.
+- The idle-power figure is from R1; the own check beside F2 was still
+  building its netlist simulation when these figures were written.
 - The two late changes (early close and the no-free-way flag) are not built,
   so `make handoff` writes the base revision only.
 - The pipeline model checks a variant of the lookup that differs from the
@@ -111,6 +112,9 @@ so far are flow estimates. They stay open until a sign-off run judges them:
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
+- Two runs stay out of the gate-level power run: both resets runs fail there
+  at their first check, because the power shim's 50 ps port delays move the
+  outputs past the bench's sample point.
 
 RTL freeze is declared with this outline: the die is 125.98 um by 174.69 um
 (22,008 um2), the core 121.66 um by 170.37 um, fixed in `flow/floorplan.tcl`.
@@ -146,7 +150,7 @@ only) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | `signoff run signoff/wcb.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-place` | synthesis to global placement |
-| `make flow-final` | the whole flow, with the threshold-swap ECO, to the final database, DEF, netlist and SPEF |
+| `make flow-final` | the whole flow, with the threshold-swap ECO (`ECO_FIX=1` adds the buffer round), to the final database, DEF, netlist and SPEF |
 | `make flow-gds` | the GDS |
 | `make signoff` | every stage, then the whole sign-off run and the project's own checks side by side (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of the base revision in build/handoff/base |
