@@ -149,24 +149,23 @@ bypass
 9 Results
 =========
 
-No final database exists yet, so the figures below come from earlier ones:
-the scan shift from the repaired placement of run P1 (2026-12-25 01:30), the
-X check from the RTL of 2026-12-25 03:20, and the rest from the clock-tree
-database of run C4 (2026-12-25 02:18) with parasitics estimated from
-placement. The power figures are from a gate-level run with the kit's flop
-models, which Verilator orders so that some captures see new data; the same
-binary fails another bench run, so they are not yet trusted.
+The figures below come from the own checks that ``make signoff`` ran beside
+sign-off run F2 (2026-12-25 16:17) on the final database, netlist and
+parasitics of run K1, whose detailed routing was stopped after three passes
+(runs/r06). The skew and slew figures read the unfinished routing of the
+clock nets.
 
 ===================  ==================  ==============================  ====================
 Check                Item                Limit                           Figure
 ===================  ==================  ==============================  ====================
 scan-shift           chain_0 to 15       delay equal to chain length     16 of 16, 147 to 824
 xcheck               control outputs     no unknown value after reset    0 unknown
-clock-tree           core_clk skew SS    80 ps, each corner and mode     115.0 ps (fails)
-clock-tree           core_clk skew FF    80 ps, each corner and mode     75.1 ps
-clock-tree           insertion delay     none                            360 to 475 ps (SS)
+clock-tree           core_clk skew SS    80 ps, each corner and mode     181.0 ps (fails)
+clock-tree           core_clk skew FF    80 ps, each corner and mode     158.1 ps (fails)
+clock-tree           insertion delay     none                            399 to 580 ps (SS)
 clock-tree           gated flops         at least 92%                    98.5%
-vt-mix               SLVT share          at most 35%                     8.2%
-idle-power           load power          none                            32.6 mW (TT)
-idle-power           idle power          at most 15% of load             0.66 mW, 2.0%
+vt-mix               SLVT share          at most 35%                     9.5%
+idle-power           load power          none                            31.4 mW (TT)
+idle-power           idle power          at most 15% of load             0.70 mW, 2.2%
+reset-bypass         scan_bypass         proof                           proved
 ===================  ==================  ==============================  ====================

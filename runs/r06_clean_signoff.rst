@@ -151,9 +151,11 @@ clock slews, and with them the electrical misses and the own check's skew of
 structure alone. The routed figure of the tree is not yet measured on a
 converged route.
 
-The rtl check is new in F2: F1 passed it on the netlist of R1. The netlist
-now names u_slot_ctl.line_q as line_q[0][n] and line_q[1][n], and 1,279
-registers of the RTL find no partner. The bench, gatesim (20 of 20) and
+The rtl check is new in F2: F1 passed it on the netlist of R1. The RTL
+declares u_slot_ctl.line_q as 56 entries of 38 bits, which the drain change
+now reads through a loop over every slot; the synthesized netlist names
+their flops line_q[0][n] and line_q[1][n] (R1's named them line_q[slot][bit]),
+and 1,279 registers of the RTL find no partner. The bench, gatesim (20 of 20) and
 equiv (6 of 6) pass on the same netlist. The cause is not yet found.
 
 5 What the next run needs

@@ -48,7 +48,7 @@ measured figure and the run that produced it. Runs are described in
 | Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 65.0 ps at SS against 50 ps on 2 registers | sign-off F2 `sdc`, `clocks` | open |
 | Vt mix | SLVT at most 35% of cells | 9.5% | own Vt check on the final database of K1 | met |
 | Flops behind clock gates | at least 92% | 98.5% | own clock check on the final database of K1 | met |
-| Idle standard-cell power | at most 15% of full load | 2.0% (0.664 against 32.985 mW, TT) | own power check on the routed netlist of R1 | met on R1 |
+| Idle standard-cell power | at most 15% of full load | 2.2% (0.702 against 31.393 mW, TT) | own power check on the final netlist of K1, beside F2 | met |
 | Full-load power | none | 143.3 mW (estimate, typical-only macro views) | sign-off F2 `power` | recorded |
 | Static IR drop | 3% per rail, 3 mW per macro | 1.79% VDD, 1.56% VSS | sign-off F2 `ir` | met |
 | Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 46.0% | floorplan check in CI | met |
@@ -67,7 +67,9 @@ The block is not signed off. In sign-off F2 these checks pass: design,
 bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
 placement, macros, grid, power, corners, parasitics, sdc, constrained,
 exceptions and goals (lock, frozen, antenna, rebuilt, levels and faults do
-not apply); ir and record failed only on their stale pending rows, with
+not apply). Of the own checks run beside it by `make signoff`, scan-shift,
+xcheck, vt-mix, idle-power and reset-bypass pass, and clock-tree fails on
+skew; ir and record failed only on their stale pending rows, with
 every other item passing. Against F1, IR drop now meets its limit with the
 macro grids (1.79% against 6.93%), hold passes at every corner (+5.2 ps against -8.0 ps), and
 setup misses by 7.9 ps on 3 endpoints instead of 23.9 ps on 40. CI (`bash
@@ -100,8 +102,6 @@ Open:
   default and K1 did not use it.
 - Two starts of the same commit at the same thread count placed the design
   differently (runs/r06, run K2), so runs do not repeat exactly here.
-- The idle-power figure is from R1; the own check beside F2 was still
-  building its netlist simulation when these figures were written.
 - The two late changes (early close and the no-free-way flag) are not built,
   so `make handoff` writes the base revision only.
 - The pipeline model checks a variant of the lookup that differs from the
