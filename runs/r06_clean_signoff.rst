@@ -101,14 +101,29 @@ with 6,254 markers, the count of the same pass before. ``make signoff
 SIGNOFF_ARGS=--record`` then ran at commit 6fdc381 from that database; every
 earlier stage kept its checksum.
 
-The router's marker report (``route_drc.rpt``) places the markers at the
-macros: 826 and 383 in the 10 um squares at x 70 to 80 um, y 20 to 40 um, the
-channel between the line-macro columns at x 66 and x 76 um, whose pins face
-west on M4, and 315, 236 and 176 at x 50 to 60 um, y 40 to 70 um, west of
-line macro 0. VSS and VDD are named in 855 of them, so the M5 straps that the
-macro grids put over the macros meet the pin-access wires at the pin edges.
-Cell density per 10 um square is highest along the west edge (76 to 90% of
-the area, x 0 to 20 um), but the markers there are fewer (up to 124).
+The router's marker report (``route_drc.rpt``) of those three passes, sorted
+by place against the macro outlines of the database:
+
+=====================================================  =======
+Region                                                 Markers
+=====================================================  =======
+channel between line columns 0 and 1 (x 66.7 to 76.7)  2,101
+hazard region, north of the macros                     1,660
+channel from the tag banks to line column 0 (x 44 to   1,385
+58)
+west of the tag banks (x under 22)                       383
+rest of the macro band                                   373
+channel between line columns 1 and 2 (x 85 to 95)        351
+over a macro                                               1
+=====================================================  =======
+
+The line macros' pins face west on M4, so the two busiest channels carry the
+pin wires of line columns 0 and 1 beside the logic placed in them. 1,768
+markers lie 2 to 5 um west of a macro edge and 56 within 2 um of it. VSS or
+VDD is named in 855 markers (237 of them 2 to 5 um west of a macro edge), so
+power shapes take part but are not the main cause. Cell density per 10 um
+square is highest along the west edge (76 to 90% of the area, x 0 to 20 um),
+where the markers are fewer.
 
 ECO stage (threshold swaps only, flow estimates with extracted parasitics):
 
@@ -141,6 +156,43 @@ rtl         76 of 11,224 registers differ, 16 macro inputs undecided
 record      runs/signoff.csv written, 22 figures
 ==========  ================================================================
 
+Console summary of F2 (excerpt, check lines and verdict as printed; the
+verdict line is wrapped here):
+
+::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  bench        14 of 14 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  crossings    7 of 7 items passed, 68 s
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  macros       11 of 11 items passed, 140 s
+    PASS  parasitics   3 of 3 items passed, 150 s
+    OPEN  electrical   7 of 13 items passed, 152 s
+    OPEN  slack        41 of 42 items passed, 154 s
+    PASS  corners      11 of 11 items passed, 157 s
+    FAIL  lvs          6 of 7 items passed, 189 s
+    PASS  power        4 of 4 items passed, 419 s
+    FAIL  ir           2 of 3 items passed, 567 s
+    PASS  gatesim      20 of 20 items passed, 632 s
+    FAIL  routing      4 of 38 items passed, 645 s
+    FAIL  drc          3 of 14 items passed, 664 s
+    PASS  mutants      2 of 2 items passed, 669 s
+    FAIL  rtl          4 of 6 items passed, 718 s
+    PASS  constrained  19 of 19 items passed, 1570 s
+    OPEN  clocks       12 of 16 items passed, 1570 s
+    PASS  exceptions   3 of 3 items passed, 1570 s
+    PASS  sdc          23 of 23 items passed, 1570 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL wcb (not signed off): 19 passed; failed: rtl, routing, ir,
+      drc, lvs, record; open: slack, clocks, electrical; not applicable:
+      lock, frozen, antenna, rebuilt, levels, faults
+
 The worst clock pins of F2, u_slot_ctl.line_q[0][729] to [756] (344.8 ps at
 TT), already read 342 to 353 ps at TT on the global-route database, with
 parasitics from global routing, in a probe that also warned of missing
@@ -161,8 +213,8 @@ equiv (6 of 6) pass on the same netlist. The cause is not yet found.
 5 What the next run needs
 =========================
 
-* Detailed routing that converges: the macro straps must stay clear of the
-  pin edges, and the channels between the macro columns need room for the
-  pin-access wires, judged at the first router pass.
+* Detailed routing that converges: the channels between the macro columns
+  (10 and 14 um now) need room for the macros' pin wires, and the markers of
+  the first router pass, sorted by region as above, judge each change.
 * The buffer ECO's detailed route, run once on a routed database.
 * The rtl check's unmatched registers of u_slot_ctl.line_q.

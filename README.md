@@ -82,8 +82,9 @@ Open:
 - Detailed routing does not converge on the layout of K1. The first attempt
   went from 37,246 markers to 588 in nine passes, each of the last four
   removing 5 to 18% in 13 to 19 minutes, and was stopped (runs/r06). The
-  router's marker report puts the markers at the macro pin edges, in the
-  channels between the macro columns and against the macro power straps.
+  router's marker report of the first three passes puts 56% of the markers
+  in the two channels west of line columns 0 and 1 (10 and 14 um wide),
+  which carry the macros' pin wires, and 27% in the hazard region.
   Sign-off F2 ran on the routing stopped after three passes, so routing, drc
   and lvs fail, and clock slew, electrical slew and skew read the detours of
   the unfinished nets. The routed figures of the tree are not measured.
