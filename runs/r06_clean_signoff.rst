@@ -210,7 +210,27 @@ their flops line_q[0][n] and line_q[1][n] (R1's named them line_q[slot][bit]),
 and 1,279 registers of the RTL find no partner. The bench, gatesim (20 of 20) and
 equiv (6 of 6) pass on the same netlist. The cause is not yet found.
 
-5 What the next run needs
+5 Trials after F2
+=================
+
+Two placements tried to keep logic out of the ten channels between
+horizontally neighbouring macros (gaps of 10 to 14 um, over the rows both
+macros span), in a scratch copy of ``flow/place.tcl`` that was not committed.
+Both started from K1's scan database at 8 threads.
+
+* Soft blockages over every channel: placement 52,441 instances, then the
+  repair stage read WNS -367.2 ps and TNS -433,172 ps at SS (K1: +3.7 ps),
+  since the logic that meets the macro pins was pushed out of reach. Judged
+  at placement and stopped in the clock-tree stage.
+* Blockages holding the channels to 40% of cells: the repair stage stopped
+  with DPL-0033, because 1,670 end-cap cells of the rows inside the
+  blockages failed the placed-in-rows check. Not judged.
+
+So the channels need more room (wider gaps between the macro columns,
+inside the frozen outline) or fewer wires through them, rather than an
+empty channel.
+
+6 What the next run needs
 =========================
 
 * Detailed routing that converges: the channels between the macro columns
