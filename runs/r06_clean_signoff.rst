@@ -88,8 +88,18 @@ On the routed database of run R1 the pick sessions read the same figures as
 sign-off F1 (44 hold endpoints below zero and -7.95 ps at FF, against -8.0 ps;
 68 clock pins over 60 ps and 116.1 ps at TT, against 68 and 116.09 ps). They
 picked 138 hold cells and 11 leaves (12 copies); legalization and global
-routing passed there. Its detailed route has not run yet: the round is off by
-default (``ECO_FIX=0``) until it has, and run K1 did not use it.
+routing passed there. The round is off by default (``ECO_FIX=0``), and run
+K1 did not use it.
+
+After F2 the whole round ran once on the routed database of R1 (clean, 0
+markers), at 6 threads, 16:30 to 18:04. The detailed route worked over the
+whole die in each pass, at 21 to 22 GB: 2,000 markers after the first pass
+(26 min; 456 M1 and 800 M2 spacing among them), 1,300 after the second (27
+min), and 1,277 at 90% of the third, when the router stopped with DRT-1231
+(no access point for u_hazard.g_dep_row[40].row_q[6]/SE, a pin on a net the
+ECO had not touched). The round is not usable as it stands: the nets whose
+pins lose access must lose their wires too before the route is run again,
+and the new cells' spacing to their neighbours must be looked at first.
 
 4 Bounded detailed routing and sign-off run F2
 ==============================================
@@ -236,5 +246,6 @@ empty channel.
 * Detailed routing that converges: the channels between the macro columns
   (10 and 14 um now) need room for the macros' pin wires, and the markers of
   the first router pass, sorted by region as above, judge each change.
-* The buffer ECO's detailed route, run once on a routed database.
+* The buffer ECO's detailed route: a retry after DRT-1231 with the failing
+  pins' nets unrouted, and the cause of its 2,000 first-pass markers.
 * The rtl check's unmatched registers of u_slot_ctl.line_q.

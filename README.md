@@ -98,9 +98,11 @@ Open:
   from -31.8 to -21.8 ps.
 - Port-register skew is 65.0 ps at SS on 2 of 2,576 registers.
 - The ECO stage has a buffer round for hold and clock-pin slew
-  (`ECO_FIX=1`). Its picks match sign-off F1's figures on the routed database
-  of R1 (runs/r06), but its detailed route has not run, so it is off by
-  default and K1 did not use it.
+  (`ECO_FIX=1`), off by default; K1 did not use it. Its picks match sign-off
+  F1's figures on the routed database of R1, but its detailed route there
+  reached 2,000 markers in the first pass and 1,277 in the third (about 26
+  minutes a pass) and then stopped with DRT-1231 on a pin of an untouched
+  net (runs/r06). It is not usable as it stands.
 - Two starts of the same commit at the same thread count placed the design
   differently (runs/r06, run K2), so runs do not repeat exactly here.
 - The two late changes (early close and the no-free-way flag) are not built,
