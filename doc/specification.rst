@@ -537,6 +537,14 @@ address for P2 with the one-hot    SS on 40 endpoints from u_drain.p1_slot_q
 grant (AND-OR over the 56 slots)   to u_drain.p2_line_q, through the encoder
 instead of the encoded slot        and the 56-way binary mux
 number
+Each slot's line address register  Sign-off run F2, check rtl: synthesis
+is declared in the slot's own      merged the 56 x 38 line address registers
+generate block (u_slot_ctl.        into two groups named line_q[0][n] and
+g_owner[s].line_r)                 line_q[1][n] behind two clock gates, so
+                                   1,279 RTL registers found no partner and
+                                   76 next states differed; the same leaves
+                                   gave the worst clock-pin slew (344.8 ps at
+                                   TT)
 =================================  ==========================================
 
 9.3 Placement
@@ -553,7 +561,9 @@ North band, centre    wcb_hazard in about 100 x 75 um, no data bus crossing it
 South band, west      wcb_ingress and wcb_lookup, with the four tag banks in a
                       2 x 2 group whose pins face the lookup logic
 South band, centre    The nine line macros in three columns of three, R0 or MY
-                      only, each with a 10 um logic channel on its pin side
+                      only; columns 0 and 1 face west, each with a 16 um logic
+                      channel on its pin side, and column 2 is mirrored back
+                      to back with column 1, its pins facing the east strip
 South band, east and  wcb_drain, the line address flops and the AXI drain
 east strip            buffer
 South edge, centre    wcb_csr and the clock entry
@@ -561,11 +571,13 @@ South edge, centre    wcb_csr and the clock entry
 
 A column of three line macros is 84 um high, or about 88 um with the gaps
 between macros, which sets the height of the south band below the 75 um
-hazard region. Each column is 8.36 um of macro plus its 10 um channel. The
-channel holds the column's input flops and hold buffers. Each macro has about
-142 inputs (data, mask, addresses and enables), so a column needs about 430
-hold buffers of 50 ps (estimate), well inside the 880 um2 of the channel at
-50% density.
+hazard region. Each column is 8.36 um of macro plus a 16 um channel on its pin
+side; column 2 shares the east strip with the drain. The channel holds the
+column's input flops and hold buffers. Each macro has about 142 inputs (data,
+mask, addresses and enables), so a column needs about 430 hold buffers of 50
+ps (estimate), well inside the 1,350 um2 of the channel at 50% density. The
+channels were 10 um wide up to run K1, whose detailed routing left 56% of its
+markers in the two channels west of columns 0 and 1 (runs/r06).
 
 The hazard region holds 3,864 um2 of cells in 7,500 um2, or 52%, and about
 55% with scan and hold buffers. A denser region costs the one loop that cannot

@@ -186,18 +186,25 @@ foreach name $tag_banks x [list $tag_west $tag_east $tag_west $tag_east] row {0 
 }
 set tag_group_end [expr {$tag_east + $tag_width}]
 
-# Line and bitmap banks, three columns of three, pins west on a 10 um channel.
-# Column 0 holds line banks 0 to 2 from the south, column 2 ends with the bitmap.
-set line_channel 10.0
-set line_start   [expr {$tag_group_end + 4.0}]
-set column_x {}
-for {set column 0} {$column < 3} {incr column} {
-  lappend column_x [expr {$line_start + $column * ($line_channel + $line_width) + $line_channel}]
+# Line and bitmap banks, three columns of three. Their pins are all on one
+# edge (M4), and the macros block M1 to M4, so each column needs a channel of
+# its own on its pin side. Columns 0 and 1 face west, each on a 16 um channel;
+# column 2 is mirrored and stands back to back with column 1, so that its pins
+# face the drain in the east strip. Column 0 holds line banks 0 to 2 from the
+# south, column 2 ends with the bitmap. Columns sit on a 0.216 um grid.
+set line_channel 16.0
+proc on_grid {x} {
+  return [expr {ceil($x / 0.216 - 1e-6) * 0.216}]
 }
+set column_x [list [on_grid [expr {$tag_group_end + $line_channel}]]]
+lappend column_x [on_grid [expr {[lindex $column_x 0] + $line_width + $line_channel}]]
+lappend column_x [on_grid [expr {[lindex $column_x 1] + $line_width}]]
+set column_orient {R0 R0 MY}
 foreach name $line_banks slot {0 1 2 3 4 5 6 7 8} {
-  set x [lindex $column_x [expr {$slot / 3}]]
+  set column [expr {$slot / 3}]
+  set x [lindex $column_x $column]
   set y [expr {$macro_base + ($slot % 3) * $line_height}]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $column_orient $column]
 }
 set line_end [expr {[lindex $column_x 2] + $line_width}]
 set line_top [expr {$macro_base + 3 * $line_height}]

@@ -13,7 +13,14 @@ source flow/constraints.tcl
 # ------------------------------------------------------------------------------
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The detailed router's markers crowd M2 and M3 (spacing and end-of-line keep
+# out next to pins), while M5 to M7 carried a quarter of their tracks or less
+# at global route (runs/r06). Lower layers are therefore derated more, so that
+# the global route lifts longer wires. Placement keeps its flat 0.25.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

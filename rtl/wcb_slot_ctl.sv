@@ -250,7 +250,10 @@ module wcb_slot_ctl #(
   logic [37:0]      line_q        [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_owner
-    logic owner_load;
+    logic        owner_load;
+    // Each slot's line address is a register of its own block, so that it
+    // keeps its slot's load enable and name through synthesis.
+    logic [37:0] line_r;
 
     assign owner_load       = alloc_hot[s] & tag_write;
     assign owner_valid_d[s] = (owner_valid_q[s] & ~(takeover & match_hot[s]) & ~free_hot[s]) | owner_load;
@@ -259,9 +262,11 @@ module wcb_slot_ctl #(
       if (owner_load) begin
         owner_bank_q[s]  <= s2_way_bank;
         owner_index_q[s] <= s2_way_index;
-        line_q[s]        <= s2_line;
+        line_r           <= s2_line;
       end
     end
+
+    assign line_q[s] = line_r;
   end
 
   always_ff @(posedge gclk) begin
