@@ -54,7 +54,10 @@ if {[llength $picks] == 0} {
 
 # The same global-route settings as the route stage
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
 # A pin by its timing name (from a report) or its database name
@@ -135,6 +138,57 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_connect
+
+# A new cell lands among routed wires. The signal nets of the cells beside it
+# (1 um either side, one row up and down) lose their wires too, so that their
+# pin access is made again around it; on the routed database of run R1 the
+# first pass otherwise left 2,000 markers, mostly M1 and M2 spacing.
+set reach [expr {round(1.0 * $dbu)}]
+set row   [expr {round(0.27 * $dbu)}]
+set neighbours 0
+set by_row [dict create]
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend by_row [expr {[[$inst getBBox] yMin] / $row}] $inst
+  if {![dict exists $before [$inst getName]]} { lappend new_insts $inst }
+}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]; set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $row}];   set y1 [expr {[$box yMax] + $row}]
+  set nearby {}
+  for {set r [expr {$y0 / $row - 1}]} {$r <= $y1 / $row} {incr r} {
+    if {[dict exists $by_row $r]} { lappend nearby {*}[dict get $by_row $r] }
+  }
+  foreach other $nearby {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr neighbours
+      }
+    }
+  }
+}
+puts "ECO fix: $neighbours nets of neighbouring cells routed again"
+
+# Pins that a previous attempt's detailed route left without an access point
+# (DRT-1231, written to eco_fix_access.txt by the make recipe): their nets
+# lose their wires as well.
+set access_file $out/eco_fix_access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set iterm [eco_iterm [string trim $line]]
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+  close $channel
+}
 
 dict for {name _} $touched {
   set net [$block findNet $name]

@@ -132,9 +132,11 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 # database on unchanged when nothing misses. With ECO_FIX=1 it starts with a
 # buffer round: hold cells and copies of leaf drivers whose clock pins miss
 # the slew limit, picked in one session for each hold corner and mode and
-# applied with a detailed route of the changed nets. Then up to two rounds of
-# threshold swaps, each picked in one session and applied in another; the
-# last pick only reports.
+# applied with a detailed route of the changed nets. Where that route stops
+# with DRT-1231 (a pin left without an access point), the pins are listed and
+# the round starts again with their nets unrouted too, up to three attempts.
+# Then up to two rounds of threshold swaps, each picked in one session and
+# applied in another; the last pick only reports.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
@@ -143,7 +145,15 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	    ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
 	      > $(FLOW_LOGS)/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix_pick_$$session.log; exit 1; }; \
 	  done; \
-	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix.log; exit 1; }; \
+	  rm -f $(FLOW_OUT)/eco_fix_access.txt; \
+	  for attempt in 1 2 3 4; do \
+	    if [ $$attempt -eq 4 ]; then echo "ECO fix: DRT-1231 after three attempts"; exit 1; fi; \
+	    $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix_$$attempt.log 2>&1 && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/9_eco_fix_$$attempt.log \
+	      > $(FLOW_OUT)/eco_fix_access.new; \
+	    if [ ! -s $(FLOW_OUT)/eco_fix_access.new ]; then tail -30 $(FLOW_LOGS)/9_eco_fix_$$attempt.log; exit 1; fi; \
+	    cat $(FLOW_OUT)/eco_fix_access.new >> $(FLOW_OUT)/eco_fix_access.txt; \
+	  done; \
 	fi
 	for round in 1 2 3; do \
 	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_pick_$$round.log 2>&1 \
