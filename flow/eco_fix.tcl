@@ -11,6 +11,8 @@
 #  clock  LEAF_NET SINK_PINS   a copy of the leaf's driver, fed from the same
 #                              parent net, for the far sinks of a leaf whose
 #                              clock-pin slew misses; latency stays one stage
+#  slew   NET SINK_PINS        the same for a data net driven by a buffer or
+#                              an inverter whose far loads miss the slew limit
 
 set flow_corners {slow fast}
 source flow/setup.tcl
@@ -25,6 +27,7 @@ set dbu     [$block getDbUnitsPerMicron]
 # Hold picks of the four sessions are merged per pin, keeping the largest
 # delay cell; clock picks come from the clock session at TT.
 set picks {}
+set slew_session [dict create]
 set hold_cell [dict create]
 set cell_rank {HB1xp67_ASAP7_75t_L 1 HB2xp67_ASAP7_75t_L 2 HB3xp67_ASAP7_75t_L 3 HB4xp67_ASAP7_75t_L 4}
 foreach session {FF_func TT_func FF_scan TT_scan TT_clock} {
@@ -41,6 +44,12 @@ foreach session {FF_func TT_func FF_scan TT_scan TT_clock} {
         }
       }
       clock { lappend picks $line }
+      slew {
+        # A net picked in two sessions is split as the first one cut it.
+        set net_name [lindex $line 1]
+        if {![dict exists $slew_session $net_name]} { dict set slew_session $net_name $session }
+        if {[dict get $slew_session $net_name] eq $session} { lappend picks $line }
+      }
       default { error "ECO unparsed pick line in $file: $line" }
     }
   }
@@ -74,6 +83,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set touched [dict create]
 set count_hold 0
 set count_clock 0
+set count_slew 0
 
 foreach pick $picks {
   set kind [lindex $pick 0]
@@ -91,7 +101,7 @@ foreach pick $picks {
     # insert_buffer appends a number to the names it is given.
     dict set touched [[[eco_iterm $pin_name] getNet] getName] 1
     incr count_hold
-  } elseif {$kind eq "clock"} {
+  } elseif {$kind in {clock slew}} {
     lassign $pick kind leaf_name sinks
     set leaf [$block findNet $leaf_name]
     if {$leaf eq "NULL"} { error "ECO no net $leaf_name" }
@@ -104,12 +114,16 @@ foreach pick $picks {
       lassign [$iterm getAvgXY] ok px py
       set xs [expr {$xs + $px}]; set ys [expr {$ys + $py}]
     }
-    set name eco_clk_$count_clock
+    if {$kind eq "clock"} {
+      set name eco_clk_$count_clock
+    } else {
+      set name eco_slew_$count_slew
+    }
     set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
     $copy setLocation [expr {int($xs / [llength $sinks])}] [expr {int($ys / [llength $sinks])}]
     $copy setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
+    $net setSigType [expr {$kind eq "clock" ? "CLOCK" : "SIGNAL"}]
     if {[$leaf getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$leaf getNonDefaultRule] }
     [$copy findITerm A] connect $parent
     [$copy findITerm Y] connect $net
@@ -119,7 +133,7 @@ foreach pick $picks {
       $iterm connect $net
     }
     foreach n [list $leaf_name [$parent getName] ${name}_net] { dict set touched $n 1 }
-    incr count_clock
+    if {$kind eq "clock"} { incr count_clock } else { incr count_slew }
   } else {
     error "ECO unknown pick: $pick"
   }
@@ -200,5 +214,5 @@ detailed_route \
   -droute_end_iter      64 \
   -verbose              1
 write_db $out/9_eco_work.odb
-puts "ECO fix applied: $count_hold hold cells, $count_clock leaf copies, [dict size $touched] nets routed again"
-flow_record eco_fix "$count_hold hold cells, $count_clock leaf copies, [dict size $touched] nets routed again"
+puts "ECO fix applied: $count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets routed again"
+flow_record eco_fix "$count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets routed again"

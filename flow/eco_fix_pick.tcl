@@ -94,6 +94,53 @@ close $channel
 puts "ECO $corner $mode: $hold_picks hold picks, $hold_skipped skipped for setup"
 
 # ------------------------------------------------------------------------------
+# Split of a net whose far loads see too much slew
+# ------------------------------------------------------------------------------
+
+# The loads are cut into groups along the longer side of the net, one group
+# for each step_ps of the worst slew. The group nearest the driver stays; each
+# other group is written as a pick of the given kind, and gets a copy of the
+# driver at its centre, fed from the driver's own input net.
+proc eco_split {kind net_name worst step_ps} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] ok dx dy
+  set groups [expr {max(2, int(ceil($worst / $step_ps)))}]
+  set sinks {}
+  set xs {}; set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend xs $x; lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set parts {}
+  for {set i 0} {$i < [llength $sinks]} {incr i $size} {
+    lappend parts [lrange $sinks $i [expr {$i + $size - 1}]]
+  }
+  set nearest -1
+  set best 1e30
+  for {set i 0} {$i < [llength $parts]} {incr i} {
+    set cx 0.0; set cy 0.0
+    foreach sink [lindex $parts $i] { set cx [expr {$cx + [lindex $sink 0]}]; set cy [expr {$cy + [lindex $sink 1]}] }
+    set n [llength [lindex $parts $i]]
+    set d [expr {abs($cx / $n - $dx) + abs($cy / $n - $dy)}]
+    if {$d < $best} { set best $d; set nearest $i }
+  }
+  for {set i 0} {$i < [llength $parts]} {incr i} {
+    if {$i == $nearest} continue
+    set moved {}
+    foreach sink [lindex $parts $i] { lappend moved [lindex $sink 2] }
+    puts $::picks [list $kind $net_name $moved]
+  }
+  return [list [llength $sinks] [llength $parts]]
+}
+
+# ------------------------------------------------------------------------------
 # Clock-pin slew
 # ------------------------------------------------------------------------------
 
@@ -114,48 +161,62 @@ if {$mode eq "clock"} {
       puts "ECO clock leaf $net_name not driven by a tree buffer, left"
       continue
     }
-    lassign [$driver getAvgXY] ok dx dy
     set worst 0.0
     foreach pin_name $over { set worst [expr {max($worst, [get_property [get_pins $pin_name] slew_max])}] }
-    # The sinks are cut into groups along the longer side of the leaf, one
-    # group for each 45 ps of the worst slew. The group nearest the driver
-    # stays; each other group gets a copy of the driver at its centre.
-    set groups [expr {max(2, int(ceil($worst / 45.0)))}]
-    set sinks {}
-    set xs {}; set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] ok x y
-      lappend sinks [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend xs $x; lappend ys $y
-    }
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-    set parts {}
-    for {set i 0} {$i < [llength $sinks]} {incr i $size} {
-      lappend parts [lrange $sinks $i [expr {$i + $size - 1}]]
-    }
-    set nearest -1
-    set best 1e30
-    for {set i 0} {$i < [llength $parts]} {incr i} {
-      set cx 0.0; set cy 0.0
-      foreach sink [lindex $parts $i] { set cx [expr {$cx + [lindex $sink 0]}]; set cy [expr {$cy + [lindex $sink 1]}] }
-      set n [llength [lindex $parts $i]]
-      set d [expr {abs($cx / $n - $dx) + abs($cy / $n - $dy)}]
-      if {$d < $best} { set best $d; set nearest $i }
-    }
-    for {set i 0} {$i < [llength $parts]} {incr i} {
-      if {$i == $nearest} continue
-      set moved {}
-      foreach sink [lindex $parts $i] { lappend moved [lindex $sink 2] }
-      puts $picks [list clock $net_name $moved]
-    }
+    lassign [eco_split clock $net_name $worst 45.0] sinks parts
     puts [format "ECO clock leaf %s: %d pins over %.0f ps, worst %.1f ps, %d sinks in %d groups" \
-      $net_name [llength $over] $clock_slew_ps $worst [llength $sinks] [llength $parts]]
+      $net_name [llength $over] $clock_slew_ps $worst $sinks $parts]
     incr clock_picks
   }
 }
+
+# ------------------------------------------------------------------------------
+# Data slew
+# ------------------------------------------------------------------------------
+
+# A data net with a load over the slew limit at the hold corner or at SS (both
+# loaded in a functional session) is split like a clock leaf, one group for
+# each 150 ps of its worst slew, where a buffer or an inverter drives it.
+set slew_picks 0
+if {$mode eq "func"} {
+  set block [ord::get_db_block]
+  set report $reports/eco_fix_slew_$corner.rpt
+  report_check_types -max_slew -violators -digits 2 > $report
+  set worst_of [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} continue
+    set sta_net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $sta_net] != 1} {
+      puts "ECO slew pin $pin has no net, left"
+      continue
+    }
+    set net_name [[sta::sta_to_db_net $sta_net] getName]
+    if {![dict exists $worst_of $net_name] || $slew > [dict get $worst_of $net_name]} {
+      dict set worst_of $net_name $slew
+    }
+  }
+  close $channel
+  dict for {net_name worst} $worst_of {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "ECO slew net $net_name not found" }
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" ||
+        ![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]] ||
+        [[$driver getInst] findITerm A] eq "NULL"} {
+      puts "ECO slew net $net_name not driven by a buffer or inverter, left"
+      continue
+    }
+    if {[llength [$net getITerms]] < 4} {
+      puts [format "ECO slew net %s: worst %.1f ps on %d loads, too few to split, left" $net_name $worst \
+        [expr {[llength [$net getITerms]] - 1}]]
+      continue
+    }
+    lassign [eco_split slew $net_name $worst 150.0] sinks parts
+    puts [format "ECO slew net %s: worst %.1f ps, %d loads in %d groups" $net_name $worst $sinks $parts]
+    incr slew_picks
+  }
+}
+puts "ECO $corner $mode: $slew_picks data nets picked for slew"
 close $picks
 puts "ECO $corner $mode: $clock_picks clock leaves picked"

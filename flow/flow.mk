@@ -10,9 +10,10 @@ FLOW_OUT      ?= build/flow
 FLOW_DESIGN   ?= design.json
 FLOW_SDC      ?= constraints/wcb_func.sdc
 FLOW_THREADS  ?= 8
-# 1 adds the buffer round (hold cells, leaf-driver copies and their detailed
+# 1 adds the buffer round (hold cells, copies of the drivers of clock leaves
+# and data nets whose far loads miss the slew limits, and their detailed
 # route) to the ECO stage; 0 keeps the threshold swaps alone.
-ECO_FIX       ?= 0
+ECO_FIX       ?= 1
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_OUT FLOW_DESIGN FLOW_SDC FLOW_THREADS

@@ -1,0 +1,103 @@
+==============================================================
+R07 Per-slot line registers, wider line channels, run L1 and L2
+==============================================================
+
+1 Changes after F2
+==================
+
+Three changes were made together at commit cdab28e, each from a finding of
+runs/r06:
+
+* **Line address registers (RTL).** F2's rtl check found 1,279 RTL registers
+  of u_slot_ctl.line_q without a partner in the netlist. Synthesis had turned
+  the 56 x 38 bits into two groups of flops named line_q[0][n] (1,216 bits)
+  and line_q[1][n] (912 bits), each behind one clock gate; on K1's
+  global-route database one such gate (u_slot_ctl.gate_8005) drove a tree of
+  912 flops spread from x 68 to 89 um. Each slot's register is now declared in
+  the slot's generate block (u_slot_ctl.g_owner[s].line_r), so it keeps its
+  name and shares its slot's clock gate with the owner bank and index
+  registers. Synthesis then gave 48,127 cells and 193 clock gates (K1: 48,124
+  and 193). The change is listed with its reason in the specification,
+  section 9.2.
+* **Line channels (floorplan).** The macros block M1 to M4 and have all their
+  pins on the west edge (M4), so every column needs a channel on its pin side.
+  Columns 0 and 1 now face west on 16 um channels (10 um and 14 um before);
+  column 2 is mirrored and stands back to back with column 1, its pins facing
+  the east strip and the drain (22.2 um wide, 20.4 um before). Columns sit at
+  x 60.48, 84.89 and 93.31 um. The outline, the tag banks and the hazard
+  region stay as they were.
+* **Global-route layer adjustments (route stage).** K1's router markers lay
+  mostly on M2 and M3, while M5 to M7 carried a quarter of their tracks or
+  less. Global route now derates M2 by 0.50, M3 by 0.40, M4 by 0.25 and M5 to
+  M7 by 0.15 (0.25 flat before). Placement keeps its flat 0.25.
+
+2 Two starts: L1 and L2
+=======================
+
+Both started from empty build folders on 2026-12-25 at 18:32, from fresh
+clones:
+
+* L1: commit cdab28e, ``make signoff SIGNOFF_ARGS=--record`` at 8 threads.
+* L2: commit 3c5bd87 on a trial branch, the same with the placement target
+  density at 0.55 instead of 0.60, ``make flow-cts`` and then ``make
+  flow-route`` at 6 threads. It was stopped in the router's pin access, once
+  both had reached global route, so that a single detailed route holds the
+  machine's memory.
+
+==========================  ====================  ====================
+Figure                      L1 (density 0.60)     L2 (density 0.55)
+==========================  ====================  ====================
+Placed instances            51,428 (214 s)        50,659 (208 s)
+After repair                WNS -1.8 ps,          WNS +28.8 ps,
+                            utilization 52.1%,    utilization 51.7%,
+                            hazard fence 54.0%    hazard fence 53.3%
+After the clock tree        64,893 instances,     63,895 instances,
+                            setup +21.5 ps,       setup +17.4 ps,
+                            hold -0.8 ps          hold +13.7 ps
+Global route                620,115 um, no        611,751 um, no
+                            overflow              overflow
+M2 / M3 usage at global     47.1% / 52.3% of the  45.1% / 49.0%
+route                       derated tracks
+After the global-route      setup +25.1 ps, hold  setup +25.8 ps, hold
+repairs (flow estimate)     +13.6 ps              +15.0 ps
+==========================  ====================  ====================
+
+K1 had 677,496 um at global route, with 200,934 and 341,537 track units of
+demand on M2 and M3; L1 has 145,931 and 269,496. L2 placed slightly better,
+but L1 was kept because it is the unattended ``make signoff`` from a clean
+checkout, at the thread count of every earlier run; the lower density stays a
+candidate for the next start.
+
+Cell density per 10 um square after repair (probe on ``6_repair.odb``) is
+47 to 63% in the channel between columns 0 and 1 for L1 and 52 to 55% for L2;
+the west strip along the transaction-layer pins is 57 to 65% for L1 and 49 to
+59% for L2 (K1: 76 to 90% after the clock tree and routing repairs).
+
+Clock-pin slew at TT, read on L1's global-route database with global-route
+parasitics (probe, not sign-off): 9 of 12,692 clock pins over 60 ps, worst
+97.7 ps, all on one leaf of slot 6's clock gate (10 flops over 17.5 x 52.4
+um) and one of slot 16's.
+
+3 Detailed routing of L1
+========================
+
+The route stage's own command (``-droute_end_iter 64``, 8 threads) ran
+unattended from 18:59 to 20:40 and ended clean:
+
+====  ===========  ===========  =====================
+Pass  Markers      Elapsed      K1, same pass
+====  ===========  ===========  =====================
+0     24,799       22 min 28 s  37,246 (33 min 37 s)
+1      3,682       32 min 32 s   8,594
+2      2,359       24 min 37 s   6,254
+3        109       14 min 19 s   1,432
+4          2        7 min 10 s   1,087
+5          0        5 s            814
+====  ===========  ===========  =====================
+
+The whole detailed route took 1 h 41 min at 8 threads and peaked at 26.5 GB
+(K1 had 588 markers left after nine passes and 3 h 25 min at 12 threads).
+Run R1, on the earlier outline, had taken 1 h 43 min. The routed wire length
+is 507,046 um.
+
+PLACEHOLDER
