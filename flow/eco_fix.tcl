@@ -13,6 +13,8 @@
 #                              clock-pin slew misses; latency stays one stage
 #  slew   NET SINK_PINS        the same for a data net driven by a buffer or
 #                              an inverter whose far loads miss the slew limit
+#  repeater NET LOAD_PINS      a buffer half way to the one or two loads of a
+#                              net whose slew misses the limit
 
 set flow_corners {slow fast}
 source flow/setup.tcl
@@ -44,7 +46,7 @@ foreach session {FF_func TT_func FF_scan TT_scan TT_clock} {
         }
       }
       clock { lappend picks $line }
-      slew {
+      slew - repeater {
         # A net picked in two sessions is split as the first one cut it.
         set net_name [lindex $line 1]
         if {![dict exists $slew_session $net_name]} { dict set slew_session $net_name $session }
@@ -101,6 +103,27 @@ foreach pick $picks {
     # insert_buffer appends a number to the names it is given.
     dict set touched [[[eco_iterm $pin_name] getNet] getName] 1
     incr count_hold
+  } elseif {$kind eq "repeater"} {
+    lassign $pick kind net_name loads
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "ECO no net $net_name" }
+    lassign [[$net getFirstOutput] getAvgXY] ok dx dy
+    set xs 0; set ys 0
+    set sta_pins {}
+    foreach load $loads {
+      set iterm [eco_iterm $load]
+      lassign [$iterm getAvgXY] ok px py
+      set xs [expr {$xs + $px}]; set ys [expr {$ys + $py}]
+      lappend sta_pins {*}[get_pins $load]
+    }
+    set mx [expr {($dx + $xs / [llength $loads]) / 2.0 / $dbu}]
+    set my [expr {($dy + $ys / [llength $loads]) / 2.0 / $dbu}]
+    set name eco_rep_$count_slew
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -load_pins $sta_pins \
+      -location [list $mx $my] -buffer_name $name -net_name ${name}_net
+    dict set touched $net_name 1
+    dict set touched [[[eco_iterm [lindex $loads 0]] getNet] getName] 1
+    incr count_slew
   } elseif {$kind in {clock slew}} {
     lassign $pick kind leaf_name sinks
     set leaf [$block findNet $leaf_name]

@@ -176,7 +176,8 @@ if {$mode eq "clock"} {
 
 # A data net with a load over the slew limit at the hold corner or at SS (both
 # loaded in a functional session) is split like a clock leaf, one group for
-# each 150 ps of its worst slew, where a buffer or an inverter drives it.
+# each 150 ps of its worst slew, where a buffer or an inverter drives it. A
+# net with one or two loads gets a repeater half way instead.
 set slew_picks 0
 if {$mode eq "func"} {
   set block [ord::get_db_block]
@@ -201,15 +202,24 @@ if {$mode eq "func"} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "ECO slew net $net_name not found" }
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" ||
-        ![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]] ||
-        [[$driver getInst] findITerm A] eq "NULL"} {
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+      puts "ECO slew net $net_name has no driver or is not a signal net, left"
+      continue
+    }
+    if {[llength [$net getITerms]] >= 4 && (![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]] ||
+        [[$driver getInst] findITerm A] eq "NULL")} {
       puts "ECO slew net $net_name not driven by a buffer or inverter, left"
       continue
     }
     if {[llength [$net getITerms]] < 4} {
-      puts [format "ECO slew net %s: worst %.1f ps on %d loads, too few to split, left" $net_name $worst \
-        [expr {[llength [$net getITerms]] - 1}]]
+      # One to two far loads: a repeater half way along the net.
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+      }
+      puts $picks [list repeater $net_name $loads]
+      puts [format "ECO slew net %s: worst %.1f ps on %d loads, a repeater" $net_name $worst [llength $loads]]
+      incr slew_picks
       continue
     }
     lassign [eco_split slew $net_name $worst 150.0] sinks parts

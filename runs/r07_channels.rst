@@ -100,4 +100,59 @@ The whole detailed route took 1 h 41 min at 8 threads and peaked at 26.5 GB
 Run R1, on the earlier outline, had taken 1 h 43 min. The routed wire length
 is 507,046 um.
 
+4 Sign-off run F3
+=================
+
+``make signoff SIGNOFF_ARGS=--record`` went on unattended: the ECO stage's
+threshold swaps (round 1: setup -11.7 ps, hold +8.4 ps, 11 swaps; round 2:
+setup +17.5 ps, flow estimates with extracted parasitics), the final stage,
+the stream, and sign-off run F3 (``signoff run signoff/wcb.toml -j 10
+--record``, 2026-12-25 20:44 to 21:11) with the own checks beside it. The
+whole run took 2 h 39 min from an empty build folder. F3 read the
+pending file of commit cdab28e, since the rows for routing, drc and lvs were
+removed only once the router had ended clean.
+
+Verdict: SIGNOFF FAIL, 21 checks pass (design, placement, bench, size,
+structure, grid, coverage, crossings, equiv, parasitics, corners, macros,
+gatesim, mutants, power, ir, rtl, exceptions, constrained, sdc, goals). slack
+and drc failed only because their pending rows no longer matched a miss.
+Open:
+
+==========  ================================================================
+Check       F3
+==========  ================================================================
+slack       passes: setup +22.1 ps at SS, hold +8.4 ps at FF and +19.3 ps at
+            TT, in both modes (the row of F2 no longer matched)
+drc         passes: 0 violations; 31,929 markers in 17 rules that stock
+            blocks break too are not judged (the row of F2 no longer
+            matched)
+rtl         passes (7 of 7), with the per-slot line address registers
+routing     0 router violations; one short, VDD to VSS on M7 at 90.304,
+            19.360 um
+lvs         the same VDD-to-VSS short
+clocks      clock-pin slew at TT 95.2 ps on 11 of 12,499 pins (leaves of
+            the clock gates of slots 6 and 16); port skew passes (33.2 ps)
+electrical  slew over 320 ps on 63 pins at SS, 41 at TT and 82 at FF,
+            worst 393 ps at SS and 411 ps at FF, all on the loads of three
+            nets: two buffers of the placement repair in u_ingress (84 and
+            77 loads over 10 x 39 um) and one net to u_slot_ctl's line
+            address registers (56 loads)
+ir          passes: 1.56% worst
+==========  ================================================================
+
+Own checks beside F3: scan-shift passes (16 chains), xcheck passes, vt-mix
+passes (8.3% SLVT), gated flops 98.5%; the clock-tree check fails at SS with
+86.1 ps of core_clk skew (394.9 to 481.0 ps insertion), and passes at FF
+(58.8 ps). The latest sink is the read clock of line macro 7 (481.0 ps,
+behind four BUFx12 delay cells of the tree builder's macro branch); the
+latest flops are at 474.8 ps and the earliest, u_lookup.s2_line, at 394.9
+ps (probe on F3's final database with its SPEF).
+
+The VDD-to-VSS short comes from ``flow/pdn.tcl``: its via stacks from the M5
+straps over the line columns to the M8 mesh are placed at every crossing of
+the same net, and over line column 1 (x 84.89 um) the stacks of two VDD
+straps and one VSS strap come within the M7 spacing of the other net's M7
+straps (21 stacks, 63 vias). K1's columns stood elsewhere against the M7
+pitch.
+
 PLACEHOLDER
