@@ -31,4 +31,12 @@ K1   2026-12-25 14:36  det. route  n/a           n/a       n/a           0      
 K1   2026-12-25 15:43  det. route  n/a           n/a       n/a           0         6254  n/a             r06: resumed, three passes
 K1   2026-12-25 15:48  ECO         -21.8 (flow)  n/a       -10.0 (flow)  n/a       n/a   n/a             r06: 506 threshold swaps
 F2   2026-12-25 16:17  sign-off    -7.9          -12.8     +5.2 (FF)     0         5542  9,699           r06: 19 pass; rtl, routing, drc, lvs fail
+L1   2026-12-25 18:38  repair      -1.8          -1.8      n/a           n/a       n/a   6,905 (synth)   r07: 16 um line channels, per-slot regs
+L2   2026-12-25 18:38  repair      +28.8         0         n/a           n/a       n/a   6,905 (synth)   r07: same, placement density 0.55
+L1   2026-12-25 18:48  clock tree  +21.5         n/a       -0.8          n/a       n/a   n/a             r07: 64,893 instances
+L2   2026-12-25 18:49  clock tree  +17.4         n/a       +13.7         n/a       n/a   n/a             r07: 63,895 instances
+L1   2026-12-25 18:54  global rt.  +25.1 (flow)  0         +13.6 (flow)  0         n/a   n/a             r07: 620,115 um, M2/M3 derated more
+L2   2026-12-25 18:53  global rt.  +25.8 (flow)  0         +15.0 (flow)  0         n/a   n/a             r07: 611,751 um, stopped here
+L1   2026-12-25 20:40  det. route  n/a           n/a       n/a           0         0     n/a             r07: clean after six passes, 1 h 41 min
+F3   2026-12-25 21:11  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 21 pass; one supply short, slews open
 ===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================
