@@ -149,23 +149,21 @@ bypass
 9 Results
 =========
 
-The figures below come from the own checks that ``make signoff`` ran beside
-sign-off run F2 (2026-12-25 16:17) on the final database, netlist and
-parasitics of run K1, whose detailed routing was stopped after three passes
-(runs/r06). The skew and slew figures read the unfinished routing of the
-clock nets.
+The figures below come from the own checks that ``make signoff ECO_FIX=0``
+ran beside sign-off run F4 (2026-12-25 21:51) on the final database, netlist
+and parasitics of run L1, whose detailed routing ended clean (runs/r07).
 
 ===================  ==================  ==============================  ====================
 Check                Item                Limit                           Figure
 ===================  ==================  ==============================  ====================
 scan-shift           chain_0 to 15       delay equal to chain length     16 of 16, 147 to 824
 xcheck               control outputs     no unknown value after reset    0 unknown
-clock-tree           core_clk skew SS    80 ps, each corner and mode     181.0 ps (fails)
-clock-tree           core_clk skew FF    80 ps, each corner and mode     158.1 ps (fails)
-clock-tree           insertion delay     none                            399 to 580 ps (SS)
+clock-tree           core_clk skew SS    80 ps, each corner and mode     86.1 ps (fails)
+clock-tree           core_clk skew FF    80 ps, each corner and mode     58.8 ps
+clock-tree           insertion delay     none                            394.9 to 481.0 ps (SS)
 clock-tree           gated flops         at least 92%                    98.5%
-vt-mix               SLVT share          at most 35%                     9.5%
-idle-power           load power          none                            31.4 mW (TT)
-idle-power           idle power          at most 15% of load             0.70 mW, 2.2%
+vt-mix               SLVT share          at most 35%                     8.3%
+idle-power           load power          none                            31.6 mW (TT)
+idle-power           idle power          at most 15% of load             0.665 mW, 2.1%
 reset-bypass         scan_bypass         proof                           proved
 ===================  ==================  ==============================  ====================

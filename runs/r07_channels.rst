@@ -155,4 +155,88 @@ straps and one VSS strap come within the M7 spacing of the other net's M7
 straps (21 stacks, 63 vias). K1's columns stood elsewhere against the M7
 pitch.
 
-PLACEHOLDER
+The make of L1 was stopped by hand at 21:13, while its idle-power check ran
+(the stop was meant for a second make started by mistake in the same clone),
+so F3 has no idle-power or reset-bypass result; F4 has both.
+
+5 Supply clean-up and sign-off run F4
+=====================================
+
+The final stage (``flow/final.tcl``) now removes, before fill, any supply
+stack whose M6-M7 or M7-M8 via comes within the M7 spacing of the other
+net's M7 wire, and then checks that each supply net is still one connected
+grid. On L1 it removed 63 vias (21 stacks: VDD at x 90.048 and 91.128 um,
+VSS at 91.668 um, each at seven M8 crossings), and found none on a second
+pass. ``flow/pdn.tcl``, which places the stacks, is unchanged, so that the
+stages of L1 up to routing keep their checksums.
+
+Sign-off run F4 is ``make signoff ECO_FIX=0 SIGNOFF_ARGS=--record
+FLOW_THREADS=4 SIGNOFF_THREADS=6`` at commit 8b9282f, in a clone whose build
+folder is a copy of L1's: every stage up to routing kept its checksum; the
+ECO stage (threshold swaps only, as in F3), the final stage, the stream,
+sign-off (``signoff run signoff/wcb.toml -j 6 --record``, 21:19 to 21:51)
+and the own checks ran again.
+
+Verdict: SIGNOFF FAIL, 24 checks pass: routing, lvs and drc join the 21 of
+F3. slack failed only on its pending row from F2 (setup +22.1 ps, hold +8.4
+ps, as in F3), and the row is removed. clocks and electrical stay open with
+F3's figures (the swaps and the via clean-up do not touch them). IR drop
+reads 1.60% on VDD (1.56% in F3) with the 21 stacks gone.
+
+Own checks beside F4: scan-shift (16 of 16 chains), xcheck, vt-mix (8.3%
+SLVT), gated flops (98.5%), idle-power (0.665 mW against 31.622 mW, 2.1%)
+and reset-bypass (proved) pass; clock-tree fails at SS with 86.1 ps and
+passes at FF with 58.8 ps.
+
+Console summary of F4 (excerpt, check lines and verdict as printed; the
+verdict line is wrapped here):
+
+::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  crossings    7 of 7 items passed, 82 s
+    PASS  lvs          7 of 7 items passed, 153 s
+    PASS  macros       11 of 11 items passed, 256 s
+    PASS  placement    4 of 4 items passed, 262 s
+    PASS  coverage     3 of 3 items passed, 263 s
+    PASS  bench        14 of 14 items passed, 267 s
+    OPEN  electrical   7 of 13 items passed, 409 s
+    PASS  parasitics   3 of 3 items passed, 410 s
+    PASS  corners      11 of 11 items passed, 411 s
+    FAIL  slack        42 of 43 items passed, 411 s
+    PASS  power        4 of 4 items passed, 516 s
+    PASS  routing      6 of 6 items passed, 555 s
+    PASS  ir           2 of 2 items passed, 642 s
+    PASS  gatesim      20 of 20 items passed, 843 s
+    PASS  drc          3 of 3 items passed, 896 s
+    PASS  rtl          7 of 7 items passed, 939 s
+    PASS  mutants      2 of 2 items passed, 948 s
+    OPEN  clocks       14 of 16 items passed, 1908 s
+    PASS  exceptions   3 of 3 items passed, 1908 s
+    PASS  constrained  19 of 19 items passed, 1908 s
+    PASS  sdc          23 of 23 items passed, 1909 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL wcb (not signed off): 24 passed; failed: slack; open:
+      clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+      levels, faults, record
+
+6 Buffer ECO on L1
+==================
+
+The buffer round of the ECO stage (``ECO_FIX=1``, the default from commit
+8b9282f) was run on L1's routed database as run E1: ``make signoff
+SIGNOFF_ARGS=--record`` at commit aa96f42 in L1's own clone, from 21:18. Its
+five pick sessions (extracted parasitics, one per hold corner and mode, and
+TT alone for clock-pin slew) found no hold endpoint under +1.5 ps, three
+clock leaves over 54 ps at TT (4 copies of their drivers), three data nets
+over the slew limit driven by buffers (6 copies) and one single-load net
+(one repeater). Legalization placed the 11 new cells; the signal nets of the
+cells within 1 um and one row of them lost their wires too, 426 nets in
+all. The detailed route then worked over the whole die: 3,129 markers after
+its first pass (24 min, 8 threads, about 21 GB).
+
+E1_RESULT

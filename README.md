@@ -10,22 +10,25 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the final layout of run K1, made by `make flow-image`
-(`flow/image.tcl`, cut to 400 pixels). Its detailed routing was stopped after
-three passes, so it still holds router markers. The hazard matrix fills the
-north; the tag banks and the three line-macro columns sit in the south, with
-the transaction-layer pins on the west edge and AXI on the east.
+The picture is the final layout of run L1 after sign-off run F4's final
+stage, made by `flow/image.tcl` (`make flow-image`, cut to 400 pixels). The
+hazard matrix fills the north; the tag banks and the three line-macro
+columns sit in the south (column 2 mirrored, back to back with column 1),
+with the transaction-layer pins on the west edge and AXI on the east.
 
-**Status: not signed off.** Sign-off run F2 (2026-12-25 16:17) is the first
-verdict of `make signoff SIGNOFF_ARGS=--record` from a clean checkout: run K1
-started from an empty build folder at commit `4279a22`, its detailed routing
-was resumed from its saved global-route database and bounded at three passes
-(runs/r06), and the ECO, final, GDS and sign-off stages ran at commit
-`6fdc381`, whose stage inputs up to routing are those of `4279a22`. The
-verdict is SIGNOFF FAIL: 19 checks pass; rtl, routing, drc and lvs fail;
-slack, clocks and electrical stay open; ir and record failed only because
-their pending rows no longer matched a miss, and are removed. Each row below
-names the run behind its figure. Open items stand in `signoff/pending`.
+**Status: not signed off.** Run L1 went from an empty build folder at commit
+`cdab28e` through synthesis, placement, clock tree, global and detailed
+routing (clean after six passes, 1 h 41 min) to sign-off run F3, unattended
+by `make signoff SIGNOFF_ARGS=--record` (2 h 39 min). Sign-off run F4 is the
+same `make signoff` at commit `8b9282f` on L1's routed database with
+`ECO_FIX=0` on the command line (every stage up to routing kept its
+checksum; the ECO stage's threshold swaps, the final stage with its supply
+via clean-up, the stream and the sign-off ran again). F4's verdict is
+SIGNOFF FAIL: 24 checks pass; clocks and electrical stay open on clock-pin
+slew at TT (11 pins) and data slew (63 pins at SS); slack failed only
+because its pending row, from F2, no longer matched a miss, and is removed.
+Each row below names the run behind its figure. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -35,74 +38,74 @@ measured figure and the run that produced it. Runs are described in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F2 | met |
+| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F4 | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | same | met |
-| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F2 | met |
-| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,111 | sign-off F2 `size` (48,124 in the flow's count) | met |
-| Placed setup slack at SS | within 50 ps of the period at placement | +3.7 ps | run K1 repair stage (runs/r05) | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | -7.9 ps on 3 of 26,696 endpoints (-12.8 ps in all) | sign-off F2 `slack` | open |
-| Hold at FF and TT, 8 ps uncertainty | no negative slack | +5.2 ps FF, +11.7 ps TT, both modes | sign-off F2 `slack` | met |
-| Scan mode at 100 MHz | no negative slack | setup +832.5 ps, hold +5.2 ps, recovery +7.9 ns | sign-off F2 `slack` | met |
-| core_clk skew at registers | at most 80 ps | 181.0 ps SS, 158.1 ps FF on the unfinished routing of K1 | own clock check beside F2 | open |
-| Clock-pin slew (TT) | at most 60 ps | 344.8 ps on 1,027 of 12,499 pins, on the unfinished routing | sign-off F2 `clocks` | open |
-| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 65.0 ps at SS against 50 ps on 2 registers | sign-off F2 `sdc`, `clocks` | open |
-| Vt mix | SLVT at most 35% of cells | 9.5% | own Vt check on the final database of K1 | met |
-| Flops behind clock gates | at least 92% | 98.5% | own clock check on the final database of K1 | met |
-| Idle standard-cell power | at most 15% of full load | 2.2% (0.702 against 31.393 mW, TT) | own power check on the final netlist of K1, beside F2 | met |
-| Full-load power | none | 143.3 mW (estimate, typical-only macro views) | sign-off F2 `power` | recorded |
-| Static IR drop | 3% per rail, 3 mW per macro | 1.79% VDD, 1.56% VSS | sign-off F2 `ir` | met |
-| Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 46.0% | floorplan check in CI | met |
-| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F2 `routing` | met |
-| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check on K1 | met |
-| Routing, DRC, LVS | no violation | 5,542 routing violations and 796 shorts, 192 DRC markers, 346 LVS shorts, no open | sign-off F2 | open |
-| RTL against netlist | equal | 76 of 11,224 registers differ, 16 macro inputs undecided; outputs, clocks and resets equal | sign-off F2 `rtl` | open |
+| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F4 | met |
+| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | sign-off F4 `size` (48,127 in the flow's count) | met |
+| Placed setup slack at SS | within 50 ps of the period at placement | -1.8 ps | run L1 repair stage (runs/r07) | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +22.1 ps | sign-off F4 `slack` | met |
+| Hold at FF and TT, 8 ps uncertainty | no negative slack | +8.4 ps FF, +19.3 ps TT, both modes | sign-off F4 `slack` | met |
+| Scan mode at 100 MHz | no negative slack | setup +827.6 ps, hold +8.4 ps | sign-off F4 `slack` | met |
+| core_clk skew at registers | at most 80 ps | 86.1 ps SS (macro read clock at 481.0 ps), 58.8 ps FF | own clock check beside F4 | open |
+| Clock-pin slew (TT) | at most 60 ps | 95.2 ps on 11 of 12,499 pins | sign-off F4 `clocks` | open |
+| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 33.2 ps against 50 ps | sign-off F4 `sdc`, `clocks` | met |
+| Electrical slew | 320 ps | 393 ps at SS on 63 pins, 411 ps at FF on 82 pins | sign-off F4 `electrical` | open |
+| Vt mix | SLVT at most 35% of cells | 8.3% | own Vt check beside F4 | met |
+| Flops behind clock gates | at least 92% | 98.5% | own clock check beside F4 | met |
+| Idle standard-cell power | at most 15% of full load | 2.1% (0.665 against 31.622 mW, TT) | own power check on the final netlist of L1, beside F4 | met |
+| Full-load power | none | 143.1 mW (estimate, typical-only macro views) | sign-off F4 `power` | recorded |
+| Static IR drop | 3% per rail, 3 mW per macro | 1.60% VDD, 1.56% VSS | sign-off F4 `ir` | met |
+| Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 45.4% at floorplan | floorplan check in CI | met |
+| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F4 `routing` | met |
+| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check beside F4 | met |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations (31,929 markers in rules that stock blocks break, not judged), LVS clean | sign-off F4 `routing`, `drc`, `lvs` | met |
+| RTL against netlist | equal | equal (7 of 7 items) | sign-off F4 `rtl` | met |
 
-Sign-off F2 is `signoff run signoff/wcb.toml -j 10 --record` of 2026-12-25
-15:50 to 16:17 on the final database of run K1, started by `make signoff`.
-Its figures are in `runs/signoff.csv`.
+Sign-off F4 is `signoff run signoff/wcb.toml -j 6 --record` of 2026-12-25
+21:19 to 21:51 on the final database of run L1, started by `make signoff
+ECO_FIX=0 SIGNOFF_ARGS=--record SIGNOFF_THREADS=6` at commit `8b9282f`. Its
+figures are in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
-The block is not signed off. In sign-off F2 these checks pass: design,
-bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
-placement, macros, grid, power, corners, parasitics, sdc, constrained,
-exceptions and goals (lock, frozen, antenna, rebuilt, levels and faults do
-not apply). Of the own checks run beside it by `make signoff`, scan-shift,
-xcheck, vt-mix, idle-power and reset-bypass pass, and clock-tree fails on
-skew; ir and record failed only on their stale pending rows, with
-every other item passing. Against F1, IR drop now meets its limit with the
-macro grids (1.79% against 6.93%), hold passes at every corner (+5.2 ps against -8.0 ps), and
-setup misses by 7.9 ps on 3 endpoints instead of 23.9 ps on 40. CI (`bash
-.ci/run`) passes from a fresh clone of commit `797a03a` with an empty HOME
-(4 passed, 0 failed): the sources checks with coverage and mutants, the flow
-to global placement, the early sign-off and the floorplan check.
+The block is not signed off. In sign-off F4 these checks pass: design,
+size, structure, grid, equiv, crossings, lvs, macros, placement, coverage,
+bench, parasitics, corners, power, routing, ir, gatesim, drc, rtl, mutants,
+exceptions, constrained, sdc and goals (lock, frozen, antenna, rebuilt,
+levels and faults do not apply). slack failed only on its stale pending
+row: setup (+22.1 ps) and hold (+8.4 ps) pass at every corner and mode. Of
+the own checks run beside it, scan-shift, xcheck and vt-mix pass, and
+idle-power (2.1%) and reset-bypass pass, and clock-tree fails on skew at SS. CI (`bash .ci/run`) passes from a
+fresh clone of commit `d4b5e10` with an empty HOME (4 passed, 0 failed): the
+sources checks with coverage and mutants, the flow to global placement, the
+early sign-off and the floorplan check.
+
+Against F2, run L1 routes clean unattended: 16 um channels on the pin side
+of the line columns (column 2 mirrored), lower layers derated more at global
+route, and per-slot line address registers (which also made the rtl check
+pass) took the router's first pass from 37,246 markers to 24,799 and its
+end from 588 markers after nine passes to none after six (runs/r07).
 
 Open:
 
-- Detailed routing does not converge on the layout of K1. The first attempt
-  went from 37,246 markers to 588 in nine passes, each of the last four
-  removing 5 to 18% in 13 to 19 minutes, and was stopped (runs/r06). The
-  router's marker report of the first three passes puts 56% of the markers
-  in the two channels west of line columns 0 and 1 (10 and 14 um wide),
-  which carry the macros' pin wires, and 27% in the hazard region.
-  Sign-off F2 ran on the routing stopped after three passes, so routing, drc
-  and lvs fail, and clock slew, electrical slew and skew read the detours of
-  the unfinished nets. The routed figures of the tree are not measured.
-- `rtl`: the netlist names u_slot_ctl.line_q as line_q[0][n] and
-  line_q[1][n] since the drain change, 1,279 RTL registers find no partner
-  and 76 registers' next states differ. F1 passed this check on the netlist
-  of R1. Bench, gatesim and equiv pass on the same netlist. The cause is not
-  yet found.
-- Setup misses by 7.9 ps at SS on u_lookup.s2_match_slot[0] to
-  u_hazard.ready_q[24]; the ECO's threshold swaps took the flow's figure
-  from -31.8 to -21.8 ps.
-- Port-register skew is 65.0 ps at SS on 2 of 2,576 registers.
-- The ECO stage has a buffer round for hold and clock-pin slew
-  (`ECO_FIX=1`), off by default; K1 did not use it. Its picks match sign-off
-  F1's figures on the routed database of R1, but its detailed route there
-  reached 2,000 markers in the first pass and 1,277 in the third (about 26
-  minutes a pass) and then stopped with DRT-1231 on a pin of an untouched
-  net (runs/r06). It is not usable as it stands.
+- Clock-pin slew at TT: 95.2 ps on 11 pins of three clock leaves, whose
+  flops of a slot's line address spread over up to 52 um (sign-off F4).
+- Data slew: 63 pins over 320 ps at SS (82 at FF), on the loads of two
+  buffers that placement repair put on nets of 84 and 77 loads in
+  u_ingress, of one 56-load net to the line address registers, and of one
+  long single-load net (sign-off F4).
+- The ECO stage's buffer round (`ECO_FIX=1`, the default since `8b9282f`)
+  picks copies of the drivers for those leaves and nets and a repeater for
+  the single-load net. Its run on L1's routed database (run E1, runs/r07,
+section 6) had not reached a verdict when these figures were written.
+- core_clk skew at SS: 86.1 ps against 80 ps in the own clock check; line
+  macro 7's read clock arrives at 481.0 ps behind four delay cells of the
+  tree builder's macro branch, the latest flops at 474.8 ps and the earliest
+  at 394.9 ps (runs/r07).
+- `flow/pdn.tcl` places via stacks over the line columns that reach the
+  other net's M7 straps; the final stage removes them (21 stacks, 63 vias on
+  L1) and checks that the grid stays connected. The source of the stacks is
+  not yet changed.
 - Two starts of the same commit at the same thread count placed the design
   differently (runs/r06, run K2), so runs do not repeat exactly here.
 - The two late changes (early close and the no-free-way flag) are not built,
@@ -122,8 +125,8 @@ Open:
 RTL freeze is declared with this outline: the die is 125.98 um by 174.69 um
 (22,008 um2), the core 121.66 um by 170.37 um, fixed in `flow/floorplan.tcl`.
 Later RTL changes need a reason from a report, a review or a failing test;
-the one made since is listed with its reason in the specification, section
-9.2.
+the two made since are listed with their reasons in the specification,
+section 9.2.
 
 ## Layout of the repository
 
@@ -153,7 +156,7 @@ only) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | `signoff run signoff/wcb.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-place` | synthesis to global placement |
-| `make flow-final` | the whole flow, with the threshold-swap ECO (`ECO_FIX=1` adds the buffer round), to the final database, DEF, netlist and SPEF |
+| `make flow-final` | the whole flow, with the ECO stage (buffer round and threshold swaps; `ECO_FIX=0` keeps the swaps alone), to the final database, DEF, netlist and SPEF |
 | `make flow-gds` | the GDS |
 | `make signoff` | every stage, then the whole sign-off run and the project's own checks side by side (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of the base revision in build/handoff/base |
