@@ -12,8 +12,10 @@ FLOW_SDC      ?= constraints/wcb_func.sdc
 FLOW_THREADS  ?= 8
 # 1 adds the buffer round (hold cells, copies of the drivers of clock leaves
 # and data nets whose far loads miss the slew limits, and their detailed
-# route) to the ECO stage; 0 keeps the threshold swaps alone.
-ECO_FIX       ?= 1
+# route) to the ECO stage; 0 keeps the threshold swaps alone. The round's
+# detailed route has not yet ended clean on a routed database (runs/r07,
+# section 6), so it stays off by default.
+ECO_FIX       ?= 0
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_OUT FLOW_DESIGN FLOW_SDC FLOW_THREADS

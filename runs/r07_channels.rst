@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 R07 Per-slot line registers, wider line channels, run L1 and L2
-==============================================================
+===============================================================
 
 1 Changes after F2
 ==================
@@ -228,7 +228,7 @@ verdict line is wrapped here):
 ==================
 
 The buffer round of the ECO stage (``ECO_FIX=1``, the default from commit
-8b9282f) was run on L1's routed database as run E1: ``make signoff
+8b9282f until after this run) was run on L1's routed database as run E1: ``make signoff
 SIGNOFF_ARGS=--record`` at commit aa96f42 in L1's own clone, from 21:18. Its
 five pick sessions (extracted parasitics, one per hold corner and mode, and
 TT alone for clock-pin slew) found no hold endpoint under +1.5 ps, three
@@ -236,7 +236,39 @@ clock leaves over 54 ps at TT (4 copies of their drivers), three data nets
 over the slew limit driven by buffers (6 copies) and one single-load net
 (one repeater). Legalization placed the 11 new cells; the signal nets of the
 cells within 1 um and one row of them lost their wires too, 426 nets in
-all. The detailed route then worked over the whole die: 3,129 markers after
-its first pass (24 min, 8 threads, about 21 GB).
+all. The detailed route then worked over the whole die, at 8 threads and
+about 22 to 24 GB:
 
-E1_RESULT
+====  =======  ===========  ==============================================
+Pass  Markers  Elapsed      Largest items
+====  =======  ===========  ==============================================
+0     3,129    24 min 19 s  M2 spacing 755, M1 spacing 423, M3 shorts 279
+1     1,306    23 min 55 s  M2 spacing 723, M1 spacing 423
+2     1,279    at 40%       (stopped)
+====  =======  ===========  ==============================================
+
+The M1 and M2 spacing markers stayed at about 1,150 from the first pass on,
+the same pattern as the round's trial on R1's routed database (runs/r06,
+section 3: 456 M1 and 800 M2 spacing after the first pass, 1,277 at the
+third), so unrouting the neighbours' nets did not remove them, and their
+cause is not found: the router's report is written only at its end, which
+the run did not reach. E1 was stopped at 22:22 in its third pass, so that
+this session lands with F4's verdict; it wrote no database, and L1's final
+database and F3's and F4's results are unchanged. The new cells themselves
+were legal (11 cells, BUFx4f to BUFx12, between x 6.7 and 56.8 um).
+
+6.1 Next steps
+--------------
+
+* Find the cause of the ECO route's M1 and M2 spacing markers on a small
+  trial (one new cell) with the router's marker report, before the round
+  runs again. After E1 the default is ``ECO_FIX=0`` again, so ``make
+  signoff`` runs F4's flow.
+* Split wide clock leaves and the placement repair's long nets before the
+  global route, where routing them costs nothing: the same picks with
+  placement parasitics in the route stage.
+* Balance the macro branch's delay cells against the latest flops, or make
+  the early u_lookup leaves later, for the 6 ps of skew over 80 ps at SS.
+* Change ``flow/pdn.tcl`` so that the stacks over the line columns keep the
+  M7 spacing to the other net, at the next full run.
+* Try the placement density of 0.55 (L2) in that run.

@@ -40,4 +40,5 @@ L2   2026-12-25 18:53  global rt.  +25.8 (flow)  0         +15.0 (flow)  0      
 L1   2026-12-25 20:40  det. route  n/a           n/a       n/a           0         0     n/a             r07: clean after six passes, 1 h 41 min
 F3   2026-12-25 21:11  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 21 pass; one supply short, slews open
 F4   2026-12-25 21:51  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 24 pass; clock and data slew open
+E1   2026-12-25 22:22  ECO route   n/a           n/a       n/a           n/a       1279  n/a             r07: buffer round on L1, stopped in pass 3
 ===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================

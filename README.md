@@ -76,7 +76,7 @@ levels and faults do not apply). slack failed only on its stale pending
 row: setup (+22.1 ps) and hold (+8.4 ps) pass at every corner and mode. Of
 the own checks run beside it, scan-shift, xcheck and vt-mix pass, and
 idle-power (2.1%) and reset-bypass pass, and clock-tree fails on skew at SS. CI (`bash .ci/run`) passes from a
-fresh clone of commit `d4b5e10` with an empty HOME (4 passed, 0 failed): the
+fresh clone of commit `c0d0534` with an empty HOME (4 passed, 0 failed, 9 min 40 s at 4 threads): the
 sources checks with coverage and mutants, the flow to global placement, the
 early sign-off and the floorplan check.
 
@@ -94,10 +94,13 @@ Open:
   buffers that placement repair put on nets of 84 and 77 loads in
   u_ingress, of one 56-load net to the line address registers, and of one
   long single-load net (sign-off F4).
-- The ECO stage's buffer round (`ECO_FIX=1`, the default since `8b9282f`)
-  picks copies of the drivers for those leaves and nets and a repeater for
-  the single-load net. Its run on L1's routed database (run E1, runs/r07,
-section 6) had not reached a verdict when these figures were written.
+- The ECO stage's buffer round (`ECO_FIX=1`; off by default again after
+  run E1) picks copies of the drivers for those leaves and nets and a repeater for
+  the single-load net (11 cells on L1). Its detailed route on L1's routed
+  database (run E1, runs/r07, section 6) kept about 1,150 M1 and M2 spacing
+  markers from its first pass on (3,129, 1,306, then 1,279) and was stopped
+  in its third pass; the cause is not found. With the default `ECO_FIX=0`,
+  `make signoff` runs F4's flow.
 - core_clk skew at SS: 86.1 ps against 80 ps in the own clock check; line
   macro 7's read clock arrives at 481.0 ps behind four delay cells of the
   tree builder's macro branch, the latest flops at 474.8 ps and the earliest
@@ -156,7 +159,7 @@ only) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | `signoff run signoff/wcb.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-place` | synthesis to global placement |
-| `make flow-final` | the whole flow, with the ECO stage (buffer round and threshold swaps; `ECO_FIX=0` keeps the swaps alone), to the final database, DEF, netlist and SPEF |
+| `make flow-final` | the whole flow, with the threshold-swap ECO (`ECO_FIX=1` adds the buffer round, not yet routed clean), to the final database, DEF, netlist and SPEF |
 | `make flow-gds` | the GDS |
 | `make signoff` | every stage, then the whole sign-off run and the project's own checks side by side (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of the base revision in build/handoff/base |
