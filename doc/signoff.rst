@@ -149,9 +149,10 @@ bypass
 9 Results
 =========
 
-The figures below come from the own checks that ``make signoff ECO_FIX=0``
-ran beside sign-off run F4 (2026-12-25 21:51) on the final database, netlist
-and parasitics of run L1, whose detailed routing ended clean (runs/r07).
+The figures below come from the own checks that ``make signoff`` ran beside
+sign-off run F5 (2026-12-25 23:04) on the final database, netlist and
+parasitics of run L1, whose detailed routing ended clean (runs/r07). The
+checks beside F4 gave the same figures.
 
 ===================  ==================  ==============================  ====================
 Check                Item                Limit                           Figure

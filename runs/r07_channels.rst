@@ -253,12 +253,64 @@ section 3: 456 M1 and 800 M2 spacing after the first pass, 1,277 at the
 third), so unrouting the neighbours' nets did not remove them, and their
 cause is not found: the router's report is written only at its end, which
 the run did not reach. E1 was stopped at 22:22 in its third pass, so that
-this session lands with F4's verdict; it wrote no database, and L1's final
-database and F3's and F4's results are unchanged. The new cells themselves
+a last sign-off run (F5, section 7) could end in time; it wrote no database,
+and L1's routed database and F3's and F4's results are unchanged. The new cells themselves
 were legal (11 cells, BUFx4f to BUFx12, between x 6.7 and 56.8 um).
 
-6.1 Next steps
---------------
+7 Sign-off run F5
+=================
+
+With the pending rows set to F3's and F4's figures and the buffer round off
+again, ``make signoff SIGNOFF_ARGS=--record`` ran at commit ecb68ad on L1's
+routed database in the clone of F4 (22:30 to 23:10, 8 threads; sign-off
+``-j 10`` from 22:33 to 23:04). Every stage up to routing kept its checksum;
+the ECO stage ran again because its scripts had changed, and gave the same
+swaps as in F3 and F4 (round 1: 11 swaps, setup -11.7 to +17.5 ps).
+
+Verdict: SIGNOFF OPEN, 25 checks pass; clocks and electrical are open, each
+under its pending row, with the figures of F4 (clock-pin slew 95.2 ps at TT
+on 11 pins; data slew 393 ps at SS on 63 pins and 411 ps at FF on 82).
+Every other figure also equals F4's (setup +22.1 ps, hold +8.4 ps, IR drop
+1.60%, 143.1 mW). The own checks beside F5 gave F4's results: all pass but
+clock-tree at SS (86.1 ps).
+
+Console summary of F5 (excerpt, check lines and verdict as printed; the
+verdict line is wrapped here):
+
+::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  bench        14 of 14 items passed, 37 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  crossings    7 of 7 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 132 s
+    PASS  macros       11 of 11 items passed, 144 s
+    PASS  parasitics   3 of 3 items passed, 148 s
+    OPEN  electrical   7 of 13 items passed, 149 s
+    PASS  slack        42 of 42 items passed, 152 s
+    PASS  corners      11 of 11 items passed, 153 s
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  lvs          7 of 7 items passed, 180 s
+    PASS  power        4 of 4 items passed, 342 s
+    PASS  routing      6 of 6 items passed, 438 s
+    PASS  ir           2 of 2 items passed, 482 s
+    PASS  gatesim      20 of 20 items passed, 524 s
+    PASS  drc          3 of 3 items passed, 566 s
+    PASS  mutants      2 of 2 items passed, 574 s
+    PASS  rtl          7 of 7 items passed, 781 s
+    PASS  constrained  19 of 19 items passed, 1823 s
+    PASS  exceptions   3 of 3 items passed, 1824 s
+    OPEN  clocks       14 of 16 items passed, 1824 s
+    PASS  sdc          23 of 23 items passed, 1824 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN wcb (not signed off): 25 passed; open: clocks, electrical;
+      not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+8 Next steps
+============
 
 * Find the cause of the ECO route's M1 and M2 spacing markers on a small
   trial (one new cell) with the router's marker report, before the round

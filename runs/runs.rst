@@ -41,4 +41,5 @@ L1   2026-12-25 20:40  det. route  n/a           n/a       n/a           0      
 F3   2026-12-25 21:11  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 21 pass; one supply short, slews open
 F4   2026-12-25 21:51  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 24 pass; clock and data slew open
 E1   2026-12-25 22:22  ECO route   n/a           n/a       n/a           n/a       1279  n/a             r07: buffer round on L1, stopped in pass 3
+F5   2026-12-25 23:04  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: SIGNOFF OPEN, 25 pass; slews open
 ===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================

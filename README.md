@@ -10,25 +10,23 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the final layout of run L1 after sign-off run F4's final
-stage, made by `flow/image.tcl` (`make flow-image`, cut to 400 pixels). The
-hazard matrix fills the north; the tag banks and the three line-macro
+The picture is the final layout of run L1 from the final stage of sign-off
+run F4 (F5's final stage gave the same figures), made by `flow/image.tcl`
+(`make flow-image`, cut to 400 pixels). The hazard matrix fills the north; the tag banks and the three line-macro
 columns sit in the south (column 2 mirrored, back to back with column 1),
 with the transaction-layer pins on the west edge and AXI on the east.
 
 **Status: not signed off.** Run L1 went from an empty build folder at commit
 `cdab28e` through synthesis, placement, clock tree, global and detailed
 routing (clean after six passes, 1 h 41 min) to sign-off run F3, unattended
-by `make signoff SIGNOFF_ARGS=--record` (2 h 39 min). Sign-off run F4 is the
-same `make signoff` at commit `8b9282f` on L1's routed database with
-`ECO_FIX=0` on the command line (every stage up to routing kept its
-checksum; the ECO stage's threshold swaps, the final stage with its supply
-via clean-up, the stream and the sign-off ran again). F4's verdict is
-SIGNOFF FAIL: 24 checks pass; clocks and electrical stay open on clock-pin
-slew at TT (11 pins) and data slew (63 pins at SS); slack failed only
-because its pending row, from F2, no longer matched a miss, and is removed.
-Each row below names the run behind its figure. Open items stand in
-`signoff/pending`.
+by `make signoff SIGNOFF_ARGS=--record` (2 h 39 min). The latest verdict is
+sign-off run F5: `make signoff SIGNOFF_ARGS=--record` at commit `ecb68ad` on
+L1's routed database (every stage up to routing kept its checksum; the ECO
+stage's threshold swaps, the final stage with its supply via clean-up, the
+stream, the sign-off and the own checks ran again). F5's verdict is SIGNOFF
+OPEN: 25 checks pass, and clocks and electrical stay open on clock-pin slew
+at TT (11 pins) and data slew (63 pins at SS), each covered by its row in
+`signoff/pending`. Each row below names the run behind its figure.
 
 ## Targets and results
 
@@ -38,45 +36,45 @@ measured figure and the run that produced it. Runs are described in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F4 | met |
+| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F5 | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | same | met |
-| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F4 | met |
-| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | sign-off F4 `size` (48,127 in the flow's count) | met |
+| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F5 | met |
+| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | sign-off F5 `size` (48,127 in the flow's count) | met |
 | Placed setup slack at SS | within 50 ps of the period at placement | -1.8 ps | run L1 repair stage (runs/r07) | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +22.1 ps | sign-off F4 `slack` | met |
-| Hold at FF and TT, 8 ps uncertainty | no negative slack | +8.4 ps FF, +19.3 ps TT, both modes | sign-off F4 `slack` | met |
-| Scan mode at 100 MHz | no negative slack | setup +827.6 ps, hold +8.4 ps | sign-off F4 `slack` | met |
-| core_clk skew at registers | at most 80 ps | 86.1 ps SS (macro read clock at 481.0 ps), 58.8 ps FF | own clock check beside F4 | open |
-| Clock-pin slew (TT) | at most 60 ps | 95.2 ps on 11 of 12,499 pins | sign-off F4 `clocks` | open |
-| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 33.2 ps against 50 ps | sign-off F4 `sdc`, `clocks` | met |
-| Electrical slew | 320 ps | 393 ps at SS on 63 pins, 411 ps at FF on 82 pins | sign-off F4 `electrical` | open |
-| Vt mix | SLVT at most 35% of cells | 8.3% | own Vt check beside F4 | met |
-| Flops behind clock gates | at least 92% | 98.5% | own clock check beside F4 | met |
-| Idle standard-cell power | at most 15% of full load | 2.1% (0.665 against 31.622 mW, TT) | own power check on the final netlist of L1, beside F4 | met |
-| Full-load power | none | 143.1 mW (estimate, typical-only macro views) | sign-off F4 `power` | recorded |
-| Static IR drop | 3% per rail, 3 mW per macro | 1.60% VDD, 1.56% VSS | sign-off F4 `ir` | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +22.1 ps | sign-off F5 `slack` | met |
+| Hold at FF and TT, 8 ps uncertainty | no negative slack | +8.4 ps FF, +19.3 ps TT, both modes | sign-off F5 `slack` | met |
+| Scan mode at 100 MHz | no negative slack | setup +827.6 ps, hold +8.4 ps | sign-off F5 `slack` | met |
+| core_clk skew at registers | at most 80 ps | 86.1 ps SS (macro read clock at 481.0 ps), 58.8 ps FF | own clock check beside F5 | open |
+| Clock-pin slew (TT) | at most 60 ps | 95.2 ps on 11 of 12,499 pins | sign-off F5 `clocks` | open |
+| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 33.2 ps against 50 ps | sign-off F5 `sdc`, `clocks` | met |
+| Electrical slew | 320 ps | 393 ps at SS on 63 pins, 411 ps at FF on 82 pins | sign-off F5 `electrical` | open |
+| Vt mix | SLVT at most 35% of cells | 8.3% | own Vt check beside F5 | met |
+| Flops behind clock gates | at least 92% | 98.5% | own clock check beside F5 | met |
+| Idle standard-cell power | at most 15% of full load | 2.1% (0.665 against 31.622 mW, TT) | own power check on the final netlist of L1, beside F5 | met |
+| Full-load power | none | 143.1 mW (estimate, typical-only macro views) | sign-off F5 `power` | recorded |
+| Static IR drop | 3% per rail, 3 mW per macro | 1.60% VDD, 1.56% VSS | sign-off F5 `ir` | met |
 | Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 45.4% at floorplan | floorplan check in CI | met |
-| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F4 `routing` | met |
-| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check beside F4 | met |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations (31,929 markers in rules that stock blocks break, not judged), LVS clean | sign-off F4 `routing`, `drc`, `lvs` | met |
-| RTL against netlist | equal | equal (7 of 7 items) | sign-off F4 `rtl` | met |
+| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F5 `routing` | met |
+| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check beside F5 | met |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations (31,929 markers in rules that stock blocks break, not judged), LVS clean | sign-off F5 `routing`, `drc`, `lvs` | met |
+| RTL against netlist | equal | equal (7 of 7 items) | sign-off F5 `rtl` | met |
 
-Sign-off F4 is `signoff run signoff/wcb.toml -j 6 --record` of 2026-12-25
-21:19 to 21:51 on the final database of run L1, started by `make signoff
-ECO_FIX=0 SIGNOFF_ARGS=--record SIGNOFF_THREADS=6` at commit `8b9282f`. Its
-figures are in `runs/signoff.csv`.
+Sign-off F5 is `signoff run signoff/wcb.toml -j 10 --record` of 2026-12-25
+22:33 to 23:04 on the final database of run L1, started by `make signoff
+SIGNOFF_ARGS=--record` at commit `ecb68ad`. Its figures are in
+`runs/signoff.csv`. Sign-off F4 (commit `8b9282f`, `ECO_FIX=0`) gave the
+same figures; it failed slack only on a stale pending row (runs/r07).
 
 ## What is closed and what is open
 
-The block is not signed off. In sign-off F4 these checks pass: design,
-size, structure, grid, equiv, crossings, lvs, macros, placement, coverage,
-bench, parasitics, corners, power, routing, ir, gatesim, drc, rtl, mutants,
-exceptions, constrained, sdc and goals (lock, frozen, antenna, rebuilt,
-levels and faults do not apply). slack failed only on its stale pending
-row: setup (+22.1 ps) and hold (+8.4 ps) pass at every corner and mode. Of
-the own checks run beside it, scan-shift, xcheck and vt-mix pass, and
-idle-power (2.1%) and reset-bypass pass, and clock-tree fails on skew at SS. CI (`bash .ci/run`) passes from a
-fresh clone of commit `c0d0534` with an empty HOME (4 passed, 0 failed, 9 min 40 s at 4 threads): the
+The block is not signed off. In sign-off F5 these checks pass: design,
+size, structure, bench, placement, grid, crossings, equiv, macros,
+parasitics, slack, corners, coverage, lvs, power, routing, ir, gatesim, drc,
+mutants, rtl, constrained, exceptions, sdc and goals (lock, frozen, antenna,
+rebuilt, levels and faults do not apply); clocks and electrical are open.
+Of the own checks run beside it, scan-shift, xcheck, vt-mix, idle-power
+(2.1%) and reset-bypass pass, and clock-tree fails on skew at SS. CI (`bash
+.ci/run`) passes from a fresh clone of commit `ecb68ad` with an empty HOME (4 passed, 0 failed, 10 min 56 s at 4 threads): the
 sources checks with coverage and mutants, the flow to global placement, the
 early sign-off and the floorplan check.
 
@@ -89,11 +87,11 @@ end from 588 markers after nine passes to none after six (runs/r07).
 Open:
 
 - Clock-pin slew at TT: 95.2 ps on 11 pins of three clock leaves, whose
-  flops of a slot's line address spread over up to 52 um (sign-off F4).
+  flops of a slot's line address spread over up to 52 um (sign-off F5).
 - Data slew: 63 pins over 320 ps at SS (82 at FF), on the loads of two
   buffers that placement repair put on nets of 84 and 77 loads in
   u_ingress, of one 56-load net to the line address registers, and of one
-  long single-load net (sign-off F4).
+  long single-load net (sign-off F5).
 - The ECO stage's buffer round (`ECO_FIX=1`; off by default again after
   run E1) picks copies of the drivers for those leaves and nets and a repeater for
   the single-load net (11 cells on L1). Its detailed route on L1's routed
