@@ -105,3 +105,14 @@ min    = 0.99
 [[goal]]
 figure = "bench_close_to_axi_cycles"
 max    = 10
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die 1.4:1 taller than wide around the frozen core of 121.662 x 170.370 um
+# (46% starting utilization): 125.982 x 176.310 um, 22,212 um2.
+[[goal]]
+figure = "die_area_um2"
+min    = 22150
+max    = 22260
