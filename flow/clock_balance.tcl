@@ -5,20 +5,60 @@
 # The tree builder balances the branches behind two levels of clock gates
 # coarsely, so register arrivals spread over about 130 ps at the slow corner.
 # Each round times the tree, then puts one buffer in front of every group of
-# loads whose whole fan-out is early, as high in the tree as it can.
+# loads whose whole fan-out is early, as high in the tree as it can. In run
+# L1 these estimates spread over 55 ps (407.9 to 463.1 ps) and the routed
+# tree over 86 ps (394.9 to 481.0 ps, latest a register file), so the window
+# is 40 ps and the flops alone set the ceiling. A register file within
+# macro_ceiling_ps of the ceiling loses one of the delay cells that the tree
+# builder put on its branch.
 
-set balance_window_ps 56.0
-set balance_step_ps   30.0
-set balance_rounds    8
+set balance_window_ps 40.0
+set balance_step_ps   45.0
+set balance_rounds    12
+set macro_ceiling_ps  20.0
 
 # Register and macro clock pins, with their slow arrival
 proc balance_sinks {} {
   array unset ::balance_arrival
+  set ::balance_macros {}
+  set ::balance_flop_high -1e9
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {[string match ICG* [$master getName]]} continue
-    set ::balance_arrival([get_full_name $pin]) [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    set ::balance_arrival([get_full_name $pin]) $arrival
+    if {[$master isBlock]} {
+      lappend ::balance_macros $pin
+    } else {
+      set ::balance_flop_high [expr {max($::balance_flop_high, $arrival)}]
+    }
   }
+}
+
+# Bypass the nearest delay cell above a late macro clock pin
+proc balance_trim {pin} {
+  set net [sta::sta_to_db_net [$pin net]]
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    if {[string match delaybuf* [$inst getName]]} {
+      set upper [$input getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $upper
+      }
+      puts "BALANCE [$inst getName] bypassed above [get_full_name $pin]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 # The tree cell that a load pin enters, or NULL for a sink or another load
@@ -93,8 +133,17 @@ proc balance_clock_tree {} {
     array unset ::balance_span
     array unset ::balance_loads
     lassign [balance_span $root] low high
-    # The latest arrival of the first round is the ceiling for every round.
-    if {$round == 1} { set ceiling $high }
+    if {$round == 1} { set ceiling $::balance_flop_high }
+    set trimmed 0
+    foreach pin $::balance_macros {
+      if {$::balance_arrival([get_full_name $pin]) > $ceiling - $::macro_ceiling_ps} {
+        incr trimmed [balance_trim $pin]
+      }
+    }
+    if {$trimmed > 0} {
+      puts [format "BALANCE round %d: arrivals %.1f to %.1f ps, %d delay cells bypassed" $round $low $high $trimmed]
+      continue
+    }
     set low_limit [expr {$ceiling - $::balance_window_ps}]
     set ::balance_inserted 0
     balance_visit $root $low_limit $ceiling

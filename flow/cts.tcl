@@ -34,6 +34,10 @@ clock_tree_synthesis \
   -macro_clustering_size         2 \
   -macro_clustering_max_diameter 20
 repair_clock_nets
+
+source flow/clock_leaves.tcl
+split_wide_leaves
+global_connect
 join_hazard_group
 write_db $out/7_cts_tree.odb
 
@@ -55,6 +59,7 @@ detailed_placement
 # parasitics of sign-off, which read 24 ps worse for setup and 10 ps worse for
 # hold on the first routed layout.
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner
@@ -74,4 +79,15 @@ write_db $out/7_cts.odb
 
 set wns [sta::worst_slack -max]
 set whs [sta::worst_slack -min]
-flow_record cts [format "%d instances, setup WNS %.1f ps, hold WNS %.1f ps" [llength [$block getInsts]] $wns $whs]
+set pick [pick_loop_slack]
+
+# Insertion delay at the register and macro clock pins of core_clk
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[string match ICG* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set early [tcl::mathfunc::min {*}$arrivals]
+set late  [tcl::mathfunc::max {*}$arrivals]
+flow_record cts [format "%d instances, setup WNS %.1f ps, hold WNS %.1f ps, pick loop %.1f ps, core_clk insertion %.1f to %.1f ps" \
+  [llength [$block getInsts]] $wns $whs $pick $early $late]

@@ -48,24 +48,33 @@ set row_height   0.270
 set core_width   121.662
 set core_height  170.370
 
-# Pins sit on the die edge, and the margin leaves room for their wires to turn.
-set margin       2.16
-set die_width    [expr {$core_width + 2 * $margin}]
-set die_height   [expr {$core_height + 2 * $margin}]
+# Pins sit on the die edge, and the margins leave room for their wires to
+# turn. North and south take 11 rows, so that the die is 1.4 times taller
+# than wide, as chip integration places it.
+set margin_x     2.16
+set margin_y     [expr {11 * $row_height}]
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
 
 puts [format "FLOORPLAN cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "FLOORPLAN core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+puts [format "FLOORPLAN core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2, %.4f to 1)" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_height / $die_width}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site      asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-set core_x $margin
-set core_y $margin
-set core_top [expr {$margin + $core_height}]
+set core_x $margin_x
+set core_y $margin_y
+set core_top [expr {$margin_y + $core_height}]
+
+# Pins and macros keep the die positions they had with 8-row margins, where
+# the macros' M4 pins met the track grid as routed. The grid repeats every
+# 2.16 um in y, and the margins grew by 0.81 um.
+set grid_y [expr {8 * $row_height}]
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -129,8 +138,8 @@ set south [concat [bus scan_in 16] scan_en scan_mode [bus csr_addr 6] [bus csr_w
 
 set side_pitch  0.144
 set south_pitch 0.384
-place_edge $west  west  M4 [expr {$core_y + 4.0}] $side_pitch
-place_edge $east  east  M4 [expr {$core_y + 4.0}] $side_pitch
+place_edge $west  west  M4 [expr {$grid_y + 4.0}] $side_pitch
+place_edge $east  east  M4 [expr {$grid_y + 4.0}] $side_pitch
 place_edge $south south M5 [expr {$core_x + ($core_width - [llength $south] * $south_pitch) / 2}] $south_pitch
 
 set placed [expr {[llength $west] + [llength $east] + [llength $south]}]
@@ -173,7 +182,7 @@ set line_width  8.36
 set line_height [expr {ceil(28.00 / $row_height) * $row_height}]
 
 # The macros stand above a south strip for the register port and clock entry.
-set macro_base [expr {$core_y + 30 * $row_height}]
+set macro_base [expr {$grid_y + 30 * $row_height}]
 
 # Tag banks, 2 x 2 south-west, beyond the ingress strip along the west pins.
 # The west column is mirrored so that both columns face the lookup channel.

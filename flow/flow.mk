@@ -34,7 +34,7 @@ define flow_stage
 endef
 
 .PHONY: flow flow-lib flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-repair
-.PHONY: flow-cts flow-route flow-eco flow-final flow-clean
+.PHONY: flow-cts flow-groute flow-route flow-eco flow-final flow-clean
 
 flow: flow-repair
 
@@ -64,6 +64,7 @@ flow-scan: $(FLOW_OUT)/4_scan.odb
 flow-place: $(FLOW_OUT)/5_place.odb
 flow-repair: $(FLOW_OUT)/6_repair.odb
 flow-cts: $(FLOW_OUT)/7_cts.odb
+flow-groute: $(FLOW_OUT)/8_groute.odb
 flow-route: $(FLOW_OUT)/8_route.odb
 flow-eco: $(FLOW_OUT)/9_eco.odb
 flow-final: $(FLOW_OUT)/final.odb
@@ -84,8 +85,11 @@ INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
 INPUTS_scan      := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
 INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_route     := $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl $(FLOW_SETUP) \
+                    $(FLOW_SDC)
+INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
+                    constraints/wcb_func.sdc constraints/wcb_scan.sdc
+INPUTS_route     := $(FLOW_OUT)/8_groute.odb flow/route.tcl $(FLOW_SETUP)
 INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl $(FLOW_SETUP) \
                     constraints/wcb_func.sdc constraints/wcb_scan.sdc $(FLOW_STAMPS)/eco_fix.setting
 INPUTS_final     := $(FLOW_OUT)/9_eco.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
@@ -96,7 +100,8 @@ $(FLOW_STAMPS)/scan.sum: $(FLOW_OUT)/3_pdn.odb
 $(FLOW_STAMPS)/place.sum: $(FLOW_OUT)/4_scan.odb
 $(FLOW_STAMPS)/repair.sum: $(FLOW_OUT)/5_place.odb
 $(FLOW_STAMPS)/cts.sum: $(FLOW_OUT)/6_repair.odb
-$(FLOW_STAMPS)/route.sum: $(FLOW_OUT)/7_cts.odb
+$(FLOW_STAMPS)/groute.sum: $(FLOW_OUT)/7_cts.odb
+$(FLOW_STAMPS)/route.sum: $(FLOW_OUT)/8_groute.odb
 $(FLOW_STAMPS)/eco.sum: $(FLOW_OUT)/8_route.odb $(FLOW_STAMPS)/eco_fix.setting
 
 # The ECO setting is an input of its stage like a file.
@@ -127,6 +132,18 @@ $(FLOW_OUT)/6_repair.odb: $(FLOW_STAMPS)/repair.sum
 
 $(FLOW_OUT)/7_cts.odb: $(FLOW_STAMPS)/cts.sum
 	$(call flow_stage,flow/cts.tcl,7_cts)
+
+# Clock-pin slew is read on the global route's estimates at every corner and
+# mode, in sessions of their own, before the detailed route starts.
+$(FLOW_OUT)/8_groute.odb: $(FLOW_STAMPS)/groute.sum
+	$(call flow_stage,flow/groute.tcl,8_groute)
+	pids=""; \
+	for session in slow_func fast_func typical_func slow_scan fast_scan typical_scan; do \
+	  SLEW_CORNER=$${session%_*} SLEW_MODE=$${session#*_} openroad -threads 1 -no_init -no_splash -exit \
+	    flow/clock_slew.tcl > $(FLOW_LOGS)/8_clock_slew_$$session.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -5 $(FLOW_LOGS)/8_clock_slew_*.log; rm -f $@; exit 1; fi
 
 $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call flow_stage,flow/route.tcl,8_route)

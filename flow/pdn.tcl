@@ -55,13 +55,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps
+# Straps and mesh. Offsets count from the core's corner; the M6 and M8
+# offsets keep the die positions of the 8-row margins, 0.81 um lower.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 5.103
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 2.0
-
-# Mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 3.19
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 6.0
 
 # Vias above M6 need a cut pitch, because pdngen packs their cuts closer than
@@ -106,8 +105,37 @@ odb::dbObstruction_destroy $keep_out
 
 # M5 is too resistive to carry the macro current to the M6 straps beyond the
 # column ends, so each M5 strap over the columns climbs to every M8 strap of
-# its net through a stack of the grid's own V5, V6 and V7 arrays.
+# its net through a stack of the grid's own V5, V6 and V7 arrays. A stack
+# whose vias would come within the M7 spacing of the other net's M7 strap is
+# left out, because its M7 landing shorts that strap; the M5 strap keeps its
+# stacks at the other crossings.
+set m7_space [[$tech findLayer M7] getSpacing]
+set m7_straps [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      dict lappend m7_straps $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc near_other_strap {straps via x y space} {
+  set bbox [$via getBBox]
+  set x0 [expr {$x + [$bbox xMin] - $space}]
+  set x1 [expr {$x + [$bbox xMax] + $space}]
+  set y0 [expr {$y + [$bbox yMin] - $space}]
+  set y1 [expr {$y + [$bbox yMax] + $space}]
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {name other} {VDD VSS VSS VDD} {
   set net   [$block findNet $name]
   set swire [lindex [$net getSWires] 0]
   set vias  [dict create]
@@ -136,18 +164,28 @@ foreach name {VDD VSS} {
   }
 
   set stacks 0
+  set left_out 0
   foreach strap $m5 {
     set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
     foreach mesh $m8 {
       set y [expr {([$mesh yMin] + [$mesh yMax]) / 2}]
       if {$y < max([$strap yMin], $y_min) || $y > min([$strap yMax], $y_max)} continue
+      set clash 0
+      foreach pair {M6-M7 M7-M8} {
+        set via [lindex [dict get $vias $pair] 0]
+        incr clash [near_other_strap [dict get $m7_straps $other] $via $x $y $m7_space]
+      }
+      if {$clash} {
+        incr left_out
+        continue
+      }
       foreach pair {M5-M6 M6-M7 M7-M8} {
         odb::dbSBox_create $swire [lindex [dict get $vias $pair] 0] $x $y STRIPE
       }
       incr stacks
     }
   }
-  puts "PDN $name stacks over the line columns $stacks"
+  puts "PDN $name stacks over the line columns $stacks, $left_out left out beside $other M7 straps"
 }
 
 # ------------------------------------------------------------------------------

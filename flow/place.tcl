@@ -13,7 +13,9 @@ source flow/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_placement -timing_driven -routability_driven -density 0.60
+# A density of 0.55 in place of 0.60 gave 29 ps more setup slack after repair
+# and 1.4% less wire at global route (run L2 against L1).
+global_placement -timing_driven -routability_driven -density 0.55
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -19,7 +19,17 @@ buffer_ports
 # Case analysis holds scan_en at 0, which hides its 12,000 loads from the
 # repair, so it is released for the electrical repair and held again after.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+
+# A fanout limit for this repair alone. Without it the repair left buffers
+# with 84 and 77 loads in the ingress unit (run L1), whose far loads reached
+# 393 ps of slew at SS once routed, although the estimates passed. Nets driven
+# from the hazard unit are held out: a limit of 20 at global route on run
+# L1's tree put 713 buffers in 432 nets, and the pick loop fell to -289 ps.
+set_max_fanout 24 [current_design]
+set hazard_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_hazard.*] -filter "direction==output"]]
+set_dont_touch $hazard_nets
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch $hazard_nets
 set_case_analysis 0 [get_ports scan_en]
 
 set region [$block findRegion hazard]
@@ -46,7 +56,8 @@ report_design_area
 
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-puts [format "REPAIR WNS %.1f ps, TNS %.1f ps" $wns $tns]
+set pick [pick_loop_slack]
+puts [format "REPAIR WNS %.1f ps, TNS %.1f ps, pick loop %.1f ps" $wns $tns $pick]
 
 # Cell, macro and hazard fence figures
 set core [$block getCoreArea]
@@ -69,5 +80,5 @@ if {$region ne "NULL"} {
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "REPAIR cells %d, utilization %.1f%%, hazard fence %.1f%%" $cells $utilization $fence_density]
 
-flow_record repair [format "%d cells, utilization %.1f%%, hazard fence %.1f%%, WNS %.1f ps, TNS %.1f ps" \
-  $cells $utilization $fence_density $wns $tns]
+flow_record repair [format "%d cells, utilization %.1f%%, hazard fence %.1f%%, WNS %.1f ps, TNS %.1f ps, pick loop %.1f ps" \
+  $cells $utilization $fence_density $wns $tns $pick]

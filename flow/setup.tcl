@@ -28,7 +28,7 @@ if {![info exists flow_corners]} {
 define_corners {*}$flow_corners
 source $platform/liberty_suppressions.tcl
 
-set corner_tag [dict create slow SS fast FF]
+set corner_tag [dict create slow SS fast FF typical TT]
 foreach corner $flow_corners {
   set tag [dict get $corner_tag $corner]
   foreach vt {LVT SLVT} {
@@ -68,4 +68,22 @@ proc join_hazard_group {} {
   }
   puts "FLOW $joined new cells joined the hazard group"
   return $joined
+}
+
+# ------------------------------------------------------------------------------
+# Pick loop
+# ------------------------------------------------------------------------------
+
+# Slack of the loop from the ready flops through the pick and the row
+# reduction back to them, at the worst loaded corner (specification 4.3).
+proc pick_loop_slack {} {
+  set ready [get_cells -quiet {u_hazard.ready_q*}]
+  if {[llength $ready] == 0} {
+    error "no ready flops of the pick loop"
+  }
+  set path [find_timing_paths -from $ready -to $ready -path_delay max]
+  if {[llength $path] == 0} {
+    error "no timed path in the pick loop"
+  }
+  return [get_property [lindex $path 0] slack]
 }

@@ -10,6 +10,7 @@ set target_utilization_pct   46.0
 set utilization_margin_pct   1.0
 set target_aspect            1.4
 set aspect_margin            0.02
+set die_aspect_margin_pct    0.5
 set keepout_um               2.0
 set top_signal_level         7
 set chain_count              16
@@ -160,6 +161,15 @@ set aspect [expr {$height / $width}]
 report aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
   [format "core %.2f um high, %.2f um wide, %.3f to 1 (target %.1f +- %.2f)" \
     $height $width $aspect $target_aspect $aspect_margin]
+
+# The die is the outline that chip integration places.
+set die_width  [microns [expr {[lindex $die 2] - [lindex $die 0]}]]
+set die_height [microns [expr {[lindex $die 3] - [lindex $die 1]}]]
+set die_aspect [expr {$die_height / $die_width}]
+set die_off    [expr {100.0 * abs($die_aspect / $target_aspect - 1.0)}]
+report die_aspect [expr {$die_off <= $die_aspect_margin_pct}] \
+  [format "die %.3f um high, %.3f um wide, %.4f to 1, %.2f%% off %.1f (limit %.1f%%)" \
+    $die_height $die_width $die_aspect $die_off $target_aspect $die_aspect_margin_pct]
 
 # ============================================================================
 # Pin sides

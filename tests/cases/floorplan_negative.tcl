@@ -7,6 +7,7 @@
 #   pin_sides          tl_valid moved to the east edge
 #   routing_layers     a signal wire on M8
 #   scan_chains        scan_in[3] cut from its first flop
+#   die_aspect         die cut back to 8-row margins (174.690 um high)
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -70,5 +71,13 @@ foreach iterm [$net getITerms] {
     break
   }
 }
+
+# ============================================================================
+# Die with 8-row margins
+# ============================================================================
+
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - 1620}]]
+puts "die cut to [expr {([$die yMax] - 1620) / 1000.0}] um high"
 
 write_db $::env(NEGATIVE_ODB)
