@@ -60,6 +60,12 @@ detailed_placement
 # hold on the first routed layout.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+source flow/fanout_copies.tcl
+copy_wide_drivers
+global_connect
+join_hazard_group
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner

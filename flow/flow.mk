@@ -84,9 +84,9 @@ INPUTS_floorplan := $(FLOW_OUT)/synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_
 INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
 INPUTS_scan      := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
 INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl $(FLOW_SETUP) \
-                    $(FLOW_SDC)
+INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl flow/fanout_copies.tcl $(FLOW_SETUP) $(FLOW_SDC)
+INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/fanout_copies.tcl \
+                    $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
                     constraints/wcb_func.sdc constraints/wcb_scan.sdc
 INPUTS_route     := $(FLOW_OUT)/8_groute.odb flow/route.tcl $(FLOW_SETUP)

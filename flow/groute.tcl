@@ -29,10 +29,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repairs
 # ------------------------------------------------------------------------------
 
-# Routed, the slew of long data nets came out up to a quarter above these
-# estimates (run L1), hence the wider slew margin here.
+# Routed, the far loads of a buffer with 84 loads read 393 ps at SS against
+# 202 ps on these estimates (run L1, net8016). Such nets are copied before
+# the tree (flow/fanout_copies.tcl), and the margin here is 20% (10% in L1).
 estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner

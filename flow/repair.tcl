@@ -20,16 +20,12 @@ buffer_ports
 # repair, so it is released for the electrical repair and held again after.
 unset_case_analysis [get_ports scan_en]
 
-# A fanout limit for this repair alone. Without it the repair left buffers
-# with 84 and 77 loads in the ingress unit (run L1), whose far loads reached
-# 393 ps of slew at SS once routed, although the estimates passed. Nets driven
-# from the hazard unit are held out: a limit of 20 at global route on run
-# L1's tree put 713 buffers in 432 nets, and the pick loop fell to -289 ps.
-set_max_fanout 24 [current_design]
-set hazard_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_hazard.*] -filter "direction==output"]]
-set_dont_touch $hazard_nets
 repair_design -slew_margin 20 -cap_margin 20
-unset_dont_touch $hazard_nets
+
+# Buffers left with more than 24 loads get copies (flow/fanout_copies.tcl).
+source flow/fanout_copies.tcl
+copy_wide_drivers
+global_connect
 set_case_analysis 0 [get_ports scan_en]
 
 set region [$block findRegion hazard]
