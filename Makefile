@@ -73,8 +73,13 @@ signoff-run:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF     := build/handoff/base
-HANDOFF_LIB := build/handoff/lib
+HANDOFF_REV     ?= base
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF         := $(HANDOFF_DIR)/$(HANDOFF_REV)
+HANDOFF_LIB     := $(HANDOFF_DIR)/lib
+HANDOFF_FILES   := wcb.gds wcb.lef wcb_SS.lib wcb_TT.lib wcb_FF.lib wcb.v wcb.spef wcb_func.sdc wcb_scan.sdc README.txt
+HANDOFF_SESSION  = HANDOFF_OUT=$(HANDOFF) HANDOFF_LIB=$(HANDOFF_LIB)
 
 $(HANDOFF_LIB)/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -84,18 +89,49 @@ HANDOFF_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT,$(foreach group,
                   INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120, \
                   $(HANDOFF_LIB)/asap7sc7p5t_$(group).lib)))
 
+# The views of the project's own flow folder are brought up to date first. A
+# flow folder named from outside (command line or environment) is read as it
+# stands and never written, so that a finished run of another checkout can serve.
+ifeq ($(origin FLOW_OUT),file)
+HANDOFF_FLOW := $(FLOW_OUT)/final.gds
+endif
+
 # One extraction rule set serves every corner, so the three SPEF files are one.
-handoff: $(FLOW_OUT)/final.gds $(HANDOFF_LIBS)
-	@mkdir -p $(HANDOFF)
-	for corner in SS TT FF; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_LIB=$(HANDOFF_LIB) \
-	    openroad -threads 4 -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+# The constraints are resolved with all corners loaded, and read back in
+# OpenSTA on the hand-off netlist alone.
+handoff: $(HANDOFF_FLOW) $(HANDOFF_LIBS)
+	for file in final.gds final.odb final.v final.spef; do \
+	  test -s $(FLOW_OUT)/$$file || { echo "handoff: $(FLOW_OUT)/$$file is missing or empty"; exit 1; }; \
 	done
+	@mkdir -p $(HANDOFF)
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/handoff_*.log
 	cp $(FLOW_OUT)/final.gds $(HANDOFF)/wcb.gds
 	cp $(FLOW_OUT)/final.v $(HANDOFF)/wcb.v
 	cp $(FLOW_OUT)/final.spef $(HANDOFF)/wcb.spef
-	cp constraints/wcb_func.sdc constraints/wcb_scan.sdc $(HANDOFF)/
+	for corner in SS TT FF; do \
+	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) \
+	    openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff.tcl \
+	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	for mode in func scan; do \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
+	    openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff.tcl \
+	    > $(HANDOFF)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/handoff_sdc_$$mode.log; exit 1; }; \
+	  HANDOFF_STEP=check HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
+	    sta -threads 1 -no_init -no_splash -exit flow/handoff.tcl \
+	    > $(HANDOFF)/handoff_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/handoff_check_$$mode.log; exit 1; }; \
+	done
+	awk '/^HANDOFF .* mean arrival/ { printf "  %-5s  %-9s  %-6s  %s ps\n", $$2, $$3, $$6, $$7 }' \
+	  $(HANDOFF)/handoff_sdc_func.log $(HANDOFF)/handoff_sdc_scan.log > $(HANDOFF)/arrival.txt
+	test "$$(wc -l < $(HANDOFF)/arrival.txt)" -eq 12
+	sed -e '/^#/d' -e 's|@REVISION@|$(HANDOFF_REV)|' -e 's|@FLOW_OUT@|$(abspath $(FLOW_OUT))|' \
+	  -e "s|@COMMIT@|$$(git rev-parse --short HEAD)|" -e '/^@ARRIVAL@$$/{r $(HANDOFF)/arrival.txt' -e 'd}' \
+	  flow/handoff_notes.txt > $(HANDOFF)/README.txt
+	rm $(HANDOFF)/arrival.txt
+	for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF)/$$file || { echo "handoff: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: revision $(HANDOFF_REV) written to $(HANDOFF)"
 
 clean:
 	rm -rf build/*

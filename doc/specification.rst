@@ -522,8 +522,12 @@ freeze, which is declared with the first routed run (runs/r04), keeping 46% and
   = 9,529.2 um2.
 * Core area at 46%: 9,529.2 / 0.46 = 20,716 um2.
 * Core: 121.66 um wide and 170.37 um high (1.400:1, 20,727 um2).
-* Die: 125.98 um wide and 174.69 um high (22,007 um2), with a 2.16 um margin on
-  each side for the pins.
+* Die: 125.982 um wide and 176.310 um high (22,212 um2, 1.3995:1), with
+  margins of 2.160 um east and west and 2.970 um (11 rows) north and south.
+  The die is the outline that chip integration places, so it carries the
+  1.4:1 of the requirements; the first margins of 2.16 um on every side gave
+  1.387:1 and were widened north and south after freeze. Pins and macros keep
+  their die positions, because the track grid repeats every 2.16 um in y.
 
 Later RTL changes need a reason from a report, a review or a failing test,
 and leave this outline as it is. The changes made since freeze are listed in

@@ -70,7 +70,7 @@ if {$step eq "sdc"} {
   # mean clock arrival. With all three corners loaded, that register is the
   # one nearest the mean at every corner, so one file serves each corner.
   set mode $::env(HANDOFF_MODE)
-  set source constraints/wcb_$mode.sdc
+  set source_sdc constraints/wcb_$mode.sdc
   define_corners SS TT FF
   foreach corner {SS TT FF} {
     read_corner $corner $corner
@@ -80,7 +80,7 @@ if {$step eq "sdc"} {
   read_db $out/final.odb
   read_spef $out/final.spef
   set ::clock_tree_built 1
-  read_sdc $source
+  read_sdc $source_sdc
 
   foreach clock {core_clk cfg_clk} {
     foreach corner {SS TT FF} {
@@ -110,7 +110,7 @@ if {$step eq "sdc"} {
   }
   set body $kept
 
-  # Check
+  # Plain SDC commands and object queries only
   set text [string map [list "\\\n" " "] $body]
   set sdc_commands {
     current_design create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
@@ -154,7 +154,7 @@ if {$step eq "sdc"} {
   puts $channel "# =============================================================================="
   puts $channel ""
   puts $channel "# Generated file, do not edit. Written by make handoff (flow/handoff.tcl)"
-  puts $channel "# from $source, read on the routed block in"
+  puts $channel "# from $source_sdc, read on the routed block in"
   puts $channel "# [file normalize $out] with its SPEF and the clock tree built."
   puts $channel "# Every value is a number. Port delays count from the clock arrival at the"
   puts $channel "# named register clock pin (-reference_pin), the one nearest the mean"
@@ -197,9 +197,9 @@ if {$step eq "check"} {
     close $channel
     lappend texts $lines
   }
-  file delete $rewritten
   if {[lindex $texts 0] ne [lindex $texts 1]} {
-    error "HANDOFF $mode SDC read back differs from the file"
+    error "HANDOFF $mode SDC read back differs from the file ($rewritten)"
   }
+  file delete $rewritten
   puts "HANDOFF $mode SDC read back, [llength [lindex $texts 0]] commands"
 }
