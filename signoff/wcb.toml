@@ -126,6 +126,17 @@ names  = [
 reason = "CTRL and TIMEOUT take bits 7 to 0 of a write, and every other register is read-only"
 
 # ------------------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------------------
+
+# Counterexamples of the protocol models, as a run of their own
+[[extra_bench]]
+top       = "wcb_tb"
+files     = ["model/wcb_model_pkg.sv", "tb/wcb_tl_source.sv", "tb/wcb_axi_slave.sv", "tb/wcb_csr_host.sv", "tb/wcb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=models +seed=11"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -2060,6 +2060,198 @@ module wcb_tb;
   endtask
 
   // ==========================================================================
+  // Run 9: counterexamples of the protocol models
+  // ==========================================================================
+
+  // pair index of the first AXI write to a line from a given pair on, or -1
+  function automatic int first_pair_to(line_t line, int from);
+    for (int i = from; i < model.pairs.size(); i++)
+      if (model.pairs[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic test_models();
+    line_t line;
+    line_t other;
+    int    from;
+    int    done_before;
+    int    delays[4] = '{0, 1, 2, 5};
+
+    u_tl.gap_percent = 0;
+    u_tl.quiet       = 0;
+
+    // O1: a flush behind a strict write held on AW or W
+    axi_mode(100, 100, 2, 10);
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0)
+        u_axi.aw_stall = 1;
+      else
+        u_axi.w_stall = 1;
+      send_line(random_line(), (i < 2) ? '1 : partial_be(), 1);
+      send_flush();
+      wait_sent();
+      done_before = flush_done_total;
+      cycles(40);
+      check(flush_done_total == done_before, "model_o1_flush_behind_strict",
+            "tl_flush_done while the strict write before it is held");
+      u_axi.aw_stall = 0;
+      u_axi.w_stall  = 0;
+      wait_quiet();
+    end
+
+    // O2: a relaxed write to another line waits for the flush between them
+    axi_mode(100, 100, 10, 10);
+    for (int i = 0; i < 4; i++) begin
+      int pair;
+      line  = random_line();
+      other = random_line();
+      from  = model.pairs.size();
+      send_line(line, '1, 1);
+      send_flush();
+      send_line(other, (i % 2) ? '1 : partial_be(), 0);
+      wait_quiet();
+      pair = first_pair_to(other, from);
+      check(pair >= 0 && model.pairs[pair].aw_cycle > last_flush_done_cycle, "model_o2_relaxed_after_flush",
+            "relaxed write issued before the flush ahead of it completed");
+    end
+
+    // P1: a same-line write in the edge that grants the strict slot, then
+    // two more writes that reuse its slot index
+    axi_mode(100, 100, 2, 2);
+    for (int i = 0; i < 4; i++) begin
+      line  = random_line();
+      other = (i < 2) ? line : random_line();
+      from  = model.pairs.size();
+      send_line(line, '1, 1);
+      send_line(other, '1, i % 2);
+      wait_sent();
+      cycles(8);
+      send_line(other, (i < 2) ? '1 : partial_be(), 0);
+      send_line(line, (i < 2) ? '1 : partial_be(), 0);
+      wait_quiet();
+      check(model.pairs.size() - from == 4, "model_p1_column_clear",
+            $sformatf("%0d AXI writes for four beats", model.pairs.size() - from));
+    end
+
+    // P2: a write on the beat after a strict write to a line that shares its
+    // entry of bank 0. Lines that differ in bits a and a + 5 share it.
+    for (int i = 0; i < 4; i++) begin
+      int bit_a = $urandom_range(32);
+      line  = random_line();
+      other = line ^ (line_t'(1) << bit_a) ^ (line_t'(1) << (bit_a + 5));
+      from  = model.pairs.size();
+      send_line(line, '1, 1);
+      send_line(other, 64'h0f, 0);
+      wait_sent();
+      cycles(6 + i);
+      send_line(other, 64'hf0, 0);
+      wait_quiet();
+      check(pairs_to(other, from) == 1, "model_p2_way_of_s2",
+            $sformatf("line behind a strict write in its entry drained as %0d writes", pairs_to(other, from)));
+    end
+
+    // P3: a partial write to the line that S2 is allocating
+    for (int i = 0; i < 4; i++) begin
+      line = random_line();
+      from = model.pairs.size();
+      send_line(line, 64'h0000_0000_ffff_ffff, 0);
+      send_line(line, (i % 2) ? 64'h0000_ffff_ffff_0000 : 64'hffff_ffff_0000_0000, 0);
+      wait_quiet();
+      check(pairs_to(line, from) == 1, "model_p3_hit_on_allocation",
+            $sformatf("two beats on consecutive cycles drained as %0d writes", pairs_to(line, from)));
+    end
+
+    // P4: the beat behind an allocation waits in S1 while S2 stalls for a
+    // slot. A strict write in S2 closes the open slot, so the line then
+    // drains as two writes.
+    measure_slots();
+    set_config(reg_ctrl, 255);
+    for (int i = 0; i < 2; i++) begin
+      line_t base = random_line() & ~line_t'(127);
+      fill_open_slots(base, slots - 1);
+      line = base + 100;
+      from = model.pairs.size();
+      send_line(line, 64'h0000_0000_ffff_ffff, 0);
+      send_line(base + 101, 64'h1, i == 1);
+      send_line(line, 64'hffff_ffff_0000_0000, 0);
+      wait_quiet();
+      check(pairs_to(line, from) == 1 + i, "model_p4_held_lookup",
+            $sformatf("line behind a stalled beat drained as %0d writes", pairs_to(line, from)));
+    end
+    set_config(reg_ctrl, TIMEOUT_DEFAULT);
+
+    // P5: a stale tag word in S1 for an entry that S2 has just reused. Lines
+    // that differ in bits a and a + 5 share their entry of bank 0.
+    axi_mode(100, 100, 2, 2);
+    for (int gap = 0; gap < 4; gap++) begin
+      int bit_a = $urandom_range(32);
+      line  = random_line();
+      other = line ^ (line_t'(1) << bit_a) ^ (line_t'(1) << (bit_a + 5));
+      send_line(line, '1, 0);
+      wait_quiet();
+      cycles(8);
+      from = model.pairs.size();
+      send_line(other, 64'hff, 0);
+      cycles(gap);
+      send_line(line, '1, 0);
+      wait_quiet();
+      check(pairs_to(line, from) == 1 && pairs_to(other, from) == 1, "model_p5_stale_tag_word",
+            $sformatf("writes %0d and %0d for the two lines", pairs_to(line, from), pairs_to(other, from)));
+    end
+
+    // P6: a line whose four tag entries are live with other lines waits for
+    // a way. Chunks k and k + 5 of the line are rotated alike in every bank,
+    // so these lines share all four entries.
+    set_config(reg_ctrl, 64);
+    for (int i = 0; i < 4; i++) begin
+      line_t base = random_line();
+      from = model.pairs.size();
+      for (int c = 1; c <= 4; c++)
+        send_line(base ^ line_t'(c) ^ (line_t'(c) << 25), 64'h1 << c, 0);
+      send_line(base, 64'hf0, i % 2);
+      send_line(base, 64'hf00, 0);
+      if (i >= 2)
+        send_line(base ^ line_t'(1) ^ (line_t'(1) << 25), 64'h2, 0);
+      wait_quiet();
+      check(pairs_to(base, from) == 1 + (i % 2), "model_p6_way_retry",
+            $sformatf("line that waited for a way drained as %0d writes", pairs_to(base, from)));
+    end
+    set_config(reg_ctrl, TIMEOUT_DEFAULT);
+
+    // P10: a write takes over the entry of its line from a strict slot that
+    // drains behind it. The strict slot's free must leave the entry live, or
+    // the next beats open a second slot for the line.
+    axi_mode(100, 100, 2, 2);
+    for (int i = 0; i < 4; i++) begin
+      line = random_line();
+      from = model.pairs.size();
+      send_line(line, '1, 1);
+      send_line(line, 64'h00ff, 0);
+      wait_sent();
+      cycles(8 + i);
+      send_line(line, 64'hff00, 0);
+      send_line(line, '1, 0);
+      wait_quiet();
+      check(pairs_to(line, from) == 2, "model_p10_takeover",
+            $sformatf("strict write and three merged beats drained as %0d writes", pairs_to(line, from)));
+    end
+
+    // P8: a flush on the beat after a write, B returned 0 to 5 cycles late
+    foreach (delays[k]) begin
+      axi_mode(100, 100, delays[k], delays[k]);
+      for (int i = 0; i < 4; i++) begin
+        send_line(random_line(), (i % 2) ? '1 : partial_be(), i == 3);
+        send_flush();
+        wait_quiet();
+        check(last_flush_done_cycle > last_b_cycle, "model_p8_flush_after_b",
+              $sformatf("tl_flush_done at cycle %0d, last B at cycle %0d", last_flush_done_cycle, last_b_cycle));
+      end
+    end
+    axi_mode(100, 100, 2, 2);
+  endtask
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -2121,6 +2313,7 @@ module wcb_tb;
       "resets":    test_resets();
       "random":    test_random(12);
       "soak":      test_random(30);
+      "models":    test_models();
       default: fail("bench_test_name", {"unknown test ", test});
     endcase
     finish_run();

@@ -5,8 +5,9 @@
 MODEL_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD := $(abspath $(MODEL_DIR)/../../build/model)
 
+# The limit leaves room for the three-slot pipeline run on a loaded machine.
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 900
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 
 # Constants of the models that a run may override (FAULT 0 is the design)

@@ -24,13 +24,14 @@ const
   -- Fault switch, 0 for the design:
   --   1  a dependency set wins over the grant's column clear
   --   2  the way choice in S1 ignores the way that S2 allocates
-  --   3  the hit compare in S1 has no bypass of S2's allocation
-  --   4  the last-allocation register reloads while the pipeline is stalled
-  --   5  the bypasses add a compare instead of replacing the stale tag word
-  --   6  a stalled beat keeps the way chosen before the stall
+  --   3  the hit compare in S1 has no bypass of the beat in S2
+  --   4  a held S1 beat keeps its tag words instead of reading them again
+  --   5  the last-write bypass adds a compare instead of replacing the word
+  --   6  a beat stalled without a way never looks at the live bits again
   --   7  the outstanding count runs from the AW handshake, not the grant
   --   8  flush ready uses the current outstanding count, not the next one
   --   9  the drain reads a slot's macros at the grant edge (P1 skipped)
+  --  10  a takeover leaves the old slot as owner of the tag entry
   FAULT : 0;
 
 type
@@ -66,15 +67,17 @@ type
     word : array [bank_t] of tag_t;
   end;
 
+  -- lookup result of a write beat, undefined for a flush
   s2_t : record
-    beat     : beat_t;
-    hit      : array [bank_t] of boolean;
-    hit_slot : array [bank_t] of slot_t;
-    way_ok   : boolean;
-    way      : bank_t;
+    beat       : beat_t;
+    match      : boolean;
+    match_slot : slot_t;
+    way_ok     : boolean;
+    way        : bank_t;
   end;
 
-  alloc_t : record
+  -- tag write of the last edge
+  write_t : record
     valid : boolean;
     bank  : bank_t;
     index : index_t;
@@ -82,10 +85,12 @@ type
     slot  : slot_t;
   end;
 
-  -- read marks a draining slot whose macros have been read
+  -- Owner marks a slot whose tag entry still points to it. Read marks a
+  -- draining slot whose macros have been read.
   slot_rec : record
     state : state_t;
     line  : line_t;
+    owner : boolean;
     bank  : bank_t;
     index : index_t;
     timer : timer_t;
@@ -97,7 +102,8 @@ type
     read  : boolean;
   end;
 
-  -- drain stage, slot kept in P2 until the slot is freed
+  -- drain stage, the slot in P1 and the line read from it in P2 and the
+  -- AW and W slice
   drain_t : record
     valid : boolean;
     slot  : slot_t;
@@ -105,6 +111,11 @@ type
     line  : line_t;
     data  : array [byte_t] of value_t;
     ids   : array [id_t] of boolean;
+  end;
+
+  free_t : record
+    valid : boolean;
+    slot  : slot_t;
   end;
 
   done_t : record
@@ -126,7 +137,7 @@ var
   s0   : beat_t;
   s1   : s1_t;
   s2   : s2_t;
-  last : alloc_t;
+  last : write_t;
 
   -- tables
   tag     : array [bank_t] of array [index_t] of tag_t;
@@ -137,8 +148,10 @@ var
   -- drain
   p1          : drain_t;
   p2          : drain_t;
-  p3          : drain_t;
+  p3          : array [0..1] of drain_t;
+  free_q      : free_t;
   done_q      : done_t;
+  b_q         : boolean;
   outstanding : count_t;
 
   -- NoC: writes awaiting their B response, oldest first
@@ -156,12 +169,13 @@ var
 -- Helpers
 -- ----------------------------------------------------------------------------
 
--- Bank 0 maps lines 0 and 1 to entry 0, bank 1 maps lines 0 and 2 to entry 0,
--- so every pair of lines collides in one bank.
+-- Bank 0 maps every line to entry 0, bank 1 maps lines 0 and 2 to entry 0.
+-- Lines 1 and 2 can then hold both entries of line 0, which stalls it for a
+-- way.
 function hash(b : bank_t; l : line_t) : index_t;
 begin
   if b = 0 then
-    return (l = 2 ? 1 : 0);
+    return 0;
   else
     return (l = 1 ? 1 : 0);
   end;
@@ -182,37 +196,40 @@ begin
   return forall x : byte_t do b.enable[x] end;
 end;
 
+function none_free() : boolean;
+begin
+  return !(exists s : slot_t do slot[s].state = FREE end);
+end;
+
 function quiescent() : boolean;
 begin
   return !s0.valid & !s1.beat.valid & !s2.beat.valid
        & (forall s : slot_t do slot[s].state = FREE end)
-       & !p1.valid & !p2.valid & !p3.valid & !done_q.valid
-       & noc_count = 0 & outstanding = 0 & flushes_waiting = 0;
+       & !p1.valid & !p2.valid & !p3[0].valid & !free_q.valid & !done_q.valid
+       & !b_q & noc_count = 0 & outstanding = 0 & flushes_waiting = 0;
 end;
 
--- A stalled beat in S2: a miss that finds no free slot, or a relaxed miss
--- that holds no free way.
-function stall() : boolean;
-var has_open : boolean;
+-- A relaxed beat in S2 whose line is open in the slot it found
+function merge_hit() : boolean;
 begin
-  if !s2.beat.valid then
+  return s2.beat.valid & s2.beat.kind = RELAXED & s2.match
+       & slot[s2.match_slot].state = OPEN;
+end;
+
+-- A beat in S2 that needs a slot stalls when none is free, and a write also
+-- when it holds no way.
+function stall() : boolean;
+begin
+  if !s2.beat.valid | merge_hit() then
     return false;
   end;
-  if s2.beat.kind = RELAXED then
-    has_open := false;
-    for b : bank_t do
-      if s2.hit[b] then
-        if slot[s2.hit_slot[b]].state = OPEN then
-          has_open := true;
-        end;
-      end;
-    end;
-    if has_open then
-      return false;
-    end;
-    return !(exists s : slot_t do slot[s].state = FREE end) | !s2.way_ok;
-  end;
-  return !(exists s : slot_t do slot[s].state = FREE end);
+  return none_free() | (s2.beat.kind != FLUSH & !s2.way_ok);
+end;
+
+-- S1 takes a new beat when it is empty or S2 moves
+function s1_ready() : boolean;
+begin
+  return !s1.beat.valid | !s2.beat.valid | !stall();
 end;
 
 procedure clear_beat(var b : beat_t);
@@ -229,7 +246,7 @@ end;
 
 procedure free_slot(s : slot_t);
 begin
-  if !slot[s].fence then
+  if slot[s].owner then
     live[slot[s].bank][slot[s].index] := false;
     if FAULT != 5 then
       undefine tag[slot[s].bank][slot[s].index];
@@ -269,9 +286,13 @@ begin
   end;
   clear_drain(p1);
   clear_drain(p2);
-  clear_drain(p3);
+  clear_drain(p3[0]);
+  clear_drain(p3[1]);
+  undefine free_q;
+  free_q.valid := false;
   undefine done_q;
   done_q.valid := false;
+  b_q := false;
   outstanding := 0;
   undefine noc;
   noc_count := 0;
@@ -285,7 +306,6 @@ end;
 procedure read_slot(var d : drain_t; s : slot_t);
 begin
   d.valid := true;
-  d.slot := s;
   d.flush := false;
   d.line := slot[s].line;
   d.data := slot[s].data;
@@ -365,7 +385,7 @@ end;
 procedure cycle(offer : 0..OFFERS-1; enable : array [byte_t] of boolean;
                 axi : boolean; bresp : boolean);
 var
-  -- pick
+  -- pick and drain
   grant_valid : boolean;
   g           : slot_t;
   grant_flush : boolean;
@@ -374,27 +394,39 @@ var
   p2_moves    : boolean;
   idle_next   : boolean;
   count_now   : count_t;
-  none_free   : boolean;
+  pending_now : slot_n;
 
   -- S2
   stalled     : boolean;
+  s2_moves    : boolean;
+  s1_moves    : boolean;
   close_all   : boolean;
   merge_valid : boolean;
   m           : slot_t;
   alloc_valid : boolean;
   alloc_found : boolean;
   n           : slot_t;
-  way_valid   : boolean;
+  tag_write   : boolean;
   way_bank    : bank_t;
   way_index   : index_t;
   after_valid : boolean;
-  after       : slot_t;
-  pending_now : slot_n;
+  retry_ok    : boolean;
+  retry_bank  : bank_t;
 
   -- S1
-  i        : index_t;
-  next_s2  : s2_t;
-  word     : array [bank_t] of tag_t;
+  i         : index_t;
+  next_s2   : s2_t;
+  word      : array [bank_t] of tag_t;
+  now_valid : boolean;
+  now_hit   : boolean;
+  now_here  : boolean;
+  last_here : boolean;
+  hit       : boolean;
+  hits      : 0..BANKS;
+  hit_bank  : bank_t;
+  hit_slot  : slot_t;
+  free_ok   : boolean;
+  free_bank : bank_t;
 begin
   count_now := outstanding;
 
@@ -405,10 +437,10 @@ begin
 
   -- AXI handshake and B response
   if axi then
-    axi_write(p3);
+    axi_write(p3[0]);
   end;
   if bresp then
-    if outstanding = 0 then
+    if outstanding - (b_q ? 1 : 0) <= 0 then
       error "B response with no write outstanding";
     end;
     for x : id_t do
@@ -427,8 +459,8 @@ begin
   end;
 
   -- drain stage moves, ready from registered state only
-  p2_moves := p2.valid & !p3.valid;
-  p1_moves := p1.valid & (p1.flush | !p2.valid | p2_moves);
+  p2_moves := p2.valid & !p3[1].valid;
+  p1_moves := p1.valid & (!p2.valid | !p3[1].valid);
   drain_ready := !p1.valid | p1_moves;
 
   -- P0: oldest ready slot
@@ -457,152 +489,197 @@ begin
 
   -- S2: merge, allocate or stall, from the registered slot state
   stalled := stall();
-  close_all := false;
-  merge_valid := false;
-  alloc_valid := false;
+  s2_moves := !s2.beat.valid | !stalled;
+  s1_moves := !s1.beat.valid | s2_moves;
+  close_all := s2.beat.valid & s2.beat.kind != RELAXED;
+  merge_valid := merge_hit();
+  if merge_valid then
+    m := s2.match_slot;
+  end;
+  alloc_valid := s2.beat.valid & !merge_valid & !stalled;
   alloc_found := false;
-  way_valid := false;
-  after_valid := false;
-  if s2.beat.valid then
-    if s2.beat.kind = RELAXED then
-      for b : bank_t do
-        if s2.hit[b] & !merge_valid then
-          if slot[s2.hit_slot[b]].state = OPEN then
-            merge_valid := true;
-            m := s2.hit_slot[b];
-          end;
-        end;
+  if alloc_valid then
+    for s : slot_t do
+      if slot[s].state = FREE & !alloc_found then
+        alloc_found := true;
+        n := s;
       end;
-      if !merge_valid then
-        for b : bank_t do
-          if s2.hit[b] & !after_valid then
-            if slot[s2.hit_slot[b]].state = CLOSED then
-              after_valid := true;
-              after := s2.hit_slot[b];
-            end;
-          end;
-        end;
-      end;
-    else
-      close_all := true;
     end;
-    if !merge_valid & !stalled then
-      alloc_valid := true;
-      for s : slot_t do
-        if slot[s].state = FREE & !alloc_found then
-          alloc_found := true;
-          n := s;
+  end;
+  tag_write := alloc_valid & s2.beat.kind != FLUSH;
+  after_valid := false;
+  if alloc_valid & s2.beat.kind = RELAXED & s2.match then
+    after_valid := slot[s2.match_slot].state = CLOSED;
+  end;
+  if tag_write then
+    way_bank := s2.way;
+    way_index := hash(way_bank, s2.beat.line);
+    if live[way_bank][way_index] then
+      assert s2.match & tag[way_bank][way_index].line = s2.beat.line
+        "allocation into a live tag entry of another line";
+    end;
+  end;
+
+  -- way retry of a write stalled without a way, from the live bits
+  retry_ok := false;
+  if stalled & s2.beat.kind != FLUSH then
+    if !s2.way_ok then
+      for b : bank_t do
+        if !retry_ok & !live[b][hash(b, s2.beat.line)] then
+          retry_ok := true;
+          retry_bank := b;
         end;
-      end;
-      if s2.beat.kind = RELAXED then
-        way_valid := true;
-        way_bank := s2.way;
-        way_index := hash(s2.way, s2.beat.line);
       end;
     end;
   end;
 
-  -- S1: four-way compare with both bypasses, and the way choice
+  -- S1: compare of the words with both bypasses, and the way choice
   undefine next_s2;
   next_s2.beat := s1.beat;
-  if s1.beat.valid & s1.beat.kind = RELAXED then
-    next_s2.way_ok := false;
+  if s2_moves & s1.beat.valid & s1.beat.kind != FLUSH then
+    now_valid := s2.beat.valid & s2.beat.kind != FLUSH;
+    now_hit := FAULT != 3 & now_valid & s2.beat.line = s1.beat.line;
+    hits := 0;
+    free_ok := false;
     for b : bank_t do
       i := hash(b, s1.beat.line);
-
-      -- hit
+      last_here := last.valid & last.bank = b & last.index = i;
       if FAULT = 5 then
-        next_s2.hit[b] := false;
+        hit := false;
         if live[b][i] & !isundefined(s1.word[b].line) then
           if s1.word[b].line = s1.beat.line then
-            next_s2.hit[b] := true;
-            next_s2.hit_slot[b] := s1.word[b].slot;
+            hit := true;
+            hit_slot := s1.word[b].slot;
           end;
         end;
-        if last.valid & last.bank = b & last.index = i & live[b][i]
-           & last.line = s1.beat.line then
-          next_s2.hit[b] := true;
-          next_s2.hit_slot[b] := last.slot;
+        if live[b][i] & last_here then
+          if last.line = s1.beat.line then
+            hit := true;
+            hit_slot := last.slot;
+          end;
         end;
-        if way_valid & way_bank = b & way_index = i
-           & s2.beat.line = s1.beat.line then
-          next_s2.hit[b] := true;
-          next_s2.hit_slot[b] := n;
+      elsif last_here then
+        hit := live[b][i] & last.line = s1.beat.line;
+        if hit then
+          hit_slot := last.slot;
         end;
-      elsif way_valid & way_bank = b & way_index = i & FAULT != 3 then
-        next_s2.hit[b] := s2.beat.line = s1.beat.line;
-        next_s2.hit_slot[b] := n;
-      elsif last.valid & last.bank = b & last.index = i then
-        next_s2.hit[b] := live[b][i] & last.line = s1.beat.line;
-        next_s2.hit_slot[b] := last.slot;
       else
-        next_s2.hit[b] := live[b][i] & s1.word[b].line = s1.beat.line;
-        if next_s2.hit[b] then
-          next_s2.hit_slot[b] := s1.word[b].slot;
+        hit := live[b][i] & s1.word[b].line = s1.beat.line;
+        if hit then
+          hit_slot := s1.word[b].slot;
         end;
       end;
-      if !next_s2.hit[b] then
-        undefine next_s2.hit_slot[b];
+      if hit then
+        hits := hits + 1;
+        hit_bank := b;
       end;
 
-      -- lowest free way
-      if !next_s2.way_ok & !live[b][i]
-         & !(FAULT != 2 & way_valid & way_bank = b & way_index = i) then
-        next_s2.way_ok := true;
-        next_s2.way := b;
+      -- lowest free way, not the one that S2 allocates
+      now_here := FAULT != 2 & now_valid & s2.way = b & hash(b, s2.beat.line) = i;
+      if !free_ok & !live[b][i] & !now_here then
+        free_ok := true;
+        free_bank := b;
+      end;
+    end;
+    assert hits <= 1 "a line hits in two tag entries";
+
+    if now_hit then
+      next_s2.match := true;
+      if merge_valid then
+        next_s2.match_slot := m;
+      else
+        next_s2.match_slot := n;
+      end;
+      next_s2.way_ok := true;
+      next_s2.way := s2.way;
+    elsif hits = 1 then
+      next_s2.match := true;
+      next_s2.match_slot := hit_slot;
+      next_s2.way_ok := true;
+      next_s2.way := hit_bank;
+    else
+      next_s2.match := false;
+      next_s2.way_ok := free_ok;
+      if free_ok then
+        next_s2.way := free_bank;
       end;
     end;
   end;
 
-  -- tag read of S0's beat, before this edge's write
+  -- Tag read at this edge, before its write: S0's beat when S1 takes it,
+  -- else the held S1 beat again
   undefine word;
-  if s0.valid & s0.kind = RELAXED then
-    for b : bank_t do
-      word[b] := tag[b][hash(b, s0.line)];
+  if s1_moves then
+    if s0.valid & s0.kind != FLUSH then
+      for b : bank_t do
+        word[b] := tag[b][hash(b, s0.line)];
+      end;
+    end;
+  elsif s1.beat.kind != FLUSH then
+    if FAULT = 4 then
+      word := s1.word;
+    else
+      for b : bank_t do
+        word[b] := tag[b][hash(b, s1.beat.line)];
+      end;
     end;
   end;
 
   -- writes_idle_next, ignoring this cycle's grant
-  idle_next := outstanding - (bresp ? 1 : 0) + (FAULT = 7 & axi ? 1 : 0) = 0;
+  idle_next := outstanding = 0 | (outstanding = 1 & b_q);
 
   -- clock edge
 
-  -- B and the outstanding count
-  if axi then
-    if FAULT = 7 then
-      outstanding := outstanding + 1;
-    end;
+  -- B registered, then the outstanding count
+  if b_q & outstanding > 0 then
+    outstanding := outstanding - 1;
   end;
-  if bresp then
-    if outstanding > 0 then
-      outstanding := outstanding - 1;
-    end;
+  b_q := bresp;
+  if axi & FAULT = 7 then
+    outstanding := outstanding + 1;
   end;
 
-  -- drain pipeline: P3, the P2 free, the P1 read, the grant
+  -- drain pipeline: P3, the free, P2, P1 and the grant
   if axi then
-    clear_drain(p3);
+    p3[0] := p3[1];
+    clear_drain(p3[1]);
   end;
-  if p2.valid & !isundefined(p2.slot) then
-    free_slot(p2.slot);
-    undefine p2.slot;
+  if free_q.valid then
+    free_slot(free_q.slot);
   end;
+  undefine free_q;
+  free_q.valid := false;
   if p2_moves then
-    p3 := p2;
+    if p3[0].valid then
+      p3[1] := p2;
+    else
+      p3[0] := p2;
+    end;
     clear_drain(p2);
   end;
+  undefine done_q;
+  done_q.valid := false;
   if p1_moves then
+    free_q.valid := true;
+    free_q.slot := p1.slot;
     if p1.flush then
-      free_slot(p1.slot);
+      for x : id_t do
+        if !isundefined(held_in[x]) then
+          if held_in[x] = p1.slot then
+            done_q.valid := true;
+            done_q.id := x;
+            undefine held_in[x];
+          end;
+        end;
+      end;
     elsif FAULT = 9 then
       p2 := p1;
+      undefine p2.slot;
     else
       read_slot(p2, p1.slot);
     end;
     clear_drain(p1);
   end;
-  undefine done_q;
-  done_q.valid := false;
   if grant_valid then
     p1.valid := true;
     p1.slot := g;
@@ -610,17 +687,7 @@ begin
     if FAULT = 9 & !grant_flush then
       read_slot(p1, g);
     end;
-    if grant_flush then
-      for x : id_t do
-        if !isundefined(held_in[x]) then
-          if held_in[x] = g then
-            done_q.valid := true;
-            done_q.id := x;
-            undefine held_in[x];
-          end;
-        end;
-      end;
-    elsif FAULT != 7 then
+    if !grant_flush & FAULT != 7 then
       outstanding := outstanding + 1;
     end;
   end;
@@ -688,6 +755,17 @@ begin
       undefine slot[m].timer;
     end;
   end;
+
+  -- A write for a line with a live entry takes the entry over, and the old
+  -- slot then frees without clearing the live bit.
+  if tag_write & s2.match & FAULT != 10 then
+    if slot[s2.match_slot].state != FREE then
+      slot[s2.match_slot].owner := false;
+      undefine slot[s2.match_slot].bank;
+      undefine slot[s2.match_slot].index;
+    end;
+  end;
+
   if alloc_valid then
     -- dependency row from the registered pending set, then the column clear
     for d : slot_t do
@@ -704,7 +782,7 @@ begin
       end;
     end;
     if after_valid then
-      slot[n].dep[after] := true;
+      slot[n].dep[s2.match_slot] := true;
     end;
     if grant_valid & FAULT != 1 then
       slot[n].dep[g] := false;
@@ -726,8 +804,8 @@ begin
       slot[n].state := OPEN;
       slot[n].timer := 0;
     end;
-    if way_valid then
-      assert !live[way_bank][way_index] "allocation into a live tag entry";
+    slot[n].owner := tag_write;
+    if tag_write then
       slot[n].bank := way_bank;
       slot[n].index := way_index;
       tag[way_bank][way_index].line := s2.beat.line;
@@ -737,45 +815,34 @@ begin
     held_in[s2.beat.id] := n;
   end;
 
+  -- last tag write, for the S1 bypass of the next cycle
+  undefine last;
+  last.valid := tag_write;
+  if tag_write then
+    last.bank := way_bank;
+    last.index := way_index;
+    last.line := s2.beat.line;
+    last.slot := n;
+  end;
+
   -- pipeline registers
-  if !stalled then
-    if way_valid then
-      last.valid := true;
-      last.bank := way_bank;
-      last.index := way_index;
-      last.line := s2.beat.line;
-      last.slot := n;
-    else
-      undefine last;
-      last.valid := false;
-    end;
+  if s2_moves then
     s2 := next_s2;
     if !s2.beat.valid then
       undefine s2;
       s2.beat.valid := false;
     end;
-    s1.beat := s0;
-    s1.word := word;
-  else
-    -- replay of the way choice from the live bits
-    if s2.beat.kind = RELAXED & FAULT != 6 then
-      s2.way_ok := false;
-      undefine s2.way;
-      for b : bank_t do
-        if !s2.way_ok & !live[b][hash(b, s2.beat.line)] then
-          s2.way_ok := true;
-          s2.way := b;
-        end;
-      end;
-    end;
-    if FAULT = 4 then
-      undefine last;
-      last.valid := false;
+  elsif s2.beat.kind != FLUSH & !s2.way_ok & FAULT != 6 then
+    s2.way_ok := retry_ok;
+    if retry_ok then
+      s2.way := retry_bank;
     end;
   end;
-  if !stalled then
+  if s1_moves then
+    s1.beat := s0;
     clear_beat(s0);
   end;
+  s1.word := word;
 
   -- transaction layer beat into S0
   if offer != 0 then
@@ -808,10 +875,9 @@ begin
   end;
 
   -- registered ready vector from the state after this edge
-  none_free := !(exists s : slot_t do slot[s].state = FREE end);
   for s : slot_t do
     ready_q[s] := (slot[s].state = CLOSED
-                   | (EARLY_CLOSE = 1 & slot[s].state = OPEN & none_free))
+                   | (EARLY_CLOSE = 1 & slot[s].state = OPEN & none_free()))
                 & !(exists d : slot_t do slot[s].dep[d] end);
     if ready_q[s] & slot[s].flush then
       if FAULT = 8 then
@@ -825,10 +891,10 @@ end;
 
 function offer_ok(offer : 0..OFFERS-1; axi : boolean; bresp : boolean) : boolean;
 begin
-  return (axi -> p3.valid)
+  return (axi -> p3[0].valid)
        & (bresp -> noc_count > 0)
        & ((offer = 1 | offer_strict(offer)) -> fences_sent < FENCES)
-       & (offer != 0 -> (next_id <= BEATS & !stall()));
+       & (offer != 0 -> (next_id <= BEATS & (!s0.valid | s1_ready())));
 end;
 
 function offer_partial(offer : 0..OFFERS-1) : boolean;
@@ -892,22 +958,30 @@ invariant "a line is open in at most one slot"
       -> slot[s].line != slot[t].line
   end end;
 
-invariant "a live tag points to a slot that it owns"
+invariant "a live tag points to a slot that owns it"
   forall b : bank_t do forall i : index_t do
     live[b][i] ->
       (slot[tag[b][i].slot].state != FREE
-       & !slot[tag[b][i].slot].fence
+       & slot[tag[b][i].slot].owner
        & slot[tag[b][i].slot].bank = b
        & slot[tag[b][i].slot].index = i
-       & slot[tag[b][i].slot].line = tag[b][i].line)
+       & slot[tag[b][i].slot].line = tag[b][i].line
+       & hash(b, tag[b][i].line) = i)
   end end;
 
-invariant "a slot in use holds a live tag or is a fence"
+invariant "an owner finds its tag entry live and pointing to it"
   forall s : slot_t do
-    (slot[s].state != FREE & !slot[s].fence)
+    (slot[s].state != FREE & slot[s].owner)
       -> (live[slot[s].bank][slot[s].index]
           & tag[slot[s].bank][slot[s].index].slot = s)
   end;
+
+invariant "a line is live in at most one tag entry"
+  forall b : bank_t do forall i : index_t do
+  forall c : bank_t do forall j : index_t do
+    (live[b][i] & live[c][j] & (b != c | i != j))
+      -> tag[b][i].line != tag[c][j].line
+  end end end end;
 
 invariant "dependencies point to older slots not yet picked"
   forall s : slot_t do forall d : slot_t do
