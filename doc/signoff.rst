@@ -82,11 +82,12 @@ the SLVT suffix.
 6 Idle power
 ============
 
-The workload run of the main testbench (``+test=workload``) is simulated in
-Verilator on the final netlist, with the kit's combinational cell models, the
-register file models and the project's own models of the sequential cells
-(``tests/cells_seq.v``). The own models have the kit's pin names and
-functions, and cover the cells below in both threshold flavours.
+Every run of the main testbench, the workload run (``+test=workload``) and
+the nine others, is simulated in Verilator on the final netlist, with the
+kit's combinational cell models, the register file models and the project's
+own models of the sequential cells (``tests/cells_seq.v``). The own models
+have the kit's pin names and functions, and cover the cells below in both
+threshold flavours.
 
 ===============  =======================================================
 Cell             Function
@@ -99,21 +100,87 @@ ICGx1            GCLK = CLK & (ENA | SE), the enable held in a latch
                  that is transparent while CLK is low
 ===============  =======================================================
 
-Every flop output changes 10 ps after the event that loads it. Because the
-netlist has no delays, each clock edge then reaches every flop through the
-clock gates and buffers before any captured data changes. The testbench drives
-and samples its ports on the rising clock edge, and every port except the
-clocks passes a 50 ps delay on its way to and from the netlist. The run must
-end with BENCH PASS. It prints the start and end of the load window and of the
-idle window (clocks on, no writes), and each window is simulated again with a
-value change dump of the netlist. OpenROAD reads the database, the parasitics,
-the functional constraints and each dump at the typical (TT) corner, and
-report_power gives the standard-cell power (sequential, combinational and
-clock groups, macros left out). The check fails when the idle power is more
-than 15% of the load power, when under 95% of the pins take their activity
-from the dump, or when the workload fails on the netlist. A Verilator build of
-the netlist takes nine to seventeen minutes and 3.5 GB, and the workload run
-under a minute.
+A flop output changes 10 ps after the clock edge that loads it, and at once
+when an asynchronous set or reset acts (the check rewrites its copy of
+DFFASRHQNx1 to do so). Because the netlist has no delays,
+each clock edge then reaches every flop through the clock gates and buffers
+before any captured data changes. The netlist is connected to the testbench
+without port delays. The testbench drives its inputs 100 ps after the rising
+clock edge and sees the outputs 50 ps late, and it checks that the outputs
+are low 60 ps after it asserts a reset. tl_ready, axi_awvalid, axi_wvalid,
+axi_bready and csr_ack are gated by the last stage of their domain's reset
+synchronizer, so a reset must reach them in under 10 ps. A delay on the reset
+ports or the outputs, or the 10 ps of the clocked path on that stage, would
+move them onto or past that check.
+
+Each run is an item (``gate_workload``, ``gate_latency_2`` and so on) and must
+end with BENCH PASS. The workload run prints the start and end of the load
+window and of the idle window (clocks on, no writes), and each window is
+simulated again with a value change dump of the netlist. OpenROAD reads the
+database, the parasitics, the functional constraints and each dump at the
+typical (TT) corner, and report_power gives the standard-cell power
+(sequential, combinational and clock groups, macros left out). The check fails
+when the idle power is more than 15% of the load power, when under 95% of the
+pins take their activity from the dump, or when any run fails on the netlist.
+A Verilator build of the netlist takes nine to nineteen minutes and 3.5 GB.
+The runs go three at a time and take about seven minutes (test=soak alone
+nearly five), and the two windows with their power about three more.
+
+6.1 Sign-off power and the idle check
+-------------------------------------
+
+Sign-off run F5 (2026-12-25 23:04, commit ``ecb68ad``, on the routed database
+of layout run L1) gives 143.1 mW for the block, and the idle check that ran
+beside it on the same database gives a load of 31.6 mW. Both take their
+activity from the workload run (``+test=workload``, seed 1, core_clk at 1 ns,
+cfg_clk at 10 ns) over the load window from 431 to 2,431 ns, and both use the
+typical (TT) libraries at 0.7 V and 25 °C in functional mode. The sign-off
+figure covers every instance of the block. To the Liberty power of each of the
+13 register file macros it adds the 3.0 mW per macro that the sign-off limits
+carry for IR drop (``power.macro_mw``). The idle check counts the standard
+cells alone, because the idle limit of 15% applies to standard-cell power.
+Only the idle check measures the idle window, from 2,502 to 2,902 ns.
+
+The groups of both figures are listed below in mW.
+
+=====================================  ============  ==================
+Group                                  Sign-off F5   Idle check, load
+=====================================  ============  ==================
+Clock tree (buffers and clock gates)   11.50         11.50
+Registers                              12.72         12.49
+Logic                                  7.51          7.63
+Standard cells                         31.72         31.62
+Macros, Liberty power                  72.37         71.62, left out
+Macros, 3.0 mW added to each           39.00         none
+Figure reported                        143.10        31.62
+=====================================  ============  ==================
+
+Split by kind, both runs give the Liberty power of every instance, macros
+included, in mW. The sign-off split leaves out the 39.0 mW added to the
+macros.
+
+=====================================  ============  ==================
+Kind                                   Sign-off F5   Idle check, load
+=====================================  ============  ==================
+Internal                               90.60         90.49
+Switching                              11.65         10.92
+Leakage                                1.84          1.83
+Sum                                    104.10        103.24
+=====================================  ============  ==================
+
+Macros make up 111.4 mW of the sign-off figure, and account for the whole
+difference between the two figures but for 0.1 mW. Sign-off is told each
+macro's power only through the register file Liberty views and the added
+3.0 mW, so it calls its figure an estimate. The Liberty part differs by
+0.76 mW, the switching power of the macros' read data nets. Sign-off reads
+the macro views with their clocked output arcs made combinational and counts
+it, while the idle check reads the views as the kit ships them and reports no
+macro switching. The standard cells differ by 0.10 mW
+(0.3%). The activity comes from different simulations (sign-off counts the
+toggles of a zero-delay run of the netlist, the idle check reads a value
+change dump of its own run), sign-off extracts its own parasitics where the
+idle check reads the flow's, and sign-off takes only the port drivers and
+loads from the constraints. These causes were not separated.
 
 7 Reset bypass
 ==============

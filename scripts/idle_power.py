@@ -6,7 +6,9 @@
 import json
 import os
 import re
+import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import CHECKS, PLATFORM, ROOT, Report, THREADS, cell_models
@@ -50,7 +52,23 @@ if not os.path.isfile(netlist) or open(netlist).read() != text:
 # Own flop and clock gate models with a clock-to-Q delay replace the kit's.
 # The kit's zero-delay flops race across the clock tree, where a flop can
 # capture data that another flop updated in the same time step.
-models = cell_models(report, os.path.join(work, "cells"), os.path.join(ROOT, "tests", "cells_seq.v"))
+# Asynchronous set and reset are made to reach QN at once, because the bench
+# checks the outputs 60 ps after it asserts a reset and sees them 50 ps late.
+# With the 10 ps of the clocked path, the reset synchronizer's output flop
+# would change the gated outputs on that very sample.
+sequential = os.path.join(work, "cells_seq.v")
+cells = open(report.need_file(os.path.join(ROOT, "tests", "cells_seq.v"), "cell_models")).read()
+flop = re.search(r"^module DFFASRHQNx1_ASAP7_75t_R\b.*?^endmodule", cells, re.M | re.S)
+patched, count = re.subn(r"^([ \t]*)assign #\(`CELLS_SEQ_CLK_TO_Q\) QN = state;$",
+                         r"\1wire loaded;\n\1assign #(`CELLS_SEQ_CLK_TO_Q) loaded = state;\n"
+                         r"\1assign QN = !SETN ? 1'b0 : !RESETN ? 1'b1 : loaded;",
+                         flop.group(0) if flop else "", flags=re.M)
+if count != 1:
+    report.stop("cell_models", "no clock-to-Q assignment of QN in DFFASRHQNx1 of tests/cells_seq.v")
+cells = cells[:flop.start()] + patched + cells[flop.end():]
+if not os.path.isfile(sequential) or open(sequential).read() != cells:
+    open(sequential, "w").write(cells)
+models = cell_models(report, os.path.join(work, "cells"), sequential)
 macros = [os.path.join(ROOT, "rtl", "macros", name) for name in sorted(os.listdir(os.path.join(ROOT, "rtl", "macros")))]
 sources = ([models] + macros + [netlist, os.path.join(ROOT, "tests", "power_shim.sv")]
            + [os.path.join(ROOT, name) for name in bench["files"]] + [os.path.join(ROOT, "tests", "power_dump.sv")])
@@ -71,18 +89,55 @@ if (not os.path.isfile(binary) or not os.path.isfile(stamp) or open(stamp).read(
     report.run("build", command, os.path.join(work, "build.log"), timeout=3600)
     open(stamp, "w").write(" ".join(command))
 
-def bench_run(name, extra):
-    command = [binary, "+verilator+seed+1"] + workload.split() + ["+period_ns=%g" % period_ns] + extra
-    return report.run(name, command, os.path.join(work, name + ".log"), timeout=1800)
+def bench_runs(runs):
+    """Run the bench once for each (name, plusargs), THREADS at a time; {name: (status, log)}."""
+    waiting, running, results = list(runs), {}, {}
+    while waiting or running:
+        while waiting and len(running) < int(THREADS):
+            name, plusargs = waiting.pop(0)
+            log = os.path.join(work, name + ".log")
+            command = [binary, "+verilator+seed+1"] + plusargs + ["+period_ns=%g" % period_ns]
+            channel = open(log, "w")
+            channel.write("# " + " ".join(command) + "\n")
+            channel.flush()
+            process = subprocess.Popen(command, cwd=ROOT, stdout=channel, stderr=subprocess.STDOUT)
+            running[name] = (process, channel, log, time.time())
+        time.sleep(1)
+        for name, (process, channel, log, started) in list(running.items()):
+            if process.poll() is None and time.time() - started < 1800:
+                continue
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+                status = "timed out after 1800 s"
+            else:
+                status = "exit %d" % process.returncode if process.returncode else ""
+            channel.close()
+            results[name] = (status, open(log, errors="replace").read())
+            del running[name]
+    return results
 
 
-log = bench_run("workload", [])
+# Every run of the bench, each an item. The workload's run also gives the windows.
+runs = []
+for entry in bench["plusargs"]:
+    fields = dict(field.lstrip("+").split("=", 1) for field in entry.split() if "=" in field)
+    runs.append(("gate_" + fields.get("test", "run") + ("_" + fields["seed"] if "seed" in fields else ""), entry.split()))
+    if entry == workload:
+        workload_run = runs[-1][0]
+if len(set(name for name, _ in runs)) != len(runs):
+    report.stop("inputs", "two bench runs in design.json share a test and seed")
+results = bench_runs(runs)
+for name, plusargs in runs:
+    status, log = results[name]
+    passed = (not status and any(line.strip() == "BENCH PASS" for line in log.splitlines())
+              and "BENCH FAIL" not in log)
+    errors = ([status] if status else []) + [line for line in log.splitlines() if "ERROR" in line or "BENCH FAIL" in line]
+    report.item(name, passed, "%s on the netlist: %s" % (" ".join(plusargs), (
+        "BENCH PASS" if passed else "; ".join(errors[:3]) or "no BENCH PASS")))
+
+log = results[workload_run][1]
 figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", log, re.M))
-passed = log.rstrip().splitlines() and any(line.strip() == "BENCH PASS" for line in log.splitlines()) \
-    and "BENCH FAIL" not in log
-errors = [line for line in log.splitlines() if "ERROR" in line or "BENCH FAIL" in line]
-report.item("gate_workload", bool(passed), "workload on the netlist: %s" % (
-    "BENCH PASS" if passed else "; ".join(errors[:3]) or "no BENCH PASS"))
 windows = {}
 for window in ("load", "idle"):
     try:
@@ -94,10 +149,15 @@ for window in ("load", "idle"):
 # Power of each window
 # ------------------------------------------------------------------------------
 
+dumps = bench_runs([("dump_" + window, workload.split() + ["+vcd=" + os.path.join(work, window + ".vcd"),
+                                                            "+vcd_from_ns=%.3f" % start, "+vcd_to_ns=%.3f" % end])
+                     for window, (start, end) in windows.items()])
 powers = {}
 for window, (start, end) in windows.items():
     dump = os.path.join(work, window + ".vcd")
-    bench_run("dump_" + window, ["+vcd=" + dump, "+vcd_from_ns=%.3f" % start, "+vcd_to_ns=%.3f" % end])
+    status, log = dumps["dump_" + window]
+    if status or "POWER window" not in log:
+        report.stop(window + "_power", "no dump of the window, log %s" % os.path.join(work, "dump_" + window + ".log"))
     environment = dict(os.environ, POWER_ODB=database, POWER_SPEF=parasitics, POWER_VCD=dump,
                        POWER_SCOPE="power_dump/u_bench/dut/u_netlist")
     log = report.run(window + "_power", ["openroad", "-threads", THREADS, "-no_init", "-no_splash", "-exit",

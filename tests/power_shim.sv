@@ -1,12 +1,13 @@
 // ============================================================================
-// power_shim.sv  Netlist under the bench with port delays
+// power_shim.sv  Netlist under the bench, ports wired straight through
 // ============================================================================
 
 `timescale 1ns/1ps
 
-// The bench drives and samples on the rising edge. Behind the netlist's clock
-// gates and buffers that edge reaches the flops some delta cycles later, so
-// every port except the clocks is delayed by 50 ps to keep both sides in order.
+// No port takes a delay here. The bench drives its inputs 100 ps after the
+// edge and samples its outputs through 50 ps of its own, and it checks the
+// outputs 60 ps after it asserts a reset. Any delay on the resets or the
+// outputs moves the netlist's response past that check.
 module wcb (
   input  logic         core_clk,
   input  logic         cfg_clk,
@@ -54,143 +55,6 @@ module wcb (
   output logic         csr_ack
 );
 
-  localparam real PORT_NS = 0.05;
-
-  // Inputs
-  wire         core_rst_n_d;
-  wire         cfg_rst_n_d;
-  wire         scan_en_d;
-  wire         scan_mode_d;
-  wire [15:0]  scan_in_d;
-  wire         tl_valid_d;
-  wire [127:0] tl_hdr_d;
-  wire [511:0] tl_data_d;
-  wire [63:0]  tl_be_d;
-  wire         tl_sop_d;
-  wire         tl_eop_d;
-  wire         axi_awready_d;
-  wire         axi_wready_d;
-  wire         axi_bvalid_d;
-  wire [3:0]   axi_bid_d;
-  wire [1:0]   axi_bresp_d;
-  wire         csr_req_d;
-  wire         csr_we_d;
-  wire [5:0]   csr_addr_d;
-  wire [31:0]  csr_wdata_d;
-
-  assign #(PORT_NS) core_rst_n_d  = core_rst_n;
-  assign #(PORT_NS) cfg_rst_n_d   = cfg_rst_n;
-  assign #(PORT_NS) scan_en_d     = scan_en;
-  assign #(PORT_NS) scan_mode_d   = scan_mode;
-  assign #(PORT_NS) scan_in_d     = scan_in;
-  assign #(PORT_NS) tl_valid_d    = tl_valid;
-  assign #(PORT_NS) tl_hdr_d      = tl_hdr;
-  assign #(PORT_NS) tl_data_d     = tl_data;
-  assign #(PORT_NS) tl_be_d       = tl_be;
-  assign #(PORT_NS) tl_sop_d      = tl_sop;
-  assign #(PORT_NS) tl_eop_d      = tl_eop;
-  assign #(PORT_NS) axi_awready_d = axi_awready;
-  assign #(PORT_NS) axi_wready_d  = axi_wready;
-  assign #(PORT_NS) axi_bvalid_d  = axi_bvalid;
-  assign #(PORT_NS) axi_bid_d     = axi_bid;
-  assign #(PORT_NS) axi_bresp_d   = axi_bresp;
-  assign #(PORT_NS) csr_req_d     = csr_req;
-  assign #(PORT_NS) csr_we_d      = csr_we;
-  assign #(PORT_NS) csr_addr_d    = csr_addr;
-  assign #(PORT_NS) csr_wdata_d   = csr_wdata;
-
-  // Outputs
-  wire [15:0]  scan_out_d;
-  wire         tl_ready_d;
-  wire         tl_ph_credit_d;
-  wire [8:0]   tl_pd_credit_d;
-  wire         tl_flush_done_d;
-  wire         axi_awvalid_d;
-  wire [3:0]   axi_awid_d;
-  wire [43:0]  axi_awaddr_d;
-  wire [7:0]   axi_awlen_d;
-  wire [2:0]   axi_awsize_d;
-  wire [1:0]   axi_awburst_d;
-  wire         axi_awlock_d;
-  wire [3:0]   axi_awcache_d;
-  wire [2:0]   axi_awprot_d;
-  wire [3:0]   axi_awqos_d;
-  wire         axi_wvalid_d;
-  wire [511:0] axi_wdata_d;
-  wire [63:0]  axi_wstrb_d;
-  wire         axi_wlast_d;
-  wire         axi_bready_d;
-  wire [31:0]  csr_rdata_d;
-  wire         csr_ack_d;
-
-  assign #(PORT_NS) scan_out      = scan_out_d;
-  assign #(PORT_NS) tl_ready      = tl_ready_d;
-  assign #(PORT_NS) tl_ph_credit  = tl_ph_credit_d;
-  assign #(PORT_NS) tl_pd_credit  = tl_pd_credit_d;
-  assign #(PORT_NS) tl_flush_done = tl_flush_done_d;
-  assign #(PORT_NS) axi_awvalid   = axi_awvalid_d;
-  assign #(PORT_NS) axi_awid      = axi_awid_d;
-  assign #(PORT_NS) axi_awaddr    = axi_awaddr_d;
-  assign #(PORT_NS) axi_awlen     = axi_awlen_d;
-  assign #(PORT_NS) axi_awsize    = axi_awsize_d;
-  assign #(PORT_NS) axi_awburst   = axi_awburst_d;
-  assign #(PORT_NS) axi_awlock    = axi_awlock_d;
-  assign #(PORT_NS) axi_awcache   = axi_awcache_d;
-  assign #(PORT_NS) axi_awprot    = axi_awprot_d;
-  assign #(PORT_NS) axi_awqos     = axi_awqos_d;
-  assign #(PORT_NS) axi_wvalid    = axi_wvalid_d;
-  assign #(PORT_NS) axi_wdata     = axi_wdata_d;
-  assign #(PORT_NS) axi_wstrb     = axi_wstrb_d;
-  assign #(PORT_NS) axi_wlast     = axi_wlast_d;
-  assign #(PORT_NS) axi_bready    = axi_bready_d;
-  assign #(PORT_NS) csr_rdata     = csr_rdata_d;
-  assign #(PORT_NS) csr_ack       = csr_ack_d;
-
-  wcb_netlist u_netlist (
-    .core_clk      (core_clk),
-    .cfg_clk       (cfg_clk),
-    .core_rst_n    (core_rst_n_d),
-    .cfg_rst_n     (cfg_rst_n_d),
-    .scan_en       (scan_en_d),
-    .scan_mode     (scan_mode_d),
-    .scan_in       (scan_in_d),
-    .scan_out      (scan_out_d),
-    .tl_valid      (tl_valid_d),
-    .tl_ready      (tl_ready_d),
-    .tl_hdr        (tl_hdr_d),
-    .tl_data       (tl_data_d),
-    .tl_be         (tl_be_d),
-    .tl_sop        (tl_sop_d),
-    .tl_eop        (tl_eop_d),
-    .tl_ph_credit  (tl_ph_credit_d),
-    .tl_pd_credit  (tl_pd_credit_d),
-    .tl_flush_done (tl_flush_done_d),
-    .axi_awvalid   (axi_awvalid_d),
-    .axi_awready   (axi_awready_d),
-    .axi_awid      (axi_awid_d),
-    .axi_awaddr    (axi_awaddr_d),
-    .axi_awlen     (axi_awlen_d),
-    .axi_awsize    (axi_awsize_d),
-    .axi_awburst   (axi_awburst_d),
-    .axi_awlock    (axi_awlock_d),
-    .axi_awcache   (axi_awcache_d),
-    .axi_awprot    (axi_awprot_d),
-    .axi_awqos     (axi_awqos_d),
-    .axi_wvalid    (axi_wvalid_d),
-    .axi_wready    (axi_wready_d),
-    .axi_wdata     (axi_wdata_d),
-    .axi_wstrb     (axi_wstrb_d),
-    .axi_wlast     (axi_wlast_d),
-    .axi_bvalid    (axi_bvalid_d),
-    .axi_bready    (axi_bready_d),
-    .axi_bid       (axi_bid_d),
-    .axi_bresp     (axi_bresp_d),
-    .csr_req       (csr_req_d),
-    .csr_we        (csr_we_d),
-    .csr_addr      (csr_addr_d),
-    .csr_wdata     (csr_wdata_d),
-    .csr_rdata     (csr_rdata_d),
-    .csr_ack       (csr_ack_d)
-  );
+  wcb_netlist u_netlist (.*);
 
 endmodule
