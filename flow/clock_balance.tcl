@@ -13,8 +13,8 @@
 # builder put on its branch.
 
 set balance_window_ps 40.0
-set balance_step_ps   45.0
-set balance_rounds    12
+set balance_step_ps   30.0
+set balance_rounds    20
 set macro_ceiling_ps  20.0
 
 # Register and macro clock pins, with their slow arrival
@@ -118,36 +118,56 @@ proc balance_visit {net low_limit high_limit} {
     }
   }
   if {[llength $early] == 0} return
-  set cell BUFx4_ASAP7_75t_L
-  if {[llength $early] > 6} { set cell BUFx8_ASAP7_75t_L }
-  insert_buffer -buffer_cell $cell -load_pins $early -buffer_name clkpad -net_name clkpad_net
+
+  # The pad copies its driver's size and stands beside it, so that it adds
+  # about one buffer delay whatever wire it drives. Smaller pads at the loads
+  # overshot the ceiling by up to 19 ps (run M1).
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  set cell BUFx12_ASAP7_75t_L
+  set place {}
+  if {$driver ne "NULL"} {
+    if {[regexp {^BUFx(4|8|12)_ASAP7} [[[$driver getInst] getMaster] getName]]} {
+      set cell [[[$driver getInst] getMaster] getName]
+    }
+    lassign [$driver getAvgXY] ok x y
+    set place [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  }
+  insert_buffer -buffer_cell $cell -load_pins $early -buffer_name clkpad -net_name clkpad_net {*}$place
   incr ::balance_inserted
 }
 
-proc balance_clock_tree {} {
+# Rounds on placement estimates after the tree, or on the global route, where
+# every round's edits are routed again incrementally before the next timing.
+proc balance_clock_tree {{parasitics placement}} {
   set root [sta::find_net core_clk]
   set ceiling 0
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     balance_sinks
     array unset ::balance_span
     array unset ::balance_loads
     lassign [balance_span $root] low high
     if {$round == 1} { set ceiling $::balance_flop_high }
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
     set trimmed 0
-    foreach pin $::balance_macros {
-      if {$::balance_arrival([get_full_name $pin]) > $ceiling - $::macro_ceiling_ps} {
-        incr trimmed [balance_trim $pin]
+    if {$parasitics eq "placement"} {
+      foreach pin $::balance_macros {
+        if {$::balance_arrival([get_full_name $pin]) > $ceiling - $::macro_ceiling_ps} {
+          incr trimmed [balance_trim $pin]
+        }
       }
     }
-    if {$trimmed > 0} {
-      puts [format "BALANCE round %d: arrivals %.1f to %.1f ps, %d delay cells bypassed" $round $low $high $trimmed]
-      continue
-    }
-    set low_limit [expr {$ceiling - $::balance_window_ps}]
     set ::balance_inserted 0
-    balance_visit $root $low_limit $ceiling
-    puts [format "BALANCE round %d: arrivals %.1f to %.1f ps, %d buffers" $round $low $high $::balance_inserted]
-    if {$::balance_inserted == 0} break
+    if {$trimmed == 0} {
+      balance_visit $root [expr {$ceiling - $::balance_window_ps}] $ceiling
+    }
+    if {$parasitics eq "global_routing"} {
+      global_route -end_incremental
+    }
+    puts [format "BALANCE round %d (%s): arrivals %.1f to %.1f ps, %d delay cells bypassed, %d buffers" \
+      $round $parasitics $low $high $trimmed $::balance_inserted]
+    if {$trimmed == 0 && $::balance_inserted == 0} break
   }
 }

@@ -11,7 +11,7 @@
 # gets a copy of the driver at its centre, fed from the driver's own input
 # net, so that every flop keeps its depth.
 
-set leaf_span_um 32.0
+set leaf_span_um 40.0
 
 proc leaf_sinks {net} {
   set sinks {}
@@ -85,6 +85,9 @@ proc split_wide_leaves {} {
       if {$i == $nearest} continue
       set name leafcopy_$copies
       set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      if {$copy eq "NULL"} {
+        error "cannot create $name"
+      }
       $copy setLocation {*}[lindex $centres $i]
       $copy setPlacementStatus PLACED
       set copy_net [odb::dbNet_create $block ${name}_net]

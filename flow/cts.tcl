@@ -61,7 +61,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 source flow/fanout_copies.tcl
-copy_wide_drivers
+copy_wide_drivers cts
 global_connect
 join_hazard_group
 detailed_placement

@@ -18,6 +18,7 @@
 
 set flow_corners {slow fast}
 source flow/setup.tcl
+source flow/eco_route.tcl
 read_db $out/9_eco_work.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -177,9 +178,8 @@ check_placement
 global_connect
 
 # A new cell lands among routed wires. The signal nets of the cells beside it
-# (1 um either side, one row up and down) lose their wires too, so that their
-# pin access is made again around it; on the routed database of run R1 the
-# first pass otherwise left 2,000 markers, mostly M1 and M2 spacing.
+# (1 um either side, one row up and down) lose their wires too, so that they
+# are routed again around it, since every other net is held in the route.
 set reach [expr {round(1.0 * $dbu)}]
 set row   [expr {round(0.27 * $dbu)}]
 set neighbours 0
@@ -232,10 +232,10 @@ dict for {name _} $touched {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route \
-  -output_drc           $reports/eco_route_drc.rpt \
-  -droute_end_iter      64 \
-  -verbose              1
+set markers [eco_route [dict keys $touched] $reports/eco_route_drc.rpt]
+if {$markers != 0} {
+  error "ECO fix: $markers router markers left"
+}
 write_db $out/9_eco_work.odb
 puts "ECO fix applied: $count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets routed again"
 flow_record eco_fix "$count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets routed again"

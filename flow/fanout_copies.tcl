@@ -26,7 +26,7 @@ proc load_groups {loads limit} {
                  [load_groups [lrange $sorted $half end] $limit]]
 }
 
-proc copy_wide_drivers {} {
+proc copy_wide_drivers {stage} {
   set block [ord::get_db_block]
   set nets 0
   set copies 0
@@ -65,8 +65,11 @@ proc copy_wide_drivers {} {
 
     for {set i 0} {$i < [llength $groups]} {incr i} {
       if {$i == $nearest} continue
-      set name fanoutcopy_$copies
+      set name fanoutcopy_${stage}_$copies
       set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      if {$copy eq "NULL"} {
+        error "cannot create $name"
+      }
       $copy setLocation {*}[lindex $centres $i]
       $copy setPlacementStatus PLACED
       set copy_net [odb::dbNet_create $block ${name}_net]

@@ -33,6 +33,12 @@ define flow_stage
 	$(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(2).log; rm -f $@; exit 1)
 endef
 
+# The same at a fixed thread count: $(call flow_stage_threads,script,log,threads)
+define flow_stage_threads
+	@mkdir -p $(FLOW_LOGS)
+	openroad -threads $(3) -no_init -no_splash -exit $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(2).log; rm -f $@; exit 1)
+endef
+
 .PHONY: flow flow-lib flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-repair
 .PHONY: flow-cts flow-groute flow-route flow-eco flow-final flow-clean
 
@@ -87,7 +93,7 @@ INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $
 INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl flow/fanout_copies.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/fanout_copies.tcl \
                     $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
+INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
                     constraints/wcb_func.sdc constraints/wcb_scan.sdc
 INPUTS_route     := $(FLOW_OUT)/8_groute.odb flow/route.tcl $(FLOW_SETUP)
 INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl $(FLOW_SETUP) \
@@ -124,8 +130,12 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sum
 $(FLOW_OUT)/4_scan.odb: $(FLOW_STAMPS)/scan.sum
 	$(call flow_stage,flow/scan_swap.tcl,4_scan)
 
+# Global placement runs on one thread, because at 8 threads two starts of one
+# commit parted at its 280th iteration, after the routability snapshot, and
+# ended 4 instances and 31 ps of repaired slack apart (runs M1 and M2). At one
+# thread two starts wrote the same database.
 $(FLOW_OUT)/5_place.odb: $(FLOW_STAMPS)/place.sum
-	$(call flow_stage,flow/place.tcl,5_place)
+	$(call flow_stage_threads,flow/place.tcl,5_place,1)
 
 $(FLOW_OUT)/6_repair.odb: $(FLOW_STAMPS)/repair.sum
 	$(call flow_stage,flow/repair.tcl,6_repair)

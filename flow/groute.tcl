@@ -26,6 +26,19 @@ set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
+# Clock balance on the global route
+# ------------------------------------------------------------------------------
+
+# Routed, the register arrivals of run L1 spread 31 ps wider than the
+# placement estimates on which the tree stage balanced them, so the early
+# branches are padded once more on the global route's estimates.
+# A pad for a single load is legalized at once by the detailed placer, which
+# must have been set up in the session, or the insertion crashes.
+detailed_placement
+source flow/clock_balance.tcl
+balance_clock_tree global_routing
+
+# ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
 

@@ -24,7 +24,7 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Buffers left with more than 24 loads get copies (flow/fanout_copies.tcl).
 source flow/fanout_copies.tcl
-copy_wide_drivers
+copy_wide_drivers repair
 global_connect
 set_case_analysis 0 [get_ports scan_en]
 
