@@ -130,10 +130,9 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sum
 $(FLOW_OUT)/4_scan.odb: $(FLOW_STAMPS)/scan.sum
 	$(call flow_stage,flow/scan_swap.tcl,4_scan)
 
-# Global placement runs on one thread, because at 8 threads two starts of one
-# commit parted at its 280th iteration, after the routability snapshot, and
-# ended 4 instances and 31 ps of repaired slack apart (runs M1 and M2). At one
-# thread two starts wrote the same database.
+# Global placement runs on one thread. Two placements of one database there
+# wrote the same result, and took about 4 minutes, no longer than at 8 threads
+# (runs/r08, section 7).
 $(FLOW_OUT)/5_place.odb: $(FLOW_STAMPS)/place.sum
 	$(call flow_stage_threads,flow/place.tcl,5_place,1)
 

@@ -66,7 +66,7 @@ dict for {name count} $kept {
 # Synthesis tied the test pin of its own gates low. They take scan_en, so that
 # every gated flop is clocked in shift, and the tie cells left idle are removed.
 set joined 0
-set ties   {}
+set ties   [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm SE]
@@ -85,11 +85,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
   $pin connect $scan_en
   incr joined
-  if {$driver ne ""} { lappend ties $driver }
+  if {$driver ne ""} { dict set ties [$driver getName] $driver }
 }
 
 set removed 0
-foreach tie [lsort -unique $ties] {
+# Tie cells go in name order. Sorting the handles, whose text holds an address,
+# freed them in an order that changed from start to start, and with it the ids
+# of later objects and the placement (runs M3 and M4).
+foreach name [lsort [dict keys $ties]] {
+  set tie [dict get $ties $name]
   set net [[$tie findITerm L] getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $tie
