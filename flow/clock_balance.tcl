@@ -22,6 +22,7 @@ proc balance_sinks {} {
   array unset ::balance_arrival
   set ::balance_macros {}
   set ::balance_flop_high -1e9
+  set ::balance_flop_times {}
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {[string match ICG* [$master getName]]} continue
@@ -31,6 +32,7 @@ proc balance_sinks {} {
       lappend ::balance_macros $pin
     } else {
       set ::balance_flop_high [expr {max($::balance_flop_high, $arrival)}]
+      lappend ::balance_flop_times $arrival
     }
   }
 }
@@ -147,7 +149,16 @@ proc balance_clock_tree {{parasitics placement}} {
     array unset ::balance_span
     array unset ::balance_loads
     lassign [balance_span $root] low high
-    if {$round == 1} { set ceiling $::balance_flop_high }
+    # On the global route the ceiling is the flops' 99.5th percentile, so that
+    # a few late flops do not draw the whole tree after them (run M5 padded
+    # towards a leaf at 794 ps).
+    if {$round == 1} {
+      set ceiling $::balance_flop_high
+      if {$parasitics eq "global_routing"} {
+        set sorted [lsort -real $::balance_flop_times]
+        set ceiling [lindex $sorted [expr {int(0.995 * ([llength $sorted] - 1))}]]
+      }
+    }
     if {$parasitics eq "global_routing"} {
       global_route -start_incremental
     }

@@ -4,14 +4,19 @@
 
 # The tree builder gives each slot's clock gate an H-tree of two levels with
 # no leaf clustering, so a leaf buffer can drive about ten flops spread over
-# 50 um. Routed, such leaves reached 95 ps of clock slew at TT (run L1). Each
-# leaf whose flops span more than leaf_span_um (half perimeter) is cut along
-# its longer side into groups of at most leaf_span_um. The group nearest the
+# 50 um. Routed, such leaves reached 95 ps of clock slew at TT (run L1), where
+# placement estimates gave 31 ps and the global route's estimates 101 ps at
+# SS. The tree stage therefore routes globally once, and every leaf with a
+# clock pin over leaf_slew_ps at SS is cut along its longer side into groups
+# that span at most leaf_span_um (half perimeter). The group nearest the
 # driver stays on it with the tree builder's dummy load, and each other group
 # gets a copy of the driver at its centre, fed from the driver's own input
-# net, so that every flop keeps its depth.
+# net, so that every flop keeps its depth. Splitting every leaf over 40 um
+# instead (run M5) hung up to 12 copies on one gate's root net, whose slew
+# then read 675 ps on the global route.
 
-set leaf_span_um 40.0
+set leaf_slew_ps 45.0
+set leaf_span_um 30.0
 
 proc leaf_sinks {net} {
   set sinks {}
@@ -53,6 +58,16 @@ proc split_wide_leaves {} {
   set limit [ord::microns_to_dbu $::leaf_span_um]
   set leaves 0
   set copies 0
+
+  # Leaf nets with a clock pin over the limit, on the parasitics at hand
+  set slow_leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::leaf_slew_ps} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL"} { dict set slow_leaves [$net getName] 1 }
+  }
+
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -62,8 +77,8 @@ proc split_wide_leaves {} {
     if {$parent eq "NULL"} continue
     set sinks [leaf_sinks $net]
     if {[llength $sinks] < 4} continue
+    if {![dict exists $slow_leaves [$net getName]]} continue
     lassign [span_of $sinks] dx dy
-    if {$dx + $dy <= $limit} continue
 
     set groups [cut_groups $sinks $limit]
     lassign [$driver getAvgXY] ok driver_x driver_y
@@ -108,6 +123,6 @@ proc split_wide_leaves {} {
     puts [format "LEAVES %s: %d flops over %.1f x %.1f um, %d groups" [$net getName] [llength $sinks] \
       [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] [llength $groups]]
   }
-  puts "LEAVES $leaves leaves over $::leaf_span_um um split, $copies driver copies"
+  puts "LEAVES $leaves leaves over $::leaf_slew_ps ps split, $copies driver copies"
   return $copies
 }

@@ -177,41 +177,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_connect
 
-# A new cell lands among routed wires. The signal nets of the cells beside it
-# (1 um either side, one row up and down) lose their wires too, so that they
-# are routed again around it, since every other net is held in the route.
-set reach [expr {round(1.0 * $dbu)}]
-set row   [expr {round(0.27 * $dbu)}]
-set neighbours 0
-set by_row [dict create]
-set new_insts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict lappend by_row [expr {[[$inst getBBox] yMin] / $row}] $inst
-  if {![dict exists $before [$inst getName]]} { lappend new_insts $inst }
-}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]; set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $row}];   set y1 [expr {[$box yMax] + $row}]
-  set nearby {}
-  for {set r [expr {$y0 / $row - 1}]} {$r <= $y1 / $row} {incr r} {
-    if {[dict exists $by_row $r]} { lappend nearby {*}[dict get $by_row $r] }
-  }
-  foreach other $nearby {
-    set obox [$other getBBox]
-    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-    foreach term [$other getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] 1
-        incr neighbours
-      }
-    }
-  }
-}
-puts "ECO fix: $neighbours nets of neighbouring cells routed again"
+# Only the nets whose pins changed are routed again. Every other net is held
+# in the route, so the nets of the cells beside a new cell keep their wires: on
+# L1 those were 747 nets for 20 cells, some of them spread over the die, and
+# routing them again cost 14 GB in the first pass (runs/r09).
 
 # Pins that a previous attempt's detailed route left without an access point
 # (DRT-1231, written to eco_fix_access.txt by the make recipe): their nets
