@@ -31,6 +31,7 @@ bench-mutants:
 include flow/flow.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
+include eco/eco.mk
 
 # CI stops after global placement and judges the constraints and floorplan there.
 ci-flow: flow-place
