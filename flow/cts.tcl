@@ -35,17 +35,6 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 20
 repair_clock_nets
 
-# Leaves are judged on a global route of their own, whose clock-pin slews
-# matched the routed ones of run L1 within 2 ps; the route stage routes anew.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route
-estimate_parasitics -global_routing
-source flow/clock_leaves.tcl
-split_wide_leaves
-global_connect
 join_hazard_group
 write_db $out/7_cts_tree.odb
 
