@@ -26,29 +26,6 @@ set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
-# Clock balance on the global route
-# ------------------------------------------------------------------------------
-
-# Routed, the register arrivals of run L1 spread 31 ps wider than the
-# placement estimates on which the tree stage balanced them, so the early
-# branches are padded once more on the global route's estimates.
-# A pad for a single load is legalized at once by the detailed placer, which
-# must have been set up in the session, or the insertion crashes. The pads'
-# incremental routes may leave some overflow (run M7 stopped on GRT-0116 in
-# the first round), so the balance's global_route calls take
-# -allow_congestion, as does the final incremental route below; the detailed
-# route resolves what is left.
-detailed_placement
-source flow/clock_balance.tcl
-rename global_route global_route_strict
-proc global_route {args} {
-  global_route_strict {*}$args -allow_congestion
-}
-balance_clock_tree global_routing
-rename global_route ""
-rename global_route_strict global_route
-
-# ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
 
@@ -67,7 +44,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 join_hazard_group
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Reports
