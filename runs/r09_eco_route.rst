@@ -59,9 +59,9 @@ its first pass over the whole die like ET1:
 ======  =================  ===============================================  ===========
 Trial   Start              Change                                           Stopped at
 ======  =================  ===============================================  ===========
-ET2      2026-12-26 00:12   first pass in another rip-up mode (``step_dr``)  10.1 GB
-ET3      2026-12-26 00:29   guides kept only for the two changed nets        11.4 GB
-ET4      2026-12-26 00:47   wire type FIXED on every other net               12.2 GB
+ET2     2026-12-26 00:12   first pass in another rip-up mode (``step_dr``)  10.1 GB
+ET3     2026-12-26 00:29   guides kept only for the two changed nets        11.4 GB
+ET4     2026-12-26 00:47   wire type FIXED on every other net               12.2 GB
 ======  =================  ===============================================  ===========
 
 3 Fix
@@ -110,12 +110,12 @@ of section 3 was added.
 =====  ================  ====================  ========================================  ===========  =======
 Trial  Start             Nets routed (held)    Markers per pass                          Elapsed      Peak
 =====  ================  ====================  ========================================  ===========  =======
-ET1     2026-12-25 23:47  whole die             stopped in pass 0                         18 min 26 s  16.3 GB
-ET7     2026-12-26 01:22  2 (62,513)            4, 1, 1, 0                                1 min 4 s    4.1 GB
-ET8     2026-12-26 01:26  787, neighbour rule   stopped in pass 0                         3 min 31 s   14.3 GB
-ET9     2026-12-26 01:29  40 (62,494)           56, 10, 9, 3, ... 3 (stopped in pass 57)  12 min 30 s  8.7 GB
-ET10    2026-12-26 01:42  914, 0.3 um on M1-M3  stopped in pass 0                         2 min 53 s   15.2 GB
-ET11    2026-12-26 01:45  170 (62,364)          225, 17, 23, 18, 15, 15, 0                11 min 27 s  13.9 GB
+ET1    2026-12-25 23:47  whole die             stopped in pass 0                         18 min 26 s  16.3 GB
+ET7    2026-12-26 01:22  2 (62,513)            4, 1, 1, 0                                1 min 4 s    4.1 GB
+ET8    2026-12-26 01:26  787, neighbour rule   stopped in pass 0                         3 min 31 s   14.3 GB
+ET9    2026-12-26 01:29  40 (62,494)           56, 10, 9, 3, ... 3 (stopped in pass 57)  12 min 30 s  8.7 GB
+ET10   2026-12-26 01:42  914, 0.3 um on M1-M3  stopped in pass 0                         2 min 53 s   15.2 GB
+ET11   2026-12-26 01:45  170 (62,364)          225, 17, 23, 18, 15, 15, 0                11 min 27 s  13.9 GB
 =====  ================  ====================  ========================================  ===========  =======
 
 The whole ECO session of ET11 (edits, legalization, incremental global route,
@@ -126,7 +126,7 @@ names a routed net (for ET11, up to 4 of them within 5 um of a new cell, the
 rest at the far pins of the changed nets and of the released ones).
 
 5 Checks of ET11
-===============
+================
 
 The DEF of ET11's database was compared with L1's, net by net:
 

@@ -4,42 +4,60 @@ Run table
 
 Each row is one flow run on the full design (56 slots), with the stage it
 reached and its figures at that stage. Setup and hold are worst slacks at the
-slow and fast corners with 5% derates. A record of each run that decided
-something stands beside this table.
+slow and fast corners with 5% derates. Pick is the slack of the pick loop at
+SS (specification 4.3), and Clk slew the worst clock-pin slew at TT over
+both modes, each in ps; runs before R1 did not record them. A record of each
+run that decided something stands beside this table.
 
-===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================
-Run  Date (UTC)        Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC   Cell area um2   Record and outcome
-===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================
-S1   2026-12-24 23:47  synthesis   n/a           n/a       n/a           n/a       n/a   8,653 (64 sl.)  r01: 62,583 cells at 64 slots, over plan
-S2   2026-12-25 00:12  synthesis   n/a           n/a       n/a           n/a       n/a   6,894           r01: 56 slots, 49,306 cells, chosen
-P1   2026-12-25 01:30  repair      -32.2         -784.6    n/a           n/a       n/a   7,014 (synth)   r02: placement kept
-C1   2026-12-25 01:49  clock tree  +0.07         0         -156.1        n/a       n/a   n/a             r03: macro leaves 250 ps late, DPL-0036
-C2   2026-12-25 02:01  clock tree  n/a           n/a       -53.4         n/a       n/a   n/a             r03: buffer per macro, RSZ-0060
-C3   2026-12-25 02:12  clock tree  +0.82         0         -27.9         n/a       n/a   n/a             r03: macro branch, RSZ-0060
-C4   2026-12-25 02:18  clock tree  -0.3          n/a       -0.9          n/a       n/a   n/a             r03: HB cells for hold, kept
-R1   2026-12-25 02:38  global rt.  +0.08 (flow)  0         +2.0 (flow)   0         n/a   9,176           r04: no overflow on any layer
-R1   2026-12-25 04:25  det. route  -23.9 (flow)  n/a       n/a           0         0     9,176           r04: converged in 1 h 43 min
-F1   2026-12-25 04:30  sign-off    -23.9         -191      -8.0 (FF)     0         0     9,176           r04: 15 checks pass, 5 open
-X1   2026-12-25 06:25  clock tree  -344.6        n/a       n/a           n/a       n/a   6,897           r05: outline from netlist, repair stalled
-E1   2026-12-25 07:12  ECO on R1   +3.4          n/a       -8.0 (FF)     n/a       n/a   9,176           r05: 227 threshold swaps
-K1   2026-12-25 06:26  repair      +3.7          0         n/a           n/a       n/a   6,897 (synth)   r05: clean make signoff, kept
-K1   2026-12-25 06:39  clock tree  +26.0         n/a       +14.1         n/a       n/a   n/a             r05: skew 70.9 ps (estimate)
-K1   2026-12-25 07:36  global rt.  +6.7 (flow)   n/a       +15.0 (flow)  0         n/a   n/a             r05: 677,496 um, no overflow
-K1   2026-12-25 10:52  det. route  n/a           n/a       n/a           0         900   n/a             r05: sixth pass, no verdict this session
-K2   2026-12-25 12:01  clock tree  +18.0         n/a       -12.4         n/a       n/a   n/a             r06: same commit as K1, other placement
-K1   2026-12-25 14:36  det. route  n/a           n/a       n/a           0         588   n/a             r06: resumed, stopped in pass 10
-K1   2026-12-25 15:43  det. route  n/a           n/a       n/a           0         6254  n/a             r06: resumed, three passes
-K1   2026-12-25 15:48  ECO         -21.8 (flow)  n/a       -10.0 (flow)  n/a       n/a   n/a             r06: 506 threshold swaps
-F2   2026-12-25 16:17  sign-off    -7.9          -12.8     +5.2 (FF)     0         5542  9,699           r06: 19 pass; rtl, routing, drc, lvs fail
-L1   2026-12-25 18:38  repair      -1.8          -1.8      n/a           n/a       n/a   6,905 (synth)   r07: 16 um line channels, per-slot regs
-L2   2026-12-25 18:38  repair      +28.8         0         n/a           n/a       n/a   6,905 (synth)   r07: same, placement density 0.55
-L1   2026-12-25 18:48  clock tree  +21.5         n/a       -0.8          n/a       n/a   n/a             r07: 64,893 instances
-L2   2026-12-25 18:49  clock tree  +17.4         n/a       +13.7         n/a       n/a   n/a             r07: 63,895 instances
-L1   2026-12-25 18:54  global rt.  +25.1 (flow)  0         +13.6 (flow)  0         n/a   n/a             r07: 620,115 um, M2/M3 derated more
-L2   2026-12-25 18:53  global rt.  +25.8 (flow)  0         +15.0 (flow)  0         n/a   n/a             r07: 611,751 um, stopped here
-L1   2026-12-25 20:40  det. route  n/a           n/a       n/a           0         0     n/a             r07: clean after six passes, 1 h 41 min
-F3   2026-12-25 21:11  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 21 pass; one supply short, slews open
-F4   2026-12-25 21:51  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: 24 pass; clock and data slew open
-E1   2026-12-25 22:22  ECO route   n/a           n/a       n/a           n/a       1279  n/a             r07: buffer round on L1, stopped in pass 3
-F5   2026-12-25 23:04  sign-off    +22.1         0         +8.4 (FF)     0         0     9,633           r07: SIGNOFF OPEN, 25 pass; slews open
-===  ================  ==========  ============  ========  ============  ========  ====  ==============  =========================================
+===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
+Run  Date (UTC)        Stage       Setup (ps)    TNS (ps)  Hold (ps)     Pick    Clk slew   Overflow  DRC   Cell area um2   Record and outcome
+===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
+S1   2026-12-24 23:47  synthesis   n/a           n/a       n/a           n/a     n/a        n/a       n/a   8,653 (64 sl.)  r01: 62,583 cells at 64 slots, over plan
+S2   2026-12-25 00:12  synthesis   n/a           n/a       n/a           n/a     n/a        n/a       n/a   6,894           r01: 56 slots, 49,306 cells, chosen
+P1   2026-12-25 01:30  repair      -32.2         -784.6    n/a           n/a     n/a        n/a       n/a   7,014 (synth)   r02: placement kept
+C1   2026-12-25 01:49  clock tree  +0.07         0         -156.1        n/a     n/a        n/a       n/a   n/a             r03: macro leaves 250 ps late, DPL-0036
+C2   2026-12-25 02:01  clock tree  n/a           n/a       -53.4         n/a     n/a        n/a       n/a   n/a             r03: buffer per macro, RSZ-0060
+C3   2026-12-25 02:12  clock tree  +0.82         0         -27.9         n/a     n/a        n/a       n/a   n/a             r03: macro branch, RSZ-0060
+C4   2026-12-25 02:18  clock tree  -0.3          n/a       -0.9          n/a     n/a        n/a       n/a   n/a             r03: HB cells for hold, kept
+R1   2026-12-25 02:38  global rt.  +0.08 (flow)  0         +2.0 (flow)   n/a     n/a        0         n/a   9,176           r04: no overflow on any layer
+R1   2026-12-25 04:25  det. route  -23.9 (flow)  n/a       n/a           n/a     n/a        0         0     9,176           r04: converged in 1 h 43 min
+F1   2026-12-25 04:30  sign-off    -23.9         -191      -8.0 (FF)     n/a     n/a        0         0     9,176           r04: 15 checks pass, 5 open
+X1   2026-12-25 06:25  clock tree  -344.6        n/a       n/a           n/a     n/a        n/a       n/a   6,897           r05: outline from netlist, repair stalled
+E1   2026-12-25 07:12  ECO on R1   +3.4          n/a       -8.0 (FF)     n/a     n/a        n/a       n/a   9,176           r05: 227 threshold swaps
+K1   2026-12-25 06:26  repair      +3.7          0         n/a           n/a     n/a        n/a       n/a   6,897 (synth)   r05: clean make signoff, kept
+K1   2026-12-25 06:39  clock tree  +26.0         n/a       +14.1         n/a     n/a        n/a       n/a   n/a             r05: skew 70.9 ps (estimate)
+K1   2026-12-25 07:36  global rt.  +6.7 (flow)   n/a       +15.0 (flow)  n/a     n/a        0         n/a   n/a             r05: 677,496 um, no overflow
+K1   2026-12-25 10:52  det. route  n/a           n/a       n/a           n/a     n/a        0         900   n/a             r05: sixth pass, no verdict this session
+K2   2026-12-25 12:01  clock tree  +18.0         n/a       -12.4         n/a     n/a        n/a       n/a   n/a             r06: same commit as K1, other placement
+K1   2026-12-25 14:36  det. route  n/a           n/a       n/a           n/a     n/a        0         588   n/a             r06: resumed, stopped in pass 10
+K1   2026-12-25 15:43  det. route  n/a           n/a       n/a           n/a     n/a        0         6254  n/a             r06: resumed, three passes
+K1   2026-12-25 15:48  ECO         -21.8 (flow)  n/a       -10.0 (flow)  n/a     n/a        n/a       n/a   n/a             r06: 506 threshold swaps
+F2   2026-12-25 16:17  sign-off    -7.9          -12.8     +5.2 (FF)     n/a     n/a        0         5542  9,699           r06: 19 pass; rtl, routing, drc, lvs fail
+L1   2026-12-25 18:38  repair      -1.8          -1.8      n/a           n/a     n/a        n/a       n/a   6,905 (synth)   r07: 16 um line channels, per-slot regs
+L2   2026-12-25 18:38  repair      +28.8         0         n/a           n/a     n/a        n/a       n/a   6,905 (synth)   r07: same, placement density 0.55
+L1   2026-12-25 18:48  clock tree  +21.5         n/a       -0.8          n/a     n/a        n/a       n/a   n/a             r07: 64,893 instances
+L2   2026-12-25 18:49  clock tree  +17.4         n/a       +13.7         n/a     n/a        n/a       n/a   n/a             r07: 63,895 instances
+L1   2026-12-25 18:54  global rt.  +25.1 (flow)  0         +13.6 (flow)  n/a     n/a        0         n/a   n/a             r07: 620,115 um, M2/M3 derated more
+L2   2026-12-25 18:53  global rt.  +25.8 (flow)  0         +15.0 (flow)  n/a     n/a        0         n/a   n/a             r07: 611,751 um, stopped here
+L1   2026-12-25 20:40  det. route  n/a           n/a       n/a           n/a     n/a        0         0     n/a             r07: clean after six passes, 1 h 41 min
+F3   2026-12-25 21:11  sign-off    +22.1         0         +8.4 (FF)     n/a     95.2       0         0     9,633           r07: 21 pass; one supply short, slews open
+F4   2026-12-25 21:51  sign-off    +22.1         0         +8.4 (FF)     n/a     95.2       0         0     9,633           r07: 24 pass; clock and data slew open
+E1   2026-12-25 22:22  ECO route   n/a           n/a       n/a           n/a     n/a        n/a       1279  n/a             r07: buffer round on L1, stopped in pass 3
+F5   2026-12-25 23:04  sign-off    +22.1         0         +8.4 (FF)     n/a     95.2       0         0     9,633           r07: SIGNOFF OPEN, 25 pass; slews open
+R1   2026-12-26 00:18  repair      -327.9        -241,984  n/a           -10.9   n/a        n/a       n/a   n/a             r08: fanout limit 24, BUFx2 chains, stopped
+R2   2026-12-26 00:19  placement   n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r08: twin of R1, stopped
+M1   2026-12-26 00:35  repair      -12.0         -59.2     n/a           +127.2  n/a        n/a       n/a   6,905 (synth)   r08: fanout copies; 8-thread placement
+M2   2026-12-26 00:35  repair      -43.4         -476.0    n/a           +74.5   n/a        n/a       n/a   6,905 (synth)   r08: twin of M1, parted in placement
+M1   2026-12-26 00:58  clock tree  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r08: name clash of driver copies, stopped
+M3   2026-12-26 01:24  repair      -45.7         -603.4    n/a           +74.5   n/a        n/a       n/a   6,905 (synth)   r08: one-thread placement, parted from M4
+M4   2026-12-26 01:24  repair      -22.9         -363.0    n/a           +138.0  n/a        n/a       n/a   6,905 (synth)   r08: twin of M3; scan database differed
+M5   2026-12-26 01:32  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r08: commit ea9dd93, equal to M6
+M5   2026-12-26 01:48  clock tree  +25.1         n/a       +10.8         +132.6  n/a        n/a       n/a   n/a             r08: leaves over 40 um split (424 copies)
+M6   2026-12-26 01:48  clock tree  +25.1         n/a       +10.8         +132.6  n/a        n/a       n/a   n/a             r08: twin of M5, equal; both stopped
+M7   2026-12-26 02:40  clock tree  +24.9         n/a       +11.4         +134.3  n/a        n/a       n/a   n/a             r08: slow leaves split (420 copies)
+M8   2026-12-26 02:41  clock tree  +24.9         n/a       +11.4         +134.3  n/a        n/a       n/a   n/a             r08: twin of M7, equal; both stopped
+M9   2026-12-26 03:15  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r08: commit bba5098, empty folder
+M9   2026-12-26 03:29  clock tree  +16.3         n/a       +11.0         +135.6  n/a        n/a       n/a   n/a             r08: no leaf split, new balance
+M9   2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6   179.5      n/a       n/a   n/a             r08: balance on global route failed
+M10  2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6   179.5      n/a       n/a   n/a             r08: twin of M9, equal databases
+===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -77,7 +77,9 @@ foreach iterm [$net getITerms] {
 # ============================================================================
 
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - 1620}]]
+set cut [odb::Rect]
+$cut init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - 1620}]
+$block setDieArea $cut
 puts "die cut to [expr {([$die yMax] - 1620) / 1000.0}] um high"
 
 write_db $::env(NEGATIVE_ODB)

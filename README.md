@@ -16,17 +16,18 @@ run F4 (F5's final stage gave the same figures), made by `flow/image.tcl`
 columns sit in the south (column 2 mirrored, back to back with column 1),
 with the transaction-layer pins on the west edge and AXI on the east.
 
-**Status: not signed off.** Run L1 went from an empty build folder at commit
-`cdab28e` through synthesis, placement, clock tree, global and detailed
-routing (clean after six passes, 1 h 41 min) to sign-off run F3, unattended
-by `make signoff SIGNOFF_ARGS=--record` (2 h 39 min). The latest verdict is
-sign-off run F5: `make signoff SIGNOFF_ARGS=--record` at commit `ecb68ad` on
-L1's routed database (every stage up to routing kept its checksum; the ECO
-stage's threshold swaps, the final stage with its supply via clean-up, the
-stream, the sign-off and the own checks ran again). F5's verdict is SIGNOFF
-OPEN: 25 checks pass, and clocks and electrical stay open on clock-pin slew
-at TT (11 pins) and data slew (63 pins at SS), each covered by its row in
-`signoff/pending`. Each row below names the run behind its figure.
+**Status: not signed off.** The latest complete sign-off verdict is still
+F5 (SIGNOFF OPEN, 25 checks pass, clocks and electrical open), made on the
+routed database of run L1 at the first outline (commit `ecb68ad`). Since
+then the die has grown to 1.4:1 (125.982 x 176.310 um), the power grid no
+longer places the supply stacks that shorted on M7, runs repeat exactly at a
+fixed thread count, high-fanout buffers get copies before the tree, and the
+pick loop's slack is recorded at every stage (runs/r08). Run M9 started
+from an empty build folder at commit `bba5098`, was equal to its twin M10
+byte for byte through global route, and was resumed at commit `5067880`
+from its tree stage after the clock balance on the global route failed; its
+detailed route and sign-off are the next verdict. The figures below are
+F5's unless a row names another run.
 
 ## Targets and results
 
@@ -67,67 +68,88 @@ same figures; it failed slack only on a stale pending row (runs/r07).
 
 ## What is closed and what is open
 
-The block is not signed off. In sign-off F5 these checks pass: design,
-size, structure, bench, placement, grid, crossings, equiv, macros,
-parasitics, slack, corners, coverage, lvs, power, routing, ir, gatesim, drc,
-mutants, rtl, constrained, exceptions, sdc and goals (lock, frozen, antenna,
-rebuilt, levels and faults do not apply); clocks and electrical are open.
-Of the own checks run beside it, scan-shift, xcheck, vt-mix, idle-power
-(2.1%) and reset-bypass pass, and clock-tree fails on skew at SS. CI (`bash
-.ci/run`) passes from a fresh clone of commit `ecb68ad` with an empty HOME (4 passed, 0 failed, 10 min 56 s at 4 threads): the
-sources checks with coverage and mutants, the flow to global placement, the
-early sign-off and the floorplan check.
+The block is not signed off. In sign-off F5 (run L1, first outline) these
+checks pass: design, size, structure, bench, placement, grid, crossings,
+equiv, macros, parasitics, slack, corners, coverage, lvs, power, routing,
+ir, gatesim, drc, mutants, rtl, constrained, exceptions, sdc and goals
+(lock, frozen, antenna, rebuilt, levels and faults do not apply); clocks and
+electrical are open. Of the own checks run beside it, scan-shift, xcheck,
+vt-mix, idle-power (2.1%) and reset-bypass pass, and clock-tree fails on
+skew at SS.
 
-Against F2, run L1 routes clean unattended: 16 um channels on the pin side
-of the line columns (column 2 mirrored), lower layers derated more at global
-route, and per-slot line address registers (which also made the rtl check
-pass) took the router's first pass from 37,246 markers to 24,799 and its
-end from 588 markers after nine passes to none after six (runs/r07).
+Closed since F5, each in the flow or the documents of this commit
+(runs/r08 unless named):
+
+- Outline: north and south margins of 11 rows make the die 125.982 x
+  176.310 um (22,212 um2, 1.3995:1) around the frozen core of 121.662 x
+  170.370 um; pins, macros and the M6 and M8 straps keep their die
+  positions. The floorplan check judges the die's height to width within
+  0.5% of 1.4: on M9's placement all 9 of its items hold (die 1.3995:1,
+  0.04% off), and on the bad database of `make check-floorplan-negative`,
+  whose die is cut back to the old margins, die_aspect fails (0.96% off).
+- Power grid: `flow/pdn.tcl` leaves out the 21 via stacks that came within
+  the M7 spacing of the other net; the final stage only counts such vias and
+  stops on one (it stopped on L1's database with 42).
+- Repeatability: the scan stage freed its tie cells in an order that
+  depended on object addresses, which changed later object ids and the
+  placement. With that fixed, runs M9 and M10 wrote equal databases through
+  global route at 8 threads.
+- Data slew cause: the far loads' slew was almost all wire, and FF reads
+  more than SS because the FF Liberty gives the same pins 20% more
+  capacitance (section 4.1 of runs/r08). Buffers with more than 24 loads now
+  get copies after placement repair and after the tree (placement repair
+  left 84 and 77 loads in L1). The routed figure waits for M9.
+- Pick loop: its slack at SS is written at placement repair, after the
+  tree, at global route and on the final parasitics (M9: +106.6, +135.6 and
+  +89.6 ps through global route at `bba5098`), against the 40 ps that the
+  early close change needs.
+- Pipeline model: it now follows the RTL as built (strict writes take a tag
+  entry, line takeover, last-write register of the previous edge, flush
+  done one edge later), and `make model` passes every run (model run MC1,
+  doc/models.rst); its counterexamples run on the RTL as bench
+  `test=models`, an extra bench of the sign-off configuration.
+- Gate-level power run: every bench run now passes on the routed netlist,
+  both resets runs included, because the shim wires the ports straight
+  through and the check's flop models apply an asynchronous reset at once.
+  Load and idle power on L1's netlist are unchanged (31.622 and 0.665 mW,
+  2.1%).
+- Power figures: sign-off's 143.1 mW and the idle check's 31.6 mW load use
+  the same workload window (431 to 2,431 ns of `test=workload`) at TT. The
+  difference is the macros, 111.4 mW of sign-off's figure (72.4 mW from
+  their Liberty view and 3.0 mW added for each of the 13 from the limits),
+  which the idle check leaves out because its 15% limit is on
+  standard-cell power (Skylark-WCB Sign-off Checks, section 6.1).
 
 Open:
 
-- Clock-pin slew at TT: 95.2 ps on 11 pins of three clock leaves, whose
-  flops of a slot's line address spread over up to 52 um (sign-off F5).
-- Data slew: 63 pins over 320 ps at SS (82 at FF), on the loads of two
-  buffers that placement repair put on nets of 84 and 77 loads in
-  u_ingress, of one 56-load net to the line address registers, and of one
-  long single-load net (sign-off F5).
-- The ECO stage's buffer round (`ECO_FIX=1`; off by default again after
-  run E1) picks copies of the drivers for those leaves and nets and a repeater for
-  the single-load net (11 cells on L1). Its detailed route on L1's routed
-  database (run E1, runs/r07, section 6) kept about 1,150 M1 and M2 spacing
-  markers from its first pass on (3,129, 1,306, then 1,279) and was stopped
-  in its third pass; the cause is not found. With the default `ECO_FIX=0`,
-  `make signoff` runs F4's flow.
-- core_clk skew at SS: 86.1 ps against 80 ps in the own clock check; line
-  macro 7's read clock arrives at 481.0 ps behind four delay cells of the
-  tree builder's macro branch, the latest flops at 474.8 ps and the earliest
-  at 394.9 ps (runs/r07).
-- `flow/pdn.tcl` places via stacks over the line columns that reach the
-  other net's M7 straps; the final stage removes them (21 stacks, 63 vias on
-  L1) and checks that the grid stays connected. The source of the stacks is
-  not yet changed.
-- Two starts of the same commit at the same thread count placed the design
-  differently (runs/r06, run K2), so runs do not repeat exactly here.
-- The two late changes (early close and the no-free-way flag) are not built,
-  so `make handoff` writes the base revision only.
-- The pipeline model checks a variant of the lookup that differs from the
-  RTL in three details (doc/models.rst, section 6.2): the RTL's strict
-  writes take a tag entry, its last-allocation register follows the previous
-  edge, and its flush completes one edge later. The bench covers the RTL as
-  built.
+- Clock-pin slew at TT (sign-off `clocks`): the slot gates' leaves spread
+  their flops over up to 52 um (95.2 ps on 11 pins in F5). Two splits of
+  the leaves in the tree stage (runs M5 and M7) hung copies on the gates'
+  root nets, whose slew then read 480 to 675 ps on the global route, and
+  were taken out again; M9 builds L1's tree with the new balance.
+- Data slew (sign-off `electrical`): open until M9 is routed and signed off.
+- core_clk skew at SS (own clock-tree check, 86.1 ps against 80 ps in F5):
+  the tree stage's balance now works to 40 ps on placement estimates with
+  pads the size of their driver; a second balance on the global route's
+  estimates drew a branch to 778.5 ps in M9 and was taken out. M9's tree
+  read 477.9 to 546.9 ps on placement estimates after the tree's repairs.
+- The buffer round of the ECO stage (`ECO_FIX=1`) now routes its changed
+  nets with every other net held (`flow/eco_route.tcl`, runs/r09): a trial
+  of 20 cells on L1 reached 0 router markers in 11.5 minutes, but the
+  router's checker then found 7 M3 corner-spacing markers beside the
+  rerouted nets, so the round stays off by default.
+- The late changes: both patches pass the bench on their copies (eco1 15 of
+  15 and eco2 16 of 16 items, doc/late_changes.rst). ECO 2 adds 195 cells
+  in whole-design synthesis against the 150 allowed; the scripted ECO
+  stages, their sign-off configurations and the changed revision's views
+  are not built yet.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
-- Two runs stay out of the gate-level power run: both resets runs fail there
-  at their first check, because the power shim's 50 ps port delays move the
-  outputs past the bench's sample point.
 
-RTL freeze is declared with this outline: the die is 125.98 um by 174.69 um
-(22,008 um2), the core 121.66 um by 170.37 um, fixed in `flow/floorplan.tcl`.
-Later RTL changes need a reason from a report, a review or a failing test;
-the two made since are listed with their reasons in the specification,
-section 9.2.
+The outline was fixed at RTL freeze. Later RTL changes need a reason from a
+report, a review or a failing test; the two made since are listed with
+their reasons in the specification, section 9.2.
 
 ## Layout of the repository
 
