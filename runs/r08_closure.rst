@@ -289,5 +289,30 @@ M9     03:09 to 03:59      commit bba5098 from an empty folder; equal to
                            route drew a branch to 778.5 ps, stopped before
                            detailed route; resumed at 5067880 from its
                            tree stage at 03:59 (section 10)
-M10    03:09 to 03:54      twin of M9 to global route
+M10    03:09 to 03:54      twin of M9 to global route; resumed with it at
+                           5067880 to global route, equal again
 =====  ==================  ===============================================
+
+10 Run M9
+=========
+
+M9 was resumed at 03:59 at commit 5067880, from its tree stage; every stage
+before the route stage kept its checksum, so the result is the one that an
+empty build folder at 5067880 gives (M10, resumed the same way, wrote the
+same global-route database, md5 da07ad12). Global route: no overflow,
+648,514 um of wire, setup +25.1 ps and hold +15.0 ps on the flow's
+estimates, pick loop +98.0 ps at SS.
+
+Clock-pin slew on the global route's estimates is far over the limit in
+every corner and mode::
+
+    SS func: 12512 clock pins, worst 176.7 ps at u_slot_ctl.g_owner[6].line_r[9]$_DFF_P_/CLK, 538 over 60 ps
+    TT func: 12512 clock pins, worst 173.1 ps at u_slot_ctl.g_owner[6].line_r[9]$_DFF_P_/CLK, 395 over 60 ps
+    FF func: 12512 clock pins, worst 173.8 ps at u_slot_ctl.g_owner[6].line_r[9]$_DFF_P_/CLK, 357 over 60 ps
+
+(scan mode reads the same). The pins over 60 ps at SS hang on 104 leaf nets,
+101 of them driven by the tree builder's leaf buffers and 3 by balance pads.
+The worst leaf drives 14 flops over 38.8 x 35.6 um, where L1's worst spread
+over 17.5 x 52.4 um, and L1's tree read 96.4 ps at TT on 9 pins with the
+same reading (trial T2). The placement density of 0.55 (0.60 in L1), which
+spreads each slot's flops wider, is the likely cause; it was not isolated.

@@ -60,4 +60,6 @@ M9   2026-12-26 03:15  repair      -26.2         -179.6    n/a           +106.6 
 M9   2026-12-26 03:29  clock tree  +16.3         n/a       +11.0         +135.6  n/a        n/a       n/a   n/a             r08: no leaf split, new balance
 M9   2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6   179.5      n/a       n/a   n/a             r08: balance on global route failed
 M10  2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6   179.5      n/a       n/a   n/a             r08: twin of M9, equal databases
+M9   2026-12-26 04:06  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +98.0   173.1      0         n/a   n/a             r08: resumed at 5067880, 648,514 um
+M10  2026-12-26 04:06  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +98.0   173.1      0         n/a   n/a             r08: twin of M9, resumed, equal
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -77,6 +77,11 @@ electrical are open. Of the own checks run beside it, scan-shift, xcheck,
 vt-mix, idle-power (2.1%) and reset-bypass pass, and clock-tree fails on
 skew at SS.
 
+CI (`bash .ci/run`) passes from a fresh clone of commit `5067880` with an
+empty HOME: 4 passed, 0 failed, in 10 min 24 s at 4 threads (the sources
+checks with coverage and mutants, the flow to global placement, the early
+sign-off and the floorplan check).
+
 Closed since F5, each in the flow or the documents of this commit
 (runs/r08 unless named):
 
@@ -123,7 +128,10 @@ Closed since F5, each in the flow or the documents of this commit
 Open:
 
 - Clock-pin slew at TT (sign-off `clocks`): the slot gates' leaves spread
-  their flops over up to 52 um (95.2 ps on 11 pins in F5). Two splits of
+  their flops over up to 52 um (95.2 ps on 11 pins in F5). On M9's global
+  route the reading is 173.1 ps at TT on 395 pins, with leaves of up to
+  38.8 x 35.6 um; the lower placement density taken from run L2 (0.55) is
+  the likely cause (runs/r08, section 10). Two splits of
   the leaves in the tree stage (runs M5 and M7) hung copies on the gates'
   root nets, whose slew then read 480 to 675 ps on the global route, and
   were taken out again; M9 builds L1's tree with the new balance.
