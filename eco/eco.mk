@@ -5,6 +5,7 @@
 .PHONY: eco-trees eco-bench eco-check
 .PHONY: eco-tree-base eco-tree-eco1 eco-tree-eco2
 .PHONY: eco-bench-base eco-bench-eco1 eco-bench-eco2
+.PHONY: eco-flow eco-flow-eco1 eco-flow-eco2 eco-scan-eco1 eco-scan-eco2
 
 ECO_ROOT    := build/eco
 ECO_THREADS ?= 4
@@ -46,3 +47,51 @@ eco-check: eco-tree-eco1
 eco-bench-base eco-bench-eco1 eco-bench-eco2: eco-bench-%: eco-tree-%
 	cd $(ECO_ROOT)/$* && signoff run signoff/wcb.toml --only lock,design,bench -j $(ECO_THREADS) \
 	  --out $(abspath $(ECO_ROOT))/bench-$*
+
+# ------------------------------------------------------------------------------
+# Scripted changes on the routed database
+# ------------------------------------------------------------------------------
+
+# Each revision folder build/eco/REV-flow holds the file set of the base flow:
+# synth.v of the patched RTL, 9_eco.odb from flow/eco_apply.tcl, and final.odb,
+# final.def, final.v, final.spef and final.gds from the flow's own final stage
+# and stream out. Each change starts from the final database of the revision
+# before it, and its chain report.
+ECO_START_eco1  := $(FLOW_OUT)/final.odb
+ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
+ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
+ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
+ECO_INPUTS      := flow/eco_apply.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/final.tcl $(FLOW_SETUP)
+
+eco-flow: eco-flow-eco2
+
+eco-flow-eco1: $(ECO_ROOT)/eco1-flow/final.gds
+eco-flow-eco2: $(ECO_ROOT)/eco2-flow/final.gds
+
+$(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.gds
+
+# The patched copy synthesizes itself into the revision folder. The design
+# file handed to sign-off names the copy's files.
+$(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
+	$(MAKE) eco-tree-$*
+	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
+	$(MAKE) -C $(ECO_ROOT)/$* flow-synth FLOW_OUT=$(abspath $(ECO_ROOT))/$*-flow
+	python3 -c 'import json, sys; root = sys.argv[2]; d = json.load(open(root + "/design.json")); \
+	  fix = lambda p: root + "/" + p; d["files"] = [fix(p) for p in d["files"]]; d["inc"] = [fix(p) for p in d["inc"]]; \
+	  d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; d["spec"] = fix(d["spec"]); d["model"] = fix(d["model"]); \
+	  d["flow"]["sdc"] = [fix(p) for p in d["flow"]["sdc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' \
+	  $(ECO_ROOT)/$*-flow/design.json $(ECO_ROOT)/$*
+	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* \
+	  ECO_START=$(ECO_START_$*) ECO_CHAINS=$(ECO_CHAINS_$*) ECO_NETLIST=$(ECO_ROOT)/$*-flow/synth.v \
+	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_apply.tcl \
+	  > $(ECO_ROOT)/$*-flow/logs/9_eco_apply.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_apply.log; exit 1)
+	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
+	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/final.tcl \
+	  > $(ECO_ROOT)/$*-flow/logs/10_final.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/10_final.log; exit 1)
+	rm -f $@
+	$(MAKE) flow-gds FLOW_OUT=$(ECO_ROOT)/$*-flow -o $(ECO_ROOT)/$*-flow/final.odb
+
+# The own scan-shift check on a revision's netlist and chain report
+eco-scan-eco1 eco-scan-eco2: eco-scan-%: $(ECO_ROOT)/%-flow/final.gds
+	$(MAKE) -f scripts/checks.mk check-scan-shift CHECKS_OUT=$(ECO_ROOT)/$*-flow/checks \
+	  SCAN_NETLIST=$(ECO_ROOT)/$*-flow/final.v SCAN_CHAINS=$(ECO_ROOT)/$*-flow/reports/scan_chains.txt

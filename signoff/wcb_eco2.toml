@@ -1,0 +1,54 @@
+# ==============================================================================
+# wcb_eco2.toml  Sign-off of the no-free-way status revision (eco2)
+# ==============================================================================
+
+include = ["signoff/wcb.limits.toml", "signoff/wcb_common.toml"]
+design  = "$flow/design.json"
+
+[vars]
+flow  = "build/eco/eco2-flow"
+tree  = "build/eco/eco2"
+start = "build/eco/eco1-flow"
+
+[files]
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------------------
+
+# Counterexamples of the protocol models, on the patched bench
+[[extra_bench]]
+top       = "wcb_tb"
+files     = ["$tree/model/wcb_model_pkg.sv", "$tree/tb/wcb_tl_source.sv", "$tree/tb/wcb_axi_slave.sv",
+             "$tree/tb/wcb_csr_host.sv", "$tree/tb/wcb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=models +seed=11"]
+
+# ------------------------------------------------------------------------------
+# Change against eco1
+# ------------------------------------------------------------------------------
+
+# The change is made on the routed eco1 revision and may not reach the
+# outline, the pins, the clock tree or the supply mesh on M8 and M9.
+[frozen]
+start  = "$start/final.odb"
+keep   = ["outline", "pins", "pin_order", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = [
+  "u_csr.no_way_seen_q*", "u_csr.status_q*74*", "u_csr.status_bundle_core_q*74*",
+  "u_lookup.gate_2648", "u_lookup.gate_2649",
+]
+reason = "the flops that eco2 adds (the no-free-way event, its bundle field and the sticky status bit, two flops of the lookup's way check) join existing clock leaves; the two lookup flops have no RTL name in synthesis"
+
+[[goal]]
+figure = "cells_added"
+max    = 150
+
+# 2% of the 65,847 placed cells of eco1 on run L1 (trial EC8 of record R10,
+# fill left out)
+[[goal]]
+figure = "cells_moved"
+max    = 1316
