@@ -147,10 +147,14 @@ Open:
   router's checker then found 7 M3 corner-spacing markers beside the
   rerouted nets, so the round stays off by default.
 - The late changes: both patches pass the bench on their copies (eco1 15 of
-  15 and eco2 16 of 16 items, doc/late_changes.rst). ECO 2 adds 195 cells
-  in whole-design synthesis against the 150 allowed; the scripted ECO
-  stages, their sign-off configurations and the changed revision's views
-  are not built yet.
+  15 and eco2 16 of 16 items, doc/late_changes.rst). The scripted ECO stage
+  (`flow/eco_apply.tcl`) and the sign-off configurations of both revisions
+  (`signoff/wcb_eco1.toml`, `signoff/wcb_eco2.toml`) exist, but on L1's
+  database eco1 added 1,225 cells against the 150 allowed, missed one
+  slot's changed state logic in its random-pattern cone test, and its route
+  overran the 16 GB set for it (runs/r10). Neither changed revision is
+  built, so `make handoff` writes the base revision only and no release is
+  made.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
@@ -164,6 +168,7 @@ their reasons in the specification, section 9.2.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the register-file simulation models |
+| `eco/` | the late changes as patches and their make targets |
 | `tb/`, `model/` | self-checking testbench and its reference model; `model/murphi/` the protocol and pipeline models |
 | `constraints/` | SDC for the `func` and `scan` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages |
@@ -178,7 +183,7 @@ The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog, KLayout, SymbiYosys with ABC (reset-bypass proof),
 rumur (Debian package, for `make model`
-only) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+only), patch (for `make eco-bench`) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Commands
 
@@ -187,8 +192,12 @@ only) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | `signoff run signoff/wcb.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-place` | synthesis to global placement |
-| `make flow-final` | the whole flow, with the threshold-swap ECO (`ECO_FIX=1` adds the buffer round, not yet routed clean), to the final database, DEF, netlist and SPEF |
+| `make flow-groute` | the flow to global route, with the clock-pin slew read at SS, TT and FF in both modes |
+| `make flow-final` | the whole flow, with the threshold-swap ECO (`ECO_FIX=1` adds the buffer round, whose route is not yet clean, runs/r09), to the final database, DEF, netlist and SPEF |
 | `make flow-gds` | the GDS |
 | `make signoff` | every stage, then the whole sign-off run and the project's own checks side by side (`SIGNOFF_ARGS=--record` records the figures) |
-| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of the base revision in build/handoff/base |
+| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and notes of a revision (`HANDOFF_REV`, default base) in build/handoff/REV |
+| `make check-floorplan`, `make check-floorplan-negative` | the floorplan and scan check on the placed database, and the same check on a database with known faults, where it must fail |
+| `make eco-bench` | the bench on patched copies of the base, eco1 and eco2 (`eco/eco.mk`) |
+| `make eco-flow-eco1`, `make eco-flow-eco2` | the scripted ECO stages on the routed database (not yet within their limits, runs/r10) |
 | `bash .ci/run` | the CI test command: sources checks, flow to placement, early sign-off, floorplan check |
