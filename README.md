@@ -54,7 +54,7 @@ measured figure and the run that produced it. Runs are described in
 | Idle standard-cell power | at most 15% of full load | 2.1% (0.665 against 31.622 mW, TT) | own power check on the final netlist of L1, beside F5 | met |
 | Full-load power | none | 143.1 mW (estimate, typical-only macro views) | sign-off F5 `power` | recorded |
 | Static IR drop | 3% per rail, 3 mW per macro | 1.60% VDD, 1.56% VSS | sign-off F5 `ir` | met |
-| Outline | 1.4:1 taller than wide, 46% | core 121.66 x 170.37 um, 1.400:1, 45.4% at floorplan | floorplan check in CI | met |
+| Outline | 1.4:1 taller than wide, 46% | die 125.982 x 176.310 um (22,212 um2, 1.3995:1), core 121.662 x 170.370 um, 45.4% at floorplan | floorplan check on run M9's placement and in CI at `5067880` | met |
 | Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F5 `routing` | met |
 | Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check beside F5 | met |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations (31,929 markers in rules that stock blocks break, not judged), LVS clean | sign-off F5 `routing`, `drc`, `lvs` | met |
