@@ -316,3 +316,10 @@ The worst leaf drives 14 flops over 38.8 x 35.6 um, where L1's worst spread
 over 17.5 x 52.4 um, and L1's tree read 96.4 ps at TT on 9 pins with the
 same reading (trial T2). The placement density of 0.55 (0.60 in L1), which
 spreads each slot's flops wider, is the likely cause; it was not isolated.
+
+The detailed route started at 04:09 at 8 threads. Its first three passes
+left 22,400, 4,380 and 3,755 markers (L1: 24,799, 3,682 and 2,359), the
+first two taking 27 and 33 minutes, and its fourth pass was still running at
+06:24 with 24.6 GB in use, when this record was last written. M9 has no
+sign-off verdict in this record; the items above that wait for it (routed
+data slew, skew, clock-pin slew after routing) stay open.

@@ -62,4 +62,5 @@ M9   2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6  
 M10  2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6   179.5      n/a       n/a   n/a             r08: twin of M9, equal databases
 M9   2026-12-26 04:06  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +98.0   173.1      0         n/a   n/a             r08: resumed at 5067880, 648,514 um
 M10  2026-12-26 04:06  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +98.0   173.1      0         n/a   n/a             r08: twin of M9, resumed, equal
+M9   2026-12-26 06:12  det. route  n/a           n/a       n/a           n/a     n/a        0         3755  n/a             r08: third pass; running at 06:24
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

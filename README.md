@@ -26,7 +26,9 @@ pick loop's slack is recorded at every stage (runs/r08). Run M9 started
 from an empty build folder at commit `bba5098`, was equal to its twin M10
 byte for byte through global route, and was resumed at commit `5067880`
 from its tree stage after the clock balance on the global route failed; its
-detailed route and sign-off are the next verdict. The figures below are
+detailed route had left 22,400, 4,380 and 3,755 markers after its first
+three passes (L1: 24,799, 3,682 and 2,359) and was in its fourth pass at
+06:24; its sign-off verdict is not in this commit. The figures below are
 F5's unless a row names another run.
 
 ## Targets and results
