@@ -129,8 +129,22 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, so the chip must budget the insertion delay of the block's tree on
 every port path.
 
-**Placeholder.** The insertion delay of core_clk and cfg_clk and the latency
-that the chip must budget at each corner are given here from the closing run.
+The mean clock arrivals below, in ps, were measured by ``make handoff`` on the
+routed database of layout run L1 (first outline, 2026-12-26). They are the
+latency that the chip should budget until a routed database of the 1.4:1
+outline is signed off; its own notes file will replace them.
+
+==========  ==========  ========  ========  ========
+Mode        Clock       SS        TT        FF
+==========  ==========  ========  ========  ========
+func        core_clk    396.9     289.5     227.5
+func        cfg_clk     124.4     90.9      71.3
+scan        core_clk    421.7     309.2     244.5
+scan        cfg_clk     121.2     88.9      70.0
+==========  ==========  ========  ========  ========
+
+The core_clk arrivals at the registers and register files spread over 86.1 ps
+at SS on L1 (own clock-tree check), against 80 ps in the specification.
 
 Each hand-off revision lists the mean arrival of each clock at SS, TT and FF
 for its own layout in its notes file (section 9).
