@@ -34,6 +34,8 @@ clock_tree_synthesis \
   -macro_clustering_size         2 \
   -macro_clustering_max_diameter 20
 repair_clock_nets
+source flow/clock_leaves.tcl
+split_clock_leaves
 
 join_hazard_group
 write_db $out/7_cts_tree.odb

@@ -91,7 +91,7 @@ INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
 INPUTS_scan      := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
 INPUTS_place     := $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_repair    := $(FLOW_OUT)/5_place.odb flow/repair.tcl flow/fanout_copies.tcl $(FLOW_SETUP) $(FLOW_SDC)
-INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_balance.tcl flow/fanout_copies.tcl \
+INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/fanout_copies.tcl \
                     $(FLOW_SETUP) $(FLOW_SDC)
 INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
                     constraints/wcb_func.sdc constraints/wcb_scan.sdc

@@ -31,9 +31,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Routed, the far loads of a buffer with 84 loads read 393 ps at SS against
 # 202 ps on these estimates (run L1, net8016). Such nets are copied before
-# the tree (flow/fanout_copies.tcl), and the margin here is 20% (10% in L1).
+# the tree (flow/fanout_copies.tcl). On L1's routed database, input pins above
+# 150 ps on a fresh global route read at most 1.53 times as much once
+# extracted (median 1.04, 8,232 pins), so the slew margin here is 35%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner

@@ -1,0 +1,111 @@
+# ==============================================================================
+# clock_leaves.tcl  A buffer level under wide clock leaves
+# ==============================================================================
+
+# The tree builder clusters sinks only on nets with many sinks. Behind a slot's
+# clock gate (about 45 flops over up to 48 x 56 um) it stops its H-tree at up
+# to 15 sinks a leaf, so one BUFx12 drove 11 to 16 flops over up to 74 um of
+# half-perimeter, and the global route of run M9 read 173.1 ps of clock-pin
+# slew at TT on 395 pins, against 60 ps. On that global route every leaf
+# whose half-perimeter (driver included) was under 40 um read at most 44.7 ps,
+# and 72 of the 231 leaves above it read over 60 ps. Two earlier fixes copied
+# the leaf buffer on its parent net (runs M5 and M7); the parent nets then
+# carried up to 14 loads and read 480 to 675 ps. Here the leaf keeps its
+# buffer and its parent: its flops are halved along the longer side until each
+# group spans at most group_span_um and has at most group_loads flops, and each
+# group gets a buffer of its own at its centre, driven by the leaf net. The
+# added level makes these leaves later by one buffer delay; the balance that
+# follows pads the other branches (clock_balance.tcl).
+
+set leaf_span_um   36.0
+set group_span_um  26.0
+set group_loads    12
+
+proc leaf_span {points} {
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+proc leaf_groups {loads} {
+  if {[llength $loads] <= $::group_loads && [leaf_span $loads] <= $::group_span_um} {
+    return [list $loads]
+  }
+  if {[llength $loads] < 2} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [leaf_groups [lrange $sorted $half end]]]
+}
+
+proc split_clock_leaves {} {
+  set block [ord::get_db_block]
+  # Register clock pins and the tree builder's dummy loads, by database
+  # object, since the database escapes the brackets in names
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  foreach pin [get_pins -quiet clkload*/A] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  if {[dict size $clock_pins] == 0} {
+    error "no register clock pins"
+  }
+
+  # Leaves: a buffer or clock gate that drives register clock pins only
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUFx|ICG)} [$master getName]]} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![dict exists $clock_pins $iterm]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y [dict get $clock_pins $iterm]]
+    }
+    if {!$leaf || [llength $loads] < 2 || [llength [$net getBTerms]] > 0} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set span [leaf_span [concat $loads [list [list $driver_x $driver_y]]]]
+    if {$span <= $::leaf_span_um} continue
+    lappend leaves [list [$net getName] $loads $span]
+  }
+
+  set buffers 0
+  foreach leaf [lsort -index 0 $leaves] {
+    lassign $leaf net_name loads span
+    set groups [leaf_groups $loads]
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+      set n [llength $group]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double($n)}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($n)}]
+      set pins [lmap load $group {lindex $load 2}]
+      set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
+        -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]]
+      incr buffers
+    }
+    puts [format "LEAF %s: %d flops over %.1f um, %d groups" $net_name [llength $loads] $span [llength $groups]]
+  }
+  puts "LEAF [llength $leaves] wide leaves, $buffers group buffers"
+  return $buffers
+}
