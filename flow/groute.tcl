@@ -43,8 +43,10 @@ repair_timing -setup -repair_tns 100 -setup_margin 25
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+# Long-wire buffers can land over the back-to-back line macro columns, further
+# from a free row than the placer's default search (run N1: 4 cells).
 join_hazard_group
-detailed_placement
+detailed_placement -max_displacement {60 60}
 global_route -start_incremental
 global_route -end_incremental
 
