@@ -31,11 +31,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Routed, the far loads of a buffer with 84 loads read 393 ps at SS against
 # 202 ps on these estimates (run L1, net8016). Such nets are copied before
-# the tree (flow/fanout_copies.tcl). On L1's routed database, input pins above
-# 150 ps on a fresh global route read at most 1.53 times as much once
-# extracted (median 1.04, 8,232 pins), so the slew margin here is 35%.
+# the tree (flow/fanout_copies.tcl). On L1's routed database, input pins over
+# 200 ps on a fresh global route read at most 1.34 times as much once
+# extracted (663 pins), so the slew margin here is 25%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 35 -cap_margin 20
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 25
 # The hold buffers are freed for hold repair alone. One HB cell gives the delay
 # of three or four small buffers, and every flop-to-flop hop at the fast corner
@@ -47,8 +47,10 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 # from a free row than the placer's default search (run N1: 4 cells).
 join_hazard_group
 detailed_placement -max_displacement {60 60}
-global_route -start_incremental
-global_route -end_incremental
+
+# After the repairs of trial N1 the incremental route ended with overflow
+# (GRT-0116), where a full route clears it in its extra iterations.
+global_route -congestion_report_file $reports/congestion_repaired.rpt
 
 # ------------------------------------------------------------------------------
 # Reports
