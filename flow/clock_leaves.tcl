@@ -7,19 +7,21 @@
 # to 15 sinks a leaf, so one BUFx12 drove 11 to 16 flops over up to 74 um of
 # half-perimeter, and the global route of run M9 read 173.1 ps of clock-pin
 # slew at TT on 395 pins, against 60 ps. On that global route every leaf
-# whose half-perimeter (driver included) was under 40 um read at most 44.7 ps,
-# and 72 of the 231 leaves above it read over 60 ps. Two earlier fixes copied
-# the leaf buffer on its parent net (runs M5 and M7); the parent nets then
-# carried up to 14 loads and read 480 to 675 ps. Here the leaf keeps its
-# buffer and its parent: its flops are halved along the longer side until each
-# group spans at most group_span_um and has at most group_loads flops, and each
-# group gets a buffer of its own at its centre, driven by the leaf net. The
-# added level makes these leaves later by one buffer delay; the balance that
-# follows pads the other branches (clock_balance.tcl).
+# whose half-perimeter (driver included) was under 40 um read at most 44.7 ps.
+# Two earlier fixes copied the leaf buffer on its parent net (runs M5 and M7);
+# the parent nets then carried up to 14 loads and read 480 to 675 ps. Here the
+# leaf keeps its buffer and its parent: its flops are halved along the longer
+# side until each group spans at most group_span_um and has at most
+# group_loads flops, and each group gets a buffer of its own at its centre,
+# driven by the leaf net. The added level makes these leaves later by one
+# buffer delay; the balance that follows pads the other branches
+# (clock_balance.tcl). Groups of 26 um (trial N1, 1,096 buffers) crowded the
+# clock layers between the slot gates, and the global route detoured a gate's
+# root net there (a branch 175 ps late).
 
-set leaf_span_um   36.0
-set group_span_um  26.0
-set group_loads    12
+set leaf_span_um   44.0
+set group_span_um  40.0
+set group_loads    16
 
 proc leaf_span {points} {
   set xs [lmap p $points {lindex $p 0}]
