@@ -63,4 +63,7 @@ M10  2026-12-26 03:53  global rt.  +6.6 (flow)   n/a       +4.2 (flow)   +89.6  
 M9   2026-12-26 04:06  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +98.0   173.1      0         n/a   n/a             r08: resumed at 5067880, 648,514 um
 M10  2026-12-26 04:06  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +98.0   173.1      0         n/a   n/a             r08: twin of M9, resumed, equal
 M9   2026-12-26 06:12  det. route  n/a           n/a       n/a           n/a     n/a        0         3755  n/a             r08: third pass; running at 06:24
+M9   2026-12-26 06:30  det. route  n/a           n/a       n/a           n/a     n/a        0         n/a   n/a             r12: died in its fourth pass with the session
+N1   2026-12-26 07:17  clock tree  +7.5          n/a       +9.8          +135.4  n/a        n/a       n/a   n/a             r12: M9's repair, 1,096 leaf group buffers
+N1   2026-12-26 07:50  global rt.  n/a           n/a       -80.0 (flow)  n/a     195.9      0         n/a   n/a             r12: DPL-0036, then GRT-0116; one gate 175 ps late
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

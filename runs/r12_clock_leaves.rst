@@ -1,0 +1,112 @@
+=====================================================
+R12 Clock leaves, global-route margins, clean run Q1
+=====================================================
+
+1 Starting point
+================
+
+Run M9 (commit 5067880, 8 threads) was in the fourth pass of its detailed
+route when the session ended, and the route died with it. Its last log lines
+and its global-route database (``8_groute.odb``, with the estimates in
+``8_groute_slow.spef``) are the starting point here. On that global route the
+clock-pin slew read 173.1 ps at TT on 395 pins (runs/r08, section 10).
+
+2 Clock-pin slew by leaf size
+=============================
+
+Every leaf net of M9's global route was read at TT with its driver, its
+loads, the half-perimeter of its pins (driver included) and the worst slew at
+its register clock pins. The table below bins the 1,159 leaves by
+half-perimeter.
+
+=================  ======  ==========  =========  ==========
+Half-perimeter     Leaves  Mean (ps)   Max (ps)   Over 60 ps
+=================  ======  ==========  =========  ==========
+0 to 20 um         832     13 to 17    29.9       0
+20 to 30 um        71      18.4        23.5       0
+30 to 40 um        25      23.8        44.7       0
+40 to 50 um        27      36.0        115.9      2
+50 to 60 um        49      41.6        171.6      7
+60 to 70 um        96      58.4        161.4      33
+70 to 100 um       59      66.0        173.1      30
+=================  ======  ==========  =========  ==========
+
+The wide leaves are the level-2 nets of the H-trees that the tree builder
+grows behind each slot's clock gate. It clusters sinks only on nets with many
+sinks; for a gate's 45 flops over about 48 x 56 um it logs::
+
+    [INFO CTS-0029]  Register sinks will be clustered in groups of up to 12 and with maximum cluster diameter of 20.0 um.
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+and no clustering follows, so one BUFx12 drives up to 15 flops over the
+whole quarter of the gate's region. The number of loads matters less than the
+spread: leaves of 12 flops inside 20 um (the clustered ones of ungated
+registers) read 18.6 ps on average.
+
+3 Fix in the tree stage
+=======================
+
+``flow/clock_leaves.tcl`` runs right after the tree is built. A leaf whose
+half-perimeter exceeds 44 um keeps its buffer and its parent net. Its flops
+are halved along the longer side until each group spans at most 40 um and
+holds at most 16 flops, and each group gets a buffer (BUFx4, BUFx8 above four
+flops) at its centre, driven by the leaf net. The added level makes these
+branches later by one buffer delay, which the balance that follows pads out
+on the other branches. Unlike the splits of M5 and M7 (runs/r08, section 5)
+the parent net gains no loads.
+
+The register files' clock pins (25 fF each) read up to 68 ps at SS on
+placement estimates behind BUFx8 leaves. Sign-off counts register clock pins
+(12,499), not the macros, so these leaves are left as built.
+
+4 Data slew margin on the global route
+======================================
+
+The global route of L1's routed database was run again and its estimates
+compared pin by pin with sign-off's extracted SS parasitics of the same
+database. For input pins over 150 ps on the estimates the ratio of extracted
+to estimated slew was 1.04 at the median, 1.29 at the 99th percentile and
+1.53 at most (8,232 pins); for pins over 200 ps it was 1.34 at most (663
+pins). Clock pins read slightly less once extracted (u_slot_ctl.line_q[50][29],
+125.0 ps estimated, 119.3 ps extracted). The global-route repair therefore
+keeps 25% of slew margin, so that a pin at the limit of the estimates stays
+under 320 ps once extracted.
+
+5 Trials N1
+===========
+
+N1 ran the tree and global-route stages on M9's repair database, which the
+clean runs rebuild byte for byte (sections 7 and 8 of runs/r08).
+
+=====  ================  ============================================================  ===============================================================
+Trial  Start             Change                                                        Result
+=====  ================  ============================================================  ===============================================================
+N1a    2026-12-26 06:57  groups of 26 um and 12 flops, leaves over 36 um; 35% margin   tree: 234 leaves, 1,096 buffers; DPL-0036 on 4 long-wire buffers
+N1b    2026-12-26 07:32  placer search widened to 60 um                                incremental route ended with overflow (GRT-0116)
+N1c    2026-12-26 08:01  25% margin, full route after the repairs                      second route dropping non-default rules, stopped
+=====  ================  ============================================================  ===============================================================
+
+N1's tree stage gave setup +7.5 ps, hold +9.8 ps, the pick loop +135.4 ps
+and insertion 506.1 to 564.8 ps on placement estimates. Its global route was
+longer than M9's (684,249 against 648,514 um) and needed 12 extra iterations
+against 7. Read on that route, the leaves were no longer the problem, but one
+slot gate's root net was, and 26 clock pins still read over 60 ps at SS (worst
+195.9 ps)::
+
+    clkbuf_0__40433_/Y      (BUFx12)  fanout 4   cap 52.5 fF  delay   19.4 ps
+    clkbuf_2_1_0__40433_/Y  (BUFx12)  fanout 5   cap 20.9 fF  delay  157.4 ps
+    u_slot_ctl.g_owner[51].line_r[25]/CLK   arrival 452.6 ps (FF)
+
+The flops of slot 51 arrived at up to 715 ps at SS, against a median of 540
+ps, and a shift path into them kept -80 ps of hold after repair (-38 ps with
+25% of margin). The congestion report placed the remaining overflow in the
+same area, between the slot gates (x 62 to 78 um, y 53 to 82 um), on clock
+nets, clock group nets and balance pads. The groups were therefore widened
+to 40 um and 16 flops (leaves over 44 um), which on M9's tree gives 684
+buffers for 219 leaves.
+
+6 Clean run Q1
+==============
+
+Q1 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
+build folder at commit 7ab6512, started 2026-12-26 08:41.
