@@ -108,5 +108,47 @@ buffers for 219 leaves.
 6 Clean run Q1
 ==============
 
-Q1 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
-build folder at commit 7ab6512, started 2026-12-26 08:41.
+Q1 was ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
+build folder at commit 7ab6512, started 2026-12-26 08:41. Two earlier starts
+(commits 9ddf864 and 22151c8) were stopped before their global route, when
+trial N1 showed that stage failing on the same database. Up to the repair
+stage Q1 repeated M9 exactly (WNS -26.2 ps, TNS -179.6 ps, pick loop +106.6
+ps).
+
+==============================  ============================================
+Stage                           Q1
+==============================  ============================================
+Tree                            219 wide leaves, 684 group buffers
+Tree stage (placement est.)     setup +10.0 ps, hold +9.4 ps, pick +133.6 ps
+Insertion (placement est., SS)  482.9 to 552.9 ps
+First global route              683,533 um, 19 extra iterations, no overflow
+Repair on that route            190 buffers, setup -0.06 ps, hold -70.7 ps
+Legalization                    27.2 um at most, HPWL up 4%
+Second global route             dropping non-default rules, stopped 09:52
+==============================  ============================================
+
+Read on Q1's tree database with a fresh global route, the late flops were
+those of another slot gate, behind the same kind of root net::
+
+    clkbuf_0__40333_/Y      (BUFx12)  fanout 4   cap 60.3 fF  delay   19.6 ps
+    clkbuf_2_1_0__40333_/Y  (BUFx12)  fanout 5   cap 19.6 fF  delay  204.3 ps
+    u_slot_ctl.g_owner[22].line_r[17]/CLK   arrival 524.9 ps (FF)
+
+Flop arrivals at SS spread from 493.6 to 786.6 ps (99th percentile 664.4
+ps), and 75 clock pins read over 60 ps at SS (worst 224.7 ps). The root nets
+of the slot gates are the nets that the tree builder gives a non-default rule
+(double spacing), and the router reported dropping that rule to relieve
+congestion on exactly these nets (GRT-0273 on clknet_0__40331_). With the
+narrower groups the first route was no shorter than N1's, so the group
+buffers are not the main cost. Q1 was stopped because its second route did
+not converge, and no sign-off verdict was reached in this session.
+
+7 Open after this record
+========================
+
+The wide leaves are split, but the slot gates' root nets are now detoured on
+the global route, which puts one or two gates' flops 150 to 250 ps late and
+leaves hold misses on shift paths into them. The next trials are the tree
+without non-default rules (``-apply_ndr none``) and the incremental route
+after the repairs with the placer's default search, judged on clock-pin
+slew, flop arrivals and hold at global route before any detailed route.

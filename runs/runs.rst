@@ -66,4 +66,7 @@ M9   2026-12-26 06:12  det. route  n/a           n/a       n/a           n/a    
 M9   2026-12-26 06:30  det. route  n/a           n/a       n/a           n/a     n/a        0         n/a   n/a             r12: died in its fourth pass with the session
 N1   2026-12-26 07:17  clock tree  +7.5          n/a       +9.8          +135.4  n/a        n/a       n/a   n/a             r12: M9's repair, 1,096 leaf group buffers
 N1   2026-12-26 07:50  global rt.  n/a           n/a       -80.0 (flow)  n/a     195.9      0         n/a   n/a             r12: DPL-0036, then GRT-0116; one gate 175 ps late
+Q1   2026-12-26 08:48  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r12: commit 7ab6512, empty folder, as M9
+Q1   2026-12-26 09:08  clock tree  +10.0         n/a       +9.4          +133.6  n/a        n/a       n/a   n/a             r12: 219 leaves, 684 group buffers
+Q1   2026-12-26 09:26  global rt.  -0.06 (flow)  n/a       -70.7 (flow)  n/a     n/a        0         n/a   n/a             r12: second route did not converge, stopped
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
