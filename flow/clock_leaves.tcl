@@ -12,15 +12,14 @@
 # the parent nets then carried up to 14 loads and read 480 to 675 ps. Here the
 # leaf keeps its buffer and its parent: its flops are halved along the longer
 # side until each group spans at most group_span_um and has at most
-# group_loads flops, and each group gets a buffer of its own at its centre,
-# driven by the leaf net. The added level makes these leaves later by one
-# buffer delay; the balance that follows pads the other branches
-# (clock_balance.tcl). Groups of 26 um (trial N1, 1,096 buffers) crowded the
-# clock layers between the slot gates, and the global route detoured a gate's
-# root net there (a branch 175 ps late).
+# group_loads flops, and each group gets a BUFx12 at its centre, driven by the
+# leaf net. The added level makes these leaves later by one buffer delay; the
+# balance that follows pads the other branches (clock_balance.tcl). Groups of
+# up to 40 um behind BUFx4 and BUFx8 still read up to 63.6 ps at TT (trial
+# N1d).
 
-set leaf_span_um   44.0
-set group_span_um  40.0
+set leaf_span_um   40.0
+set group_span_um  30.0
 set group_loads    16
 
 proc leaf_span {points} {
@@ -101,8 +100,7 @@ proc split_clock_leaves {} {
       set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double($n)}]
       set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($n)}]
       set pins [lmap load $group {lindex $load 2}]
-      set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
         -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]]
       incr buffers
     }

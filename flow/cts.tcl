@@ -25,6 +25,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Leaves of the stock 50 um diameter reached 119 ps of clock slew at the slow
 # corner once routed, against the 60 ps asked for at the typical corner.
+# The tree is built without non-default rules. With double spacing on the
+# root nets of the slot gates, the global route detoured them between the
+# gates (60 fF and 204 ps on one net, its flops up to 250 ps late, runs N1 and
+# Q1); without, it needed 5 extra iterations instead of 19 (trial N1d).
 clock_tree_synthesis \
   -root_buf                      BUFx12_ASAP7_75t_L \
   -buf_list                      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -32,7 +36,8 @@ clock_tree_synthesis \
   -sink_clustering_size          12 \
   -sink_clustering_max_diameter  20 \
   -macro_clustering_size         2 \
-  -macro_clustering_max_diameter 20
+  -macro_clustering_max_diameter 20 \
+  -apply_ndr                     none
 repair_clock_nets
 source flow/clock_leaves.tcl
 split_clock_leaves

@@ -47,10 +47,8 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 # from a free row than the placer's default search (run N1: 4 cells).
 join_hazard_group
 detailed_placement -max_displacement {60 60}
-
-# After the repairs of trial N1 the incremental route ended with overflow
-# (GRT-0116), where a full route clears it in its extra iterations.
-global_route -congestion_report_file $reports/congestion_repaired.rpt
+global_route -start_incremental
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Reports
