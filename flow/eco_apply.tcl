@@ -684,6 +684,25 @@ set added [llength $created]
 puts "ECO $patched of [llength $targets] changed pins patched onto their old function"
 puts "ECO $added cells added, [llength $removed] removed, $moved of $start_cells placed cells moved, [dict size $touched] nets to route"
 
+# ------------------------------------------------------------------------------
+# Proof of the result
+# ------------------------------------------------------------------------------
+
+# Every register, macro and clock gate input and every output port of the
+# changed database is proved against the new netlist by SAT, with scan held
+# off. A point that is not proved equal stops the stage.
+write_verilog $out/9_eco_netlist.v
+set liberty [concat [lsort [glob $::env(FLOW_LIB)/*_SS_*.lib]] \
+  $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeregfile_32x46.lib]
+if {[catch {exec python3 flow/eco_cones.py prove --db $out/9_eco_netlist.v --new $::env(ECO_NETLIST) \
+      --liberty {*}$liberty --hold scan_en=0 scan_mode=0 --registers-only --work $out \
+      --report $reports/eco_proof.txt 2>@1} proof]} {
+  puts $proof
+  error "ECO $revision: the changed database is not proved equal to $::env(ECO_NETLIST), see $reports/eco_proof.txt"
+}
+puts $proof
+
 if {$stop eq "place"} {
   write_db $out/9_eco_placed.odb
   exit
