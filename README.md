@@ -21,14 +21,13 @@ F5 (SIGNOFF OPEN, 25 checks pass, clocks and electrical open), made on the
 routed database of run L1 at the first outline (commit `ecb68ad`). Since
 then the die has grown to 1.4:1 (125.982 x 176.310 um), the power grid no
 longer places the supply stacks that shorted on M7, runs repeat exactly at a
-fixed thread count, high-fanout buffers get copies before the tree, and the
-pick loop's slack is recorded at every stage (runs/r08). Run M9 started
-from an empty build folder at commit `bba5098`, was equal to its twin M10
-byte for byte through global route, and was resumed at commit `5067880`
-from its tree stage after the clock balance on the global route failed; its
-detailed route had left 22,400, 4,380 and 3,755 markers after its first
-three passes (L1: 24,799, 3,682 and 2,359) and was in its fourth pass at
-06:24; its sign-off verdict is not in this commit. The figures below are
+fixed thread count, high-fanout buffers get copies before the tree, the pick
+loop's slack is recorded at every stage (runs/r08), and the tree stage puts
+a buffer under each group of flops of the wide slot-gate leaves (runs/r12).
+No run of these commits has reached a sign-off verdict: M9 (commit
+`5067880`) died in its fourth detailed-routing pass with the session that
+ran it, and the clean run Q1 (commit `7ab6512`) was stopped in its global
+route, whose second pass did not converge (runs/r12). The figures below are
 F5's unless a row names another run.
 
 ## Targets and results
