@@ -143,12 +143,41 @@ narrower groups the first route was no shorter than N1's, so the group
 buffers are not the main cost. Q1 was stopped because its second route did
 not converge, and no sign-off verdict was reached in this session.
 
-7 Open after this record
-========================
+7 Tree without non-default rules, trials N1d to N1f
+===================================================
 
-The wide leaves are split, but the slot gates' root nets are now detoured on
-the global route, which puts one or two gates' flops 150 to 250 ps late and
-leaves hold misses on shift paths into them. The next trials are the tree
-without non-default rules (``-apply_ndr none``) and the incremental route
-after the repairs with the placer's default search, judged on clock-pin
-slew, flop arrivals and hold at global route before any detailed route.
+Three trials ran on Q1's databases at 4 to 8 threads while the cause was
+open. N1e and N1f repeated Q1's global-route stage from its tree database
+with the incremental route after the repairs, with the placer's default
+search and with the 60 um search. Both completed, with equal figures
+(legalization 27.2 um at most, HPWL up 4%, setup -0.1 ps, hold -70.7 ps,
+pick loop +94.6 ps), so the full second route was not needed on this tree
+and the late gate was not caused by the repairs.
+
+N1d built Q1's tree again with ``-apply_ndr none`` and ran the global-route
+stage (incremental route) and the clock-pin slew sessions on it.
+
+==============================  ======================  ===============================
+Figure                          Q1 (rules on)           N1d (no rules)
+==============================  ======================  ===============================
+First global route              683,533 um, 19 extra    651,515 um, 5 extra
+Repair on the global route      190 buffers             27 buffers
+Legalization HPWL               up 4%                   up 1%
+Setup at SS (flow estimate)     -0.1 ps                 +25.1 ps
+Hold at FF (flow estimate)      -70.7 ps                +15.0 ps
+Pick loop at SS                 +94.6 ps                +92.5 ps
+Clock-pin slew, TT func/scan    not read                63.6 ps, 1 pin over
+Clock-pin slew, SS func         224.7 ps, 75 pins over  73.7 ps, 32 pins over
+Clock-pin slew, FF func         not read                61.2 ps, 1 pin over
+==============================  ======================  ===============================
+
+The clock pins still over 50 ps at TT on N1d sit on leaf-group nets of 25
+to 40 um behind BUFx4 and BUFx8 (worst clkleaf_net8567, BUFx8, 5 loads, 35.5
+um, 63.6 ps). The groups are therefore BUFx12 over at most 30 um, for leaves
+over 40 um (951 buffers on M9's tree), in commit a3e3cb0.
+
+8 Clean run Q2
+==============
+
+Q2 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
+build folder at commit a3e3cb0, started 2026-12-26 10:29.

@@ -69,4 +69,6 @@ N1   2026-12-26 07:50  global rt.  n/a           n/a       -80.0 (flow)  n/a    
 Q1   2026-12-26 08:48  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r12: commit 7ab6512, empty folder, as M9
 Q1   2026-12-26 09:08  clock tree  +10.0         n/a       +9.4          +133.6  n/a        n/a       n/a   n/a             r12: 219 leaves, 684 group buffers
 Q1   2026-12-26 09:26  global rt.  -0.06 (flow)  n/a       -70.7 (flow)  n/a     n/a        0         n/a   n/a             r12: second route did not converge, stopped
+N1d  2026-12-26 10:13  clock tree  +10.0         n/a       +9.4          +133.6  n/a        n/a       n/a   n/a             r12: Q1's tree without non-default rules
+N1d  2026-12-26 10:25  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +92.5   63.6       0         n/a   n/a             r12: 651,515 um; 1 clock pin over 60 ps
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
