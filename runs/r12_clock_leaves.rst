@@ -181,3 +181,11 @@ over 40 um (951 buffers on M9's tree), in commit a3e3cb0.
 
 Q2 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
 build folder at commit a3e3cb0, started 2026-12-26 10:29.
+
+9 Open after this record
+========================
+
+No routed run of the current flow exists yet, so the routed clock-pin slew,
+data slew and skew, and the sign-off verdict, wait for Q2. The register
+files' leaves (up to 68 ps at SS on placement estimates) are not judged by
+sign-off's clock-pin slew and were left as built.
