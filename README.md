@@ -128,20 +128,24 @@ Closed since F5, each in the flow or the documents of this commit
 
 Open:
 
-- Clock-pin slew at TT (sign-off `clocks`): the slot gates' leaves spread
-  their flops over up to 52 um (95.2 ps on 11 pins in F5). On M9's global
-  route the reading is 173.1 ps at TT on 395 pins, with leaves of up to
-  38.8 x 35.6 um; the lower placement density taken from run L2 (0.55) is
-  the likely cause (runs/r08, section 10). Two splits of
-  the leaves in the tree stage (runs M5 and M7) hung copies on the gates'
-  root nets, whose slew then read 480 to 675 ps on the global route, and
-  were taken out again; M9 builds L1's tree with the new balance.
-- Data slew (sign-off `electrical`): open until M9 is routed and signed off.
+- Clock-pin slew at TT (sign-off `clocks`): 95.2 ps on 11 pins routed in
+  F5, from slot-gate leaves whose flops spread over up to 52 um. On M9's
+  global route every leaf under 40 um of half-perimeter read at most 44.7 ps,
+  and the wider ones up to 173.1 ps. The tree stage now gives each leaf over
+  40 um a BUFx12 for each group of flops within 30 um
+  (`flow/clock_leaves.tcl`), and builds the tree without non-default rules,
+  whose double-spaced root nets the global route had detoured between the
+  slot gates (one gate's flops up to 250 ps late in Q1). Trial N1d (groups
+  of 40 um behind smaller buffers) read 63.6 ps at TT on 1 pin on its global
+  route; the routed figure waits for Q2 (runs/r12).
+- Data slew (sign-off `electrical`): 393 ps at SS routed in F5. Buffers
+  with more than 24 loads are copied, and the global-route repair keeps 25%
+  of slew margin, from the extracted-to-estimated ratio on L1 (at most 1.34
+  for pins over 200 ps). Not yet measured on a routed run of this flow.
 - core_clk skew at SS (own clock-tree check, 86.1 ps against 80 ps in F5):
-  the tree stage's balance now works to 40 ps on placement estimates with
-  pads the size of their driver; a second balance on the global route's
-  estimates drew a branch to 778.5 ps in M9 and was taken out. M9's tree
-  read 477.9 to 546.9 ps on placement estimates after the tree's repairs.
+  the tree stage's balance works to 40 ps on placement estimates with pads
+  the size of their driver (Q1: 482.9 to 552.9 ps after the tree's
+  repairs). Not yet measured on a routed run of this flow.
 - The buffer round of the ECO stage (`ECO_FIX=1`) now routes its changed
   nets with every other net held (`flow/eco_route.tcl`, runs/r09): a trial
   of 20 cells on L1 reached 0 router markers in 11.5 minutes, but the
@@ -150,12 +154,14 @@ Open:
 - The late changes: both patches pass the bench on their copies (eco1 15 of
   15 and eco2 16 of 16 items, doc/late_changes.rst). The scripted ECO stage
   (`flow/eco_apply.tcl`) and the sign-off configurations of both revisions
-  (`signoff/wcb_eco1.toml`, `signoff/wcb_eco2.toml`) exist, but on L1's
-  database eco1 added 1,225 cells against the 150 allowed, missed one
-  slot's changed state logic in its random-pattern cone test, and its route
-  overran the 16 GB set for it (runs/r10). Neither changed revision is
-  built, so `make handoff` writes the base revision only and no release is
-  made.
+  (`signoff/wcb_eco1.toml`, `signoff/wcb_eco2.toml`) exist. On L1's
+  database the stage's cone copy adds 1,225 cells against the 150 allowed
+  (runs/r10). A SAT proof (`flow/eco_cones.py`) now decides the changed
+  pins, 224 for eco1 in every slot, and the stage stops unless its result
+  is proved equal to the changed synthesis; the cone copy fails that proof
+  on 46 pins in 23 slots, so eco1 is not built (runs/r11). Its route
+  overran the 16 GB set for it. Neither changed revision is built, so
+  `make handoff` writes the base revision only and no release is made.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
@@ -184,7 +190,7 @@ The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog, KLayout, SymbiYosys with ABC (reset-bypass proof),
 rumur (Debian package, for `make model`
-only), patch (for `make eco-bench`) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+only), patch (for `make eco-bench`), NumPy (for the ECO stage's proof) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Commands
 
