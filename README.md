@@ -78,8 +78,8 @@ electrical are open. Of the own checks run beside it, scan-shift, xcheck,
 vt-mix, idle-power (2.1%) and reset-bypass pass, and clock-tree fails on
 skew at SS.
 
-CI (`bash .ci/run`) passes from a fresh clone of commit `5067880` with an
-empty HOME: 4 passed, 0 failed, in 10 min 24 s at 4 threads (the sources
+CI (`bash .ci/run`) passes from a fresh clone of commit `4890460` with an
+empty HOME: 4 passed, 0 failed, in 10 min 33 s at 4 threads (the sources
 checks with coverage and mutants, the flow to global placement, the early
 sign-off and the floorplan check).
 
