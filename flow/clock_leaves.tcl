@@ -12,14 +12,16 @@
 # the parent nets then carried up to 14 loads and read 480 to 675 ps. Here the
 # leaf keeps its buffer and its parent: its flops are halved along the longer
 # side until each group spans at most group_span_um and has at most
-# group_loads flops, and each group gets a BUFx12 at its centre, driven by the
-# leaf net. The added level makes these leaves later by one buffer delay; the
-# balance that follows pads the other branches (clock_balance.tcl). Groups of
-# up to 40 um behind BUFx4 and BUFx8 still read up to 63.6 ps at TT (trial
-# N1d).
+# group_loads flops, and each group gets a buffer of its own at its centre,
+# driven by the leaf net. The added level makes these leaves later by one
+# buffer delay; the balance that follows pads the other branches
+# (clock_balance.tcl). With these values trial N1d read 63.6 ps at TT on one
+# clock pin of its global route. BUFx12 groups of 30 um (951 buffers, run Q2)
+# left the global route with overflow on M4 to M7 (504 gcell edges, most at
+# x 60 to 90 um, y 20 to 50 um).
 
-set leaf_span_um   40.0
-set group_span_um  30.0
+set leaf_span_um   44.0
+set group_span_um  40.0
 set group_loads    16
 
 proc leaf_span {points} {
@@ -100,7 +102,8 @@ proc split_clock_leaves {} {
       set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double($n)}]
       set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($n)}]
       set pins [lmap load $group {lindex $load 2}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
+      set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
         -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]]
       incr buffers
     }
