@@ -17,7 +17,7 @@
 # buffer delay; the balance that follows pads the other branches
 # (clock_balance.tcl). With these values trial N1d read 63.6 ps at TT on one
 # clock pin of its global route. BUFx12 groups of 30 um (951 buffers, run Q2)
-# left the global route with overflow on M4 to M7 (504 gcell edges, most at
+# left the global route with an overflow of 504 on M4 to M7 (168 regions, most at
 # x 60 to 90 um, y 20 to 50 um).
 
 set leaf_span_um   44.0
