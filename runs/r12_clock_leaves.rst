@@ -179,13 +179,43 @@ over 40 um (951 buffers on M9's tree), in commit a3e3cb0.
 8 Clean run Q2
 ==============
 
-Q2 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
-build folder at commit a3e3cb0, started 2026-12-26 10:29.
+Q2 was ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
+build folder at commit a3e3cb0, started 2026-12-26 10:29. It repeated M9
+through repair, and its tree stage (227 wide leaves, 951 BUFx12 group
+buffers, no non-default rules) gave setup +19.2 ps, hold +10.9 ps, the pick
+loop +122.7 ps and insertion 508.4 to 574.7 ps on placement estimates. Its
+first global route did not clear overflow in 50 extra iterations and the
+stage stopped at 11:17::
 
-9 Open after this record
-========================
+    M4    45.87%    5 /  1 /  58
+    M5    37.82%    1 /  3 / 127
+    M6    29.21%   10 /  1 / 201
+    M7    11.86%    0 /  3 /  99
+    Total 37.99%   17 / 10 / 504
+    [INFO GRT-0018] Total wirelength: 748872 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Most of the 168 congested regions lie at x 60 to 90 um and y 20 to 50 um.
+Against N1d, the only change is the groups (30 um and BUFx12 instead of 40
+um and BUFx4 or BUFx8, 951 buffers instead of 684), so the groups are back
+at N1d's values in commit 324340b. No run of that commit has been made.
+
+9 Detailed route of N1d
+=======================
+
+With no overflow, setup +25.1 ps and hold +15.0 ps on its global route, N1d's
+database went to the flow's detailed route (``flow/route.tcl``, 8 threads),
+started 2026-12-26 11:17, so that the routed data slew, clock-pin slew and
+skew of the tree without non-default rules can be read. N1d is a trial on
+Q1's repair database (commit 7ab6512 with the tree of commit 3ea6cfb, its
+tree stage at 5 threads), not a clean run, and its figures are not a
+sign-off of any commit.
+
+10 Open after this record
+=========================
 
 No routed run of the current flow exists yet, so the routed clock-pin slew,
-data slew and skew, and the sign-off verdict, wait for Q2. The register
-files' leaves (up to 68 ps at SS on placement estimates) are not judged by
-sign-off's clock-pin slew and were left as built.
+data slew and skew, and the sign-off verdict, wait for a clean run of commit
+324340b or later. The register files' leaves (up to 68 ps at SS on placement
+estimates) are not judged by sign-off's clock-pin slew and were left as
+built.

@@ -71,4 +71,7 @@ Q1   2026-12-26 09:08  clock tree  +10.0         n/a       +9.4          +133.6 
 Q1   2026-12-26 09:26  global rt.  -0.06 (flow)  n/a       -70.7 (flow)  n/a     n/a        0         n/a   n/a             r12: second route did not converge, stopped
 N1d  2026-12-26 10:13  clock tree  +10.0         n/a       +9.4          +133.6  n/a        n/a       n/a   n/a             r12: Q1's tree without non-default rules
 N1d  2026-12-26 10:25  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +92.5   63.6       0         n/a   n/a             r12: 651,515 um; 1 clock pin over 60 ps
+Q2   2026-12-26 10:36  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r12: commit a3e3cb0, empty folder, as M9
+Q2   2026-12-26 10:57  clock tree  +19.2         n/a       +10.9         +122.7  n/a        n/a       n/a   n/a             r12: 951 BUFx12 groups, no non-default rules
+Q2   2026-12-26 11:17  global rt.  n/a           n/a       n/a           n/a     n/a        504       n/a   n/a             r12: overflow after 50 iterations, stopped
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -26,9 +26,12 @@ loop's slack is recorded at every stage (runs/r08), and the tree stage puts
 a buffer under each group of flops of the wide slot-gate leaves (runs/r12).
 No run of these commits has reached a sign-off verdict: M9 (commit
 `5067880`) died in its fourth detailed-routing pass with the session that
-ran it, and the clean run Q1 (commit `7ab6512`) was stopped in its global
-route, whose second pass did not converge (runs/r12). The figures below are
-F5's unless a row names another run.
+ran it; the clean run Q1 (commit `7ab6512`) was stopped in its global route,
+whose second pass did not converge; the clean run Q2 (commit `a3e3cb0`)
+stopped in its global route with overflow. The tree without non-default
+rules and with the leaf groups of commit `324340b` routed globally without
+overflow in trial N1d, which is in detailed route as a trial (runs/r12). The
+figures below are F5's unless a row names another run.
 
 ## Targets and results
 
@@ -132,12 +135,13 @@ Open:
   F5, from slot-gate leaves whose flops spread over up to 52 um. On M9's
   global route every leaf under 40 um of half-perimeter read at most 44.7 ps,
   and the wider ones up to 173.1 ps. The tree stage now gives each leaf over
-  40 um a BUFx12 for each group of flops within 30 um
+  44 um a BUFx4 or BUFx8 for each group of flops within 40 um
   (`flow/clock_leaves.tcl`), and builds the tree without non-default rules,
   whose double-spaced root nets the global route had detoured between the
-  slot gates (one gate's flops up to 250 ps late in Q1). Trial N1d (groups
-  of 40 um behind smaller buffers) read 63.6 ps at TT on 1 pin on its global
-  route; the routed figure waits for Q2 (runs/r12).
+  slot gates (one gate's flops up to 250 ps late in Q1). Trial N1d read
+  63.6 ps at TT on 1 pin on its global route; BUFx12 groups of 30 um (Q2)
+  overflowed the global route. No routed figure of this tree exists yet
+  (runs/r12).
 - Data slew (sign-off `electrical`): 393 ps at SS routed in F5. Buffers
   with more than 24 loads are copied, and the global-route repair keeps 25%
   of slew margin, from the extracted-to-estimated ratio on L1 (at most 1.34
