@@ -419,12 +419,15 @@ full load.
 The flops left free-running are the synchronizers, the skid buffer and
 drain buffer control, the credit and flush pulses and the status crossing,
 a few hundred of the 12,498 flops of the trial synthesis. The tree is built
-with the gates as tree elements. The tree builder balances the branches behind
-two levels of gates coarsely, so after it the flow times the tree and puts a
-buffer in front of each group of loads whose whole fan-out arrives more than
-56 ps before the latest register, as high in the tree as possible, until none
-is left. That brings gated and free-running branches inside the 80 ps skew
-limit.
+with the gates as tree elements and without non-default rules. A leaf behind a
+slot gate can spread its flops over most of the gate's region, so a leaf wider
+than 44 um (half-perimeter) gets a buffer below it for each group of flops
+within 40 um, which keeps the clock-pin slew near the 60 ps limit at TT. The
+tree builder balances the branches behind two levels of gates coarsely, so
+after it the flow times the tree and puts a buffer in front of each group of
+loads whose whole fan-out arrives more than 40 ps before the latest register,
+as high in the tree as possible, until none is left. That brings gated and
+free-running branches inside the 80 ps skew limit.
 
 8 Scan
 ======
