@@ -6,6 +6,7 @@
 import argparse
 import functools
 import gzip
+import itertools
 import os
 import re
 import subprocess
@@ -853,6 +854,20 @@ class Editor:
         self.netlist.driver[net] = (name, output)
         return name, net
 
+    def swap(self, inst, master, connections):
+        """Another master on the same instance, its output nets kept"""
+        netlist = self.netlist
+        cell, pins = netlist.cells[inst]
+        for pin, (net, direction) in pins.items():
+            if direction != "output" and (inst, pin) in netlist.loads.get(net, []):
+                netlist.loads[net].remove((inst, pin))
+        swapped = {pin: (net, direction) for pin, (net, direction) in pins.items() if direction == "output"}
+        for pin, net in connections.items():
+            swapped[pin] = (net, "input")
+            netlist.loads.setdefault(net, []).append((inst, pin))
+        netlist.cells[inst] = (master, swapped)
+        return cell, {pin: net for pin, (net, direction) in pins.items() if direction != "output"}
+
     def remove_cell(self, name):
         cell, pins = self.netlist.cells.pop(name)
         for pin, (net, direction) in pins.items():
@@ -877,6 +892,18 @@ WIDER = {
 # One new cell on a pin: the pin's old net m and one or two literals
 ONE_LITERAL = [("AND2x2_ASAP7_75t_L", ("A", "B")), ("OR2x2_ASAP7_75t_L", ("A", "B"))]
 TWO_LITERALS = [("AO21x1_ASAP7_75t_L", ("B", "A1", "A2")), ("OA21x2_ASAP7_75t_L", ("B", "A1", "A2"))]
+
+
+# New cells of the rectification: master, the pin that takes the old net,
+# the literal pins, and whether the literals can raise or lower the net
+CELL_FORMS = [
+    ("AND2x2_ASAP7_75t_L", "A", ("B",), "and"),
+    ("OR2x2_ASAP7_75t_L", "A", ("B",), "or"),
+    ("AO21x1_ASAP7_75t_L", "B", ("A1", "A2"), "or"),
+    ("OA21x2_ASAP7_75t_L", "B", ("A1", "A2"), "and"),
+    ("AO31x2_ASAP7_75t_L", "B", ("A1", "A2", "A3"), "or"),
+    ("OA31x2_ASAP7_75t_L", "B1", ("A1", "A2", "A3"), "and"),
+]
 
 
 def made_net(made):
@@ -1278,6 +1305,418 @@ class Patcher:
 
 
 # ------------------------------------------------------------------------------
+# Rectification by single edits
+# ------------------------------------------------------------------------------
+
+class Rectifier:
+    """Gives each changed point its new function by one edit next to it: an
+    AND or OR term widened in place, which adds no cell, or one new cell on
+    an input pin. Values over the counterexamples and biased patterns pick
+    the candidates in order of cost, and a SAT proof of every point that an
+    edit reaches keeps the first one that holds."""
+
+    def __init__(self, stage, db, points, results, pairs, forced, sides, depth=3, limit=40):
+        self.stage = stage
+        self.db = db
+        self.new = stage.new
+        self.points = points
+        self.folder = stage.folder
+        self.depth = depth
+        self.limit = limit
+        self.editor = Editor(db, stage.library, stage.args.revision)
+        self.forced = list(forced)
+        self.db_values = Values(Side("db", db, stage.library, Aig(), stage.hold), self.forced)
+        self.new_values = Values(Side("new", stage.new, stage.library, Aig(), stage.hold), self.forced)
+        self.learned = False
+        self.failing = []
+        self.aig, self.db_side, self.new_side = sides
+        self.same = [result == "equal" for result in results]
+        self.original = [db_literal for db_literal, new_literal in pairs]
+        self.pin_point = {}
+        self.net_point = {}
+        for index, (point, db_net, new_net) in enumerate(points):
+            kind, name = point.split(":", 1)
+            if kind == "pin":
+                inst, pin = name.rsplit("/", 1)
+                self.pin_point[(inst, pin)] = index
+            elif kind == "net":
+                self.net_point[db_net] = index
+
+        # Database nets by function. Of the copies of a net the one with the
+        # strongest driver is read, since a late literal such as a grant
+        # slows down less on a strong buffer than on its weak first driver.
+        self.by_literal = {}
+        for net, literal in self.db_side.literal.items():
+            if net not in db.driver or literal in (0, 1):
+                continue
+            if literal not in self.by_literal or self.drive(net) > self.drive(self.by_literal[literal]):
+                self.by_literal[literal] = net
+        self.edits = []
+        self.log = []
+        self.proofs = 0
+        self.rejected = 0
+
+    def drive(self, net):
+        """Size of a net's driver, and whether it is a logic cell"""
+        inst = self.db.driver[net][0]
+        if inst == "":
+            return 1.0, True
+        cell = self.db.cells[inst][0]
+        match = re.search(r"x(\d+p\d+|\d+|p\d+)f?_ASAP7", cell)
+        size = 1.0
+        if match:
+            text = match.group(1)
+            size = float("0." + text[1:]) if text.startswith("p") else float(text.replace("p", "."))
+        return size, cell_kind(cell) != "buffer"
+
+    # Points
+
+    def point_net(self, index):
+        point, db_net, new_net = self.points[index]
+        kind, name = point.split(":", 1)
+        if kind == "pin":
+            inst, pin = name.rsplit("/", 1)
+            return self.db.cells[inst][1][pin][0]
+        return db_net
+
+    def simulated_equal(self, index):
+        return np.array_equal(self.db_values.net(self.point_net(index)), self.new_values.net(self.points[index][2]))
+
+    def proved(self, indices):
+        """Proof of the points on the netlist as it stands"""
+        pairs = [(self.db_side.net(self.point_net(i)), self.new_side.net(self.points[i][2])) for i in indices]
+        self.proofs += 1
+        results = prove(self.aig, pairs, self.folder)
+        self.failing = [pair for pair, result in zip(pairs, results) if result != "equal"]
+        return results
+
+    def learn(self):
+        """The counterexample of the first failing point joins the patterns"""
+        if not self.failing or len(self.forced) >= WORDS * 32:
+            return
+        pattern = witnesses(self.aig, self.failing[:1], self.folder)[0]
+        if pattern is None:
+            return
+        self.forced.append(pattern)
+        self.db_values = Values(self.db_values.side, self.forced)
+        self.new_values = Values(self.new_values.side, self.forced)
+        self.learned = True
+
+    def affected(self, cone):
+        result = set()
+        for net in cone:
+            if net in self.net_point:
+                result.add(self.net_point[net])
+            for load in self.db.loads.get(net, []):
+                if load in self.pin_point:
+                    result.add(self.pin_point[load])
+        return result
+
+    def outputs(self, inst):
+        cell, pins = self.db.cells[inst]
+        if cell_kind(cell) not in ("logic", "buffer", "inverter"):
+            return []
+        return [net for pin, (net, direction) in pins.items() if direction == "output"]
+
+    def forget(self, nets):
+        cone = self.db_values.forget(nets)
+        for net in cone:
+            self.db_side.literal.pop(net, None)
+        return cone
+
+    # Neighbourhood
+
+    def cone_cells(self, net, depth):
+        """Logic cells that drive a net, nearest first, buffers not counted"""
+        cells = []
+        seen = set()
+        frontier = [(net, 0)]
+        while frontier:
+            current, level = frontier.pop(0)
+            if current in seen or current not in self.db.driver:
+                continue
+            seen.add(current)
+            inst = self.db.driver[current][0]
+            if inst == "":
+                continue
+            cell, pins = self.db.cells[inst]
+            kind = cell_kind(cell)
+            if kind not in ("logic", "buffer", "inverter"):
+                continue
+            step = 1 if kind == "logic" else 0
+            if level + step > depth:
+                continue
+            cells.append(inst)
+            for input_pin, (input_net, direction) in sorted(pins.items()):
+                if direction != "output":
+                    frontier.append((input_net, level + step))
+        return cells
+
+    def new_cone_nets(self, net, depth):
+        nets = []
+        seen = set()
+        frontier = [(net, 0)]
+        while frontier:
+            current, level = frontier.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            nets.append(current)
+            driver = self.new.driver.get(current)
+            if driver is None or driver[0] == "" or level >= depth:
+                continue
+            cell, pins = self.new.cells[driver[0]]
+            if cell_kind(cell) not in ("logic", "buffer", "inverter"):
+                continue
+            for pin, (input_net, direction) in sorted(pins.items()):
+                if direction != "output":
+                    frontier.append((input_net, level + 1))
+        return nets
+
+    def pool(self, index, cells):
+        """Nets an edit may read: the nets around the point in the database,
+        the database's nets with the function of a net around the point in
+        the new netlist, and their complements, one net per function"""
+        nets = []
+        for inst in cells:
+            nets.extend(net for pin, (net, direction) in sorted(self.db.cells[inst][1].items()))
+        for net in self.new_cone_nets(self.points[index][2], self.depth + 1):
+            literal = self.new_side.net(net)
+            for candidate in (literal, literal ^ 1):
+                if candidate in self.by_literal:
+                    nets.append(self.by_literal[candidate])
+        result = {}
+        for net in nets:
+            if net not in self.db.driver or net.startswith(self.editor.revision + "_patch"):
+                continue
+            leaf = self.db_side.leaf_of(net)
+            if leaf is not None and leaf.startswith("clockgate:"):
+                continue
+            literal = self.db_side.net(net)
+            if literal in (0, 1):
+                continue
+            for candidate in (literal, literal ^ 1):
+                if candidate in self.by_literal and candidate not in result:
+                    result[candidate] = self.by_literal[candidate]
+        return list(result.values())
+
+    def required(self, index, inst, pin):
+        """Patterns where the pin must be 1 and where it must be 0 for the
+        point to take its new function, or None if the pin alone cannot"""
+        target = self.new_values.net(self.points[index][2])
+        old = self.db.cells[inst][1][pin][0]
+        results = []
+        for constant in ("1'b0", "1'b1"):
+            self.db_values.cache[constant] = np.full(WORDS, FULL if constant == "1'b1" else 0, dtype=np.uint64)
+            self.editor.connect(inst, pin, constant)
+            self.db_values.forget(self.outputs(inst))
+            results.append(~(self.db_values.net(self.point_net(index)) ^ target))
+            self.editor.connect(inst, pin, old)
+            self.db_values.forget(self.outputs(inst))
+        zero_ok, one_ok = results
+        if not np.all((zero_ok | one_ok) == FULL):
+            return None
+        return one_ok & ~zero_ok, zero_ok & ~one_ok
+
+    # Candidates
+
+    def function(self, master):
+        return self.db_values.side.tree(master, "Y")
+
+    def candidates(self, index, pins, pool, tiers):
+        """Edits as ([edit, ...], text), pin by pin from the point down, in
+        tiers: 0 a swap in place, 1 to 3 a new cell that reads the pin's net
+        and that many literals. Results come from the masters' Liberty
+        functions."""
+        for inst, pin in pins:
+            care = self.required(index, inst, pin)
+            if care is None:
+                continue
+            must_one, must_zero = care
+
+            def fits(result):
+                return not np.any(result & must_zero) and not np.any(~result & must_one)
+            m_net = self.db.cells[inst][1][pin][0]
+            m = self.db_values.net(m_net)
+            downstream = self.db_values.fanout([m_net])
+            literals = [(net, self.db_values.net(net)) for net in pool if net not in downstream and net != m_net]
+
+            # A literal of an OR form must be 1 where the pin has to rise,
+            # one of an AND form 0 where it has to fall.
+            rise = must_one & ~m
+            fall = must_zero & m
+            ones = [(net, value) for net, value in literals if np.all((value & rise) == rise)]
+            zeros = [(net, value) for net, value in literals if not np.any(value & fall)]
+
+            # the AND or OR term on the pin takes one more literal, in place
+            driver = self.db.driver.get(m_net)
+            if 0 in tiers and driver and driver[0] and self.db.loads.get(m_net) == [(inst, pin)]:
+                gate = driver[0]
+                cell, gate_pins = self.db.cells[gate]
+                if cell_function(cell) in WIDER:
+                    master, (open_pin, literal_pin), others = WIDER[cell_function(cell)]
+                    tree = self.function(master)
+                    inputs = sorted(p for p, (n, d) in gate_pins.items() if d != "output")
+                    for widened in inputs:
+                        connections = {open_pin: gate_pins[widened][0]}
+                        connections.update(zip(others, [gate_pins[p][0] for p in inputs if p != widened]))
+                        values = {p: self.db_values.net(n) for p, n in connections.items()}
+                        for net, value in literals:
+                            values[literal_pin] = value
+                            if not fits(self.db_values.evaluate(tree, values)):
+                                continue
+                            yield [("swap", gate, master, dict(connections, **{literal_pin: net}))], \
+                                f"swap {gate} {cell} for {master} with {net} beside {gate_pins[widened][0]}"
+
+            for master, m_pin, literal_pins, kind in CELL_FORMS:
+                tier = len(literal_pins)
+                if tier not in tiers:
+                    continue
+                tree = self.function(master)
+                for chosen in itertools.combinations(ones if kind == "or" else zeros, tier):
+                    values = {m_pin: m}
+                    values.update(zip(literal_pins, (value for net, value in chosen)))
+                    if not fits(self.db_values.evaluate(tree, values)):
+                        continue
+                    connections = {m_pin: m_net}
+                    connections.update(zip(literal_pins, (net for net, value in chosen)))
+                    yield [("cell", master, connections, "Y"), ("connect", inst, pin, "new")], \
+                        f"add {master} of {m_net} and {', '.join(net for net, value in chosen)} on {inst}/{pin}"
+
+    def attempt(self, index, edits, text):
+        """True when the edits are kept, False when the proof rejects them,
+        None when the values already do"""
+        undo = []
+        made = {}
+        touched = []
+        for edit in edits:
+            if edit[0] == "swap":
+                kind, inst, master, connections = edit
+                undo.append(("swap", inst) + self.editor.swap(inst, master, connections))
+                touched.extend(self.outputs(inst))
+            elif edit[0] == "cell":
+                kind, master, connections, output_pin = edit
+                made["name"], made["net"] = self.editor.add_cell(master, connections, output_pin)
+                undo.append(("cell", made["name"], made["net"]))
+                touched.append(made["net"])
+            else:
+                kind, inst, pin, net = edit
+                undo.append(("connect", inst, pin, self.editor.connect(inst, pin, made["net"] if net == "new" else net)))
+                touched.extend(self.outputs(inst))
+        cone = self.forget(touched)
+        affected = self.affected(cone) | {index}
+        others = [other for other in sorted(affected) if other != index and self.same[other]]
+        good = self.simulated_equal(index) and all(self.simulated_equal(other) for other in others)
+        verdict = None
+        if good:
+            results = self.proved([index] + others)
+            good = all(result == "equal" for result in results)
+
+            # Another changed point that the edit reaches keeps its old
+            # function or takes its new one, so that its own edit still fits.
+            pending = [other for other in sorted(affected) if other != index and not self.same[other]]
+            if good and pending:
+                kept = prove(self.aig, [(self.db_side.net(self.point_net(o)), self.original[o]) for o in pending], self.folder)
+                moved = [o for o, result in zip(pending, kept) if result != "equal"]
+                if moved:
+                    good = all(result == "equal" for result in self.proved(moved))
+                    others += moved
+            verdict = good
+            if not good:
+                self.rejected += 1
+                self.learn()
+        if not good:
+            for item in reversed(undo):
+                if item[0] == "swap":
+                    self.editor.swap(item[1], item[2], item[3])
+                elif item[0] == "cell":
+                    self.editor.remove_cell(item[1])
+                    self.editor.count -= 1
+                else:
+                    self.editor.connect(item[1], item[2], item[3])
+            self.forget(touched)
+            for item in undo:
+                if item[0] == "cell":
+                    self.db_values.cache.pop(item[2], None)
+                    self.db_side.literal.pop(item[2], None)
+            return verdict
+        self.same[index] = True
+        for other in others:
+            self.same[other] = True
+        for edit in edits:
+            if edit[0] == "swap":
+                self.edits.append(edit)
+            elif edit[0] == "cell":
+                self.edits.append(("cell", made["name"], edit[1], edit[2], edit[3], made["net"]))
+            else:
+                self.edits.append(("connect", edit[1], edit[2], made["net"] if edit[3] == "new" else edit[3]))
+        self.log.append(text)
+        return True
+
+    def rectify(self, index):
+        net = self.point_net(index)
+        cells = self.cone_cells(net, self.depth)
+        pins = []
+        point = self.points[index][0]
+        if point.startswith("pin:"):
+            pins.append(tuple(point[4:].rsplit("/", 1)))
+        for inst in cells:
+            for pin, (input_net, direction) in sorted(self.db.cells[inst][1].items()):
+                if direction != "output":
+                    pins.append((inst, pin))
+        pool = self.pool(index, self.cone_cells(net, self.depth + 1))
+
+        # A rejected edit's counterexample joins the patterns, and the search
+        # starts again on the sharper values.
+        rejected = 0
+        tried = set()
+        restart = True
+        while restart:
+            restart = False
+            # Swaps add no cell. New cells go as near the point as they can,
+            # to keep a late literal close to the register.
+            for tiers in ((0,), (1, 2, 3)):
+                for edits, text in self.candidates(index, pins, pool, tiers):
+                    if text in tried:
+                        continue
+                    verdict = self.attempt(index, edits, text)
+                    if verdict:
+                        return True
+                    if verdict is False:
+                        tried.add(text)
+                        rejected += 1
+                        if rejected >= self.limit:
+                            return False
+                        if self.learned:
+                            self.learned = False
+                            restart = True
+                            break
+                if restart:
+                    break
+        return False
+
+    def run(self, changed, say):
+        """Named nets first, then the pins still different"""
+        unpatched = []
+        nets = sorted((i for i in changed if self.points[i][0].startswith("net:")), key=lambda i: self.points[i][0])
+        pins = sorted((i for i in changed if not self.points[i][0].startswith("net:")), key=lambda i: self.points[i][0])
+        for group in (nets, pins):
+            open_points = [i for i in group if not self.same[i]]
+            if open_points:
+                for index, result in zip(open_points, self.proved(open_points)):
+                    self.same[index] = result == "equal"
+            for index in group:
+                if self.same[index]:
+                    continue
+                if not self.rectify(index):
+                    unpatched.append(self.points[index][0])
+                    self.log.append(f"no edit for {self.points[index][0]}")
+            say(f"{len(group)} changed points: {len(self.edits)} edits so far, {self.proofs} proofs, "
+                f"{self.rejected} edits rejected, {len(unpatched)} points without an edit")
+        return unpatched
+
+
+# ------------------------------------------------------------------------------
 # Stage steps
 # ------------------------------------------------------------------------------
 
@@ -1316,6 +1755,7 @@ class Stage:
         new_side = Side("new", self.new, self.library, aig, self.hold)
         pairs = [(db_side.net(d), new_side.net(n)) for _, d, n in points]
         results = prove(aig, pairs, self.folder, log=self.log)
+        self.sides = (aig, db_side, new_side)
         return points, results, aig, pairs
 
     def tally(self, points, results):
@@ -1388,25 +1828,78 @@ def command_patch(args):
     return 0
 
 
+def command_rectify(args):
+    stage = Stage(args)
+    db = stage.read_db()
+    points, results, aig, pairs = stage.check(db)
+    changed = {i for i, r in enumerate(results) if r != "equal"}
+    stage.say(f"changed points by proof: {stage.tally(points, results)}")
+    if args.changes:
+        with open(args.changes, "w") as channel:
+            for index in sorted(changed, key=lambda i: points[i][0]):
+                channel.write(f"{results[index]} {points[index][0]}\n")
+    forced = [w for w in witnesses(aig, [pairs[i] for i in sorted(changed)], stage.folder) if w is not None]
+    stage.say(f"{len(forced)} counterexamples of the changed points taken into the patterns")
+
+    rectifier = Rectifier(stage, db, points, results, pairs, forced, stage.sides)
+    unpatched = rectifier.run(changed, stage.say)
+    for line in rectifier.log:
+        stage.log.write(line + "\n")
+    swapped = sum(1 for edit in rectifier.edits if edit[0] == "swap")
+    added = sum(1 for edit in rectifier.edits if edit[0] == "cell")
+    stage.say(f"{added} cells added, {swapped} swapped in place, {rectifier.proofs} proofs, "
+              f"{rectifier.rejected} edits rejected, {len(unpatched)} points without an edit")
+
+    # The edited netlist as a whole, every point
+    check_points, check_results, check_aig, check_pairs = stage.check(db)
+    wrong = [point for (point, d, n), result in zip(check_points, check_results) if result != "equal"]
+    stage.say(f"proof of the edited netlist: {stage.tally(check_points, check_results)}")
+    with open(args.out, "w") as channel:
+        for edit in rectifier.edits:
+            if edit[0] == "swap":
+                kind, inst, master, connections = edit
+                text = " ".join(f"{p} {n}" for p, n in sorted(connections.items()))
+                channel.write(f"swap {inst} {master} {text}\n")
+            elif edit[0] == "cell":
+                kind, name, master, connections, output_pin, output = edit
+                text = " ".join(f"{p} {n}" for p, n in sorted(connections.items()))
+                channel.write(f"cell {name} {master} {output_pin} {output} {text}\n")
+            else:
+                channel.write(f"connect {edit[1]} {edit[2]} {edit[3]}\n")
+    if wrong or unpatched:
+        for point in wrong:
+            stage.log.write(f"not equal {point}\n")
+        stage.say(f"{len(wrong)} points not proved equal after the edits, {len(unpatched)} without an edit")
+        return 1
+    if added > args.cell_limit:
+        stage.say(f"{added} cells added, above the limit of {args.cell_limit}")
+        return 1
+    stage.say(f"{len(rectifier.edits)} edits written to {args.out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Proved changed pins and patches of a late change")
-    parser.add_argument("command", choices=["prove", "patch"])
+    parser.add_argument("command", choices=["prove", "patch", "rectify"])
     parser.add_argument("--db", required=True, help="netlist written from the database")
     parser.add_argument("--new", required=True, help="synthesis of the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in functional mode")
     parser.add_argument("--revision", default="eco")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--changes", help="changed points, for patch")
-    parser.add_argument("--out", help="patch for the layout, for patch")
+    parser.add_argument("--changes", help="changed points, for patch and rectify")
+    parser.add_argument("--out", help="patch or edit list for the layout, for patch and rectify")
     parser.add_argument("--work", default=tempfile.gettempdir())
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--cell-limit", type=int, default=150, help="added cells allowed, for rectify")
     parser.add_argument("--registers-only", action="store_true",
                         help="judge registers, macros, clock gates and ports only")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     if args.command == "prove":
         return command_prove(args)
+    if args.command == "rectify":
+        return command_rectify(args)
     return command_patch(args)
 
 

@@ -1,0 +1,216 @@
+# ==============================================================================
+# eco_edits.tcl  Proved edit list of a late change, applied in place
+# ==============================================================================
+
+source flow/setup.tcl
+read_db $::env(ECO_START)
+
+set revision $::env(ECO_REVISION)
+set block    [ord::get_db_block]
+set db       [ord::get_db]
+
+remove_fillers
+
+set start_location [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} { dict set start_location [$inst getName] [$inst getLocation] }
+}
+set start_cells [dict size $start_location]
+
+# ------------------------------------------------------------------------------
+# Edit list
+# ------------------------------------------------------------------------------
+
+# The edits are searched on the database's own netlist and each one is
+# proved against the new netlist before it is kept. ECO_EDITS names a list
+# searched before on the same start, which the proof at the end judges again.
+set liberty [concat [lsort [glob $::env(FLOW_LIB)/*_SS_*.lib]] \
+  $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeregfile_32x46.lib]
+if {[info exists ::env(ECO_EDITS)]} {
+  file copy -force $::env(ECO_EDITS) $out/9_eco_edits.txt
+} else {
+  write_verilog $out/9_eco_start.v
+  if {[catch {exec python3 flow/eco_cones.py rectify --db $out/9_eco_start.v --new $::env(ECO_NETLIST) \
+        --liberty {*}$liberty --hold scan_en=0 scan_mode=0 --revision $revision --work $out \
+        --report $reports/eco_rectify.txt --changes $reports/eco_changed.txt --out $out/9_eco_edits.txt 2>@1} search]} {
+    puts $search
+    error "ECO $revision: no proved edit list, see $reports/eco_rectify.txt"
+  }
+  puts $search
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# Netlist names carry bus bits unescaped, the database escapes them.
+proc db_name {name} { return [string map {[ \\[ ] \\]} $name] }
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} { error "ECO: no cell $name in the database" }
+  return $inst
+}
+
+array set made_net {}
+proc find_net {name} {
+  if {[info exists ::made_net($name)]} { return $::made_net($name) }
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} { error "ECO: no net $name in the database" }
+  return $net
+}
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} { error "ECO: no master $name" }
+  return $master
+}
+
+# Nets that lose or gain a pin are listed for the route.
+set touched [dict create]
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "ECO: [$inst getName] has no pin $pin" }
+  if {[$iterm getNet] ne "NULL"} {
+    dict set ::touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+
+set created {}
+set swapped {}
+set channel [open $out/9_eco_edits.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 0} continue
+  switch [lindex $words 0] {
+    swap {
+      # A swap keeps the cell's name, place and output nets, and counts as
+      # resized. The masters differ in their pins, so the cell is made again.
+      lassign $words - name master_name
+      set inst [find_inst $name]
+      set full_name [$inst getName]
+      set location [$inst getLocation]
+      set orient [$inst getOrient]
+      set group [$inst getGroup]
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        dict set touched [[$iterm getNet] getName] 1
+        if {[$iterm isOutputSignal]} { lappend outputs [[$iterm getMTerm] getName] [$iterm getNet] }
+      }
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $block [find_master $master_name] $full_name]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      if {$group ne "NULL"} { $group addInst $inst }
+      foreach {pin net} $outputs { connect $inst $pin $net }
+      foreach {pin net} [lrange $words 3 end] { connect $inst $pin [find_net $net] }
+      lappend swapped $inst
+    }
+    cell {
+      lassign $words - name master_name output_pin output_net
+      if {[$block findInst [db_name $name]] ne "NULL"} { error "ECO: cell $name exists already" }
+      if {[$block findNet [db_name $output_net]] ne "NULL"} { error "ECO: net $output_net exists already" }
+      set inst [odb::dbInst_create $block [find_master $master_name] [db_name $name]]
+      set made_net($output_net) [odb::dbNet_create $block [db_name $output_net]]
+      connect $inst $output_pin $made_net($output_net)
+      foreach {pin net} [lrange $words 5 end] { connect $inst $pin [find_net $net] }
+      lappend created $inst
+    }
+    connect {
+      lassign $words - name pin net
+      connect [find_inst $name] $pin [find_net $net]
+    }
+    default { error "ECO: unparsed edit: $line" }
+  }
+}
+close $channel
+
+# ------------------------------------------------------------------------------
+# First places
+# ------------------------------------------------------------------------------
+
+# A new cell starts at the mean of the placed cells it connects to over nets
+# of up to 30 pins, or over any net where it has none.
+set new_names [dict create]
+foreach inst [concat $created $swapped] { dict set new_names [$inst getName] 1 }
+foreach net_limit {30 1000000} {
+  foreach inst $created {
+    if {[$inst isPlaced]} continue
+    set xs 0; set ys 0; set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $net_limit} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![$neighbour isPlaced] || [dict exists $new_names [$neighbour getName]]} continue
+        set box [$neighbour getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $created {
+  if {![$inst isPlaced]} { error "ECO: [$inst getName] has no placed neighbour" }
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# Only the new and swapped cells move: every other placed cell is locked.
+join_hazard_group
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+global_connect
+
+set moved 0
+set swapped_moved 0
+dict for {name location} $start_location {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getLocation] eq $location} continue
+  if {[dict exists $new_names $name]} { incr swapped_moved } else { incr moved }
+}
+
+set channel [open $reports/eco_changes.txt w]
+puts $channel "revision $revision, netlist $::env(ECO_NETLIST), start $::env(ECO_START)"
+puts $channel "start cells placed $start_cells, added [llength $created], swapped [llength $swapped], swapped and moved $swapped_moved, other cells moved $moved"
+puts $channel "nets to route [dict size $touched]"
+foreach inst $swapped { puts $channel "swapped [[$inst getMaster] getName] [$inst getName]" }
+foreach inst $created { puts $channel "added [[$inst getMaster] getName] [$inst getName]" }
+foreach name [lsort [dict keys $touched]] { puts $channel "route $name" }
+close $channel
+puts "ECO [llength $created] cells added, [llength $swapped] swapped ($swapped_moved of them moved), $moved of $start_cells other placed cells moved, [dict size $touched] nets to route"
+if {$moved > 0} { error "ECO $revision: legalization moved $moved cells that no edit touched" }
+
+# ------------------------------------------------------------------------------
+# Proof of the result
+# ------------------------------------------------------------------------------
+
+write_verilog $out/9_eco_netlist.v
+if {[catch {exec python3 flow/eco_cones.py prove --db $out/9_eco_netlist.v --new $::env(ECO_NETLIST) \
+      --liberty {*}$liberty --hold scan_en=0 scan_mode=0 --registers-only --work $out \
+      --report $reports/eco_proof.txt 2>@1} proof]} {
+  puts $proof
+  error "ECO $revision: the changed database is not proved equal to $::env(ECO_NETLIST), see $reports/eco_proof.txt"
+}
+puts $proof
+write_db $out/9_eco_placed.odb
