@@ -211,11 +211,28 @@ Q1's repair database (commit 7ab6512 with the tree of commit 3ea6cfb, its
 tree stage at 5 threads), not a clean run, and its figures are not a
 sign-off of any commit.
 
+The route ended clean in 31 minutes at a peak of 11.0 GB, against 1 h 40 min
+to over 2 h and about 25 GB for the routes with the rule (L1, M9)::
+
+    [INFO DRT-0199]   Number of violations = 19259.     (first pass)
+    [INFO DRT-0199]   Number of violations = 3759.
+    [INFO DRT-0199]   Number of violations = 2900.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 535607 um.
+    Total number of vias = 677302.
+
+The rest of the flow (threshold-swap ECO, final stage, GDS) and a sign-off
+run on this database started at 11:55 in a checkout of commit 8e17c39 at 4
+threads, with the stage stamps of the earlier stages written by hand, so
+that make resumed at the ECO stage.
+
+A clean run of commit 8e17c39 (Q3, ``make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--record`` from an empty build folder) started at 11:53.
+
 10 Open after this record
 =========================
 
-No routed run of the current flow exists yet, so the routed clock-pin slew,
-data slew and skew, and the sign-off verdict, wait for a clean run of commit
-324340b or later. The register files' leaves (up to 68 ps at SS on placement
+The sign-off verdict of the current flow waits for Q3. The register files' leaves (up to 68 ps at SS on placement
 estimates) are not judged by sign-off's clock-pin slew and were left as
 built.

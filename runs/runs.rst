@@ -74,4 +74,5 @@ N1d  2026-12-26 10:25  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +92.5  
 Q2   2026-12-26 10:36  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r12: commit a3e3cb0, empty folder, as M9
 Q2   2026-12-26 10:57  clock tree  +19.2         n/a       +10.9         +122.7  n/a        n/a       n/a   n/a             r12: 951 BUFx12 groups, no non-default rules
 Q2   2026-12-26 11:17  global rt.  n/a           n/a       n/a           n/a     n/a        504       n/a   n/a             r12: overflow after 50 iterations, stopped
+N1d  2026-12-26 11:48  det. route  n/a           n/a       n/a           n/a     n/a        0         0     n/a             r12: 31 min, 11.0 GB, 535,607 um
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
