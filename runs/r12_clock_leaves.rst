@@ -230,6 +230,42 @@ that make resumed at the ECO stage.
 A clean run of commit 8e17c39 (Q3, ``make signoff FLOW_THREADS=8
 SIGNOFF_ARGS=--record`` from an empty build folder) started at 11:53.
 
+10 Sign-off of trial N1d
+========================
+
+The threshold-swap ECO found nothing to swap (setup +14.0 ps, hold +4.3 ps
+on extracted parasitics) and the final stage read the pick loop at +84.9 ps.
+The sign-off run (``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=4``, run F6)
+and the own checks beside it gave, as far as they had ended at 12:20:
+
+=============================  ================================================
+Check                          F6 on N1d's database
+=============================  ================================================
+slack                          pass, 42 of 42 items
+corners                        pass, 11 of 11
+electrical                     fails 1 of 14 items; max slew 221.0 ps at FF
+                               (u_slot_ctl.g_owner[5].line_r[37]/D), no slew
+                               over 320 ps in either mode at any corner
+routing, lvs, equiv            pass
+crossings, grid, placement     pass
+parasitics, macros, structure  pass
+power, ir, bench, coverage     pass
+own scan-shift                 pass, 16 chains
+own vt-mix                     pass, 8.2% SLVT
+own clock-tree, SS             fails: skew 121.0 ps (insertion 487.3 to 608.3
+                               ps, mean 520.5 ps)
+own clock-tree, FF             pass: skew 73.4 ps
+=============================  ================================================
+
+The data slew of F5 (393 ps at SS, 411 ps at FF) is gone on this database;
+the failing electrical item had not been read when this record was written.
+The skew at SS is not. On the final parasitics the latest flops are line
+address flops of split slot-gate leaves (u_slot_ctl.g_owner[45].line_r[36]
+at 608.3 ps), the earliest the dependency rows (u_hazard.g_dep_row[0] at
+487.3 ps), with the median at 516.1 ps and the 99th percentile at 581.2 ps.
+The balance runs on placement estimates (508.6 to 545.6 ps in Q1), which do
+not see the routed wire of a split leaf's net to its group buffers.
+
 10 Open after this record
 =========================
 
