@@ -24,14 +24,16 @@ longer places the supply stacks that shorted on M7, runs repeat exactly at a
 fixed thread count, high-fanout buffers get copies before the tree, the pick
 loop's slack is recorded at every stage (runs/r08), and the tree stage puts
 a buffer under each group of flops of the wide slot-gate leaves (runs/r12).
-No run of these commits has reached a sign-off verdict: M9 (commit
+No clean run of these commits has reached a sign-off verdict: M9 (commit
 `5067880`) died in its fourth detailed-routing pass with the session that
 ran it; the clean run Q1 (commit `7ab6512`) was stopped in its global route,
-whose second pass did not converge; the clean run Q2 (commit `a3e3cb0`)
-stopped in its global route with overflow. The tree without non-default
-rules and with the leaf groups of commit `324340b` routed globally without
-overflow in trial N1d, which is in detailed route as a trial (runs/r12). The
-figures below are F5's unless a row names another run.
+whose second pass did not converge; Q2 (commit `a3e3cb0`) stopped in its
+global route with overflow. Without the tree's non-default rules and with
+the leaf groups of commit `324340b`, trial N1d (Q1's repair database) routed
+clean in 31 minutes at 11.0 GB, and its sign-off run F6 passed slack (42 of
+42) and corners, showed no data slew over 320 ps, and left the skew at SS at
+121.0 ps (runs/r12, section 10). The clean run Q3 of commit `8e17c39` started
+at 11:53. The figures below are F5's unless a row names another run.
 
 ## Targets and results
 
