@@ -236,7 +236,7 @@ SIGNOFF_ARGS=--record`` from an empty build folder) started at 11:53.
 The threshold-swap ECO found nothing to swap (setup +14.0 ps, hold +4.3 ps
 on extracted parasitics) and the final stage read the pick loop at +84.9 ps.
 The sign-off run (``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=4``, run F6)
-and the own checks beside it gave, as far as they had ended at 12:20:
+and the own checks beside it gave, as far as they had ended at 12:31:
 
 =============================  ================================================
 Check                          F6 on N1d's database
@@ -250,6 +250,7 @@ routing, lvs, equiv            pass
 crossings, grid, placement     pass
 parasitics, macros, structure  pass
 power, ir, bench, coverage     pass
+rtl, gatesim, drc, mutants     pass
 own scan-shift                 pass, 16 chains
 own vt-mix                     pass, 8.2% SLVT
 own clock-tree, SS             fails: skew 121.0 ps (insertion 487.3 to 608.3
@@ -258,7 +259,9 @@ own clock-tree, FF             pass: skew 73.4 ps
 =============================  ================================================
 
 The data slew of F5 (393 ps at SS, 411 ps at FF) is gone on this database;
-the failing electrical item had not been read when this record was written.
+the failing electrical item had not been read when this record was written
+(max capacitance and fanout reports show no violation). Clocks, sdc,
+constrained, exceptions and goals had not ended.
 The skew at SS is not. On the final parasitics the latest flops are line
 address flops of split slot-gate leaves (u_slot_ctl.g_owner[45].line_r[36]
 at 608.3 ps), the earliest the dependency rows (u_hazard.g_dep_row[0] at
