@@ -235,43 +235,61 @@ SIGNOFF_ARGS=--record`` from an empty build folder) started at 11:53.
 
 The threshold-swap ECO found nothing to swap (setup +14.0 ps, hold +4.3 ps
 on extracted parasitics) and the final stage read the pick loop at +84.9 ps.
-The sign-off run (``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=4``, run F6)
-and the own checks beside it gave, as far as they had ended at 12:31:
+The sign-off run F6 (``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=4``,
+11:55 to 12:45, checkout of commit 8e17c39) gave SIGNOFF FAIL::
+
+    SIGNOFF FAIL wcb (not signed off): 25 passed; failed: electrical, record;
+    open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks failed: clock-tree
 
 =============================  ================================================
 Check                          F6 on N1d's database
 =============================  ================================================
-slack                          pass, 42 of 42 items
-corners                        pass, 11 of 11
-electrical                     fails 1 of 14 items; max slew 221.0 ps at FF
-                               (u_slot_ctl.g_owner[5].line_r[37]/D), no slew
-                               over 320 ps in either mode at any corner
-routing, lvs, equiv            pass
-crossings, grid, placement     pass
-parasitics, macros, structure  pass
-power, ir, bench, coverage     pass
-rtl, gatesim, drc, mutants     pass
-own scan-shift                 pass, 16 chains
-own vt-mix                     pass, 8.2% SLVT
-own clock-tree, SS             fails: skew 121.0 ps (insertion 487.3 to 608.3
-                               ps, mean 520.5 ps)
-own clock-tree, FF             pass: skew 73.4 ps
+slack, corners                 pass (42 of 42, 11 of 11)
+clocks                         open, 14 of 16: clock-pin slew at TT 74.4 ps on
+                               7 of 12,499 pins in both modes (worst
+                               u_slot_ctl.g_owner[30].line_r[4]/CLK)
+electrical                     failed only on its stale pending row: no slew
+                               over 320 ps at any corner or mode (worst 221.0
+                               ps at FF), capacitance and fanout clean
+record                         cell area 9,891.3 um2 and wire 535,607 um
+                               against F5's recorded 9,633.4 and 507,050
+every other check              pass (25 in all, drc, lvs, gatesim, mutants,
+                               equiv, rtl, ir and power among them)
+own clock-tree                 fails at SS: skew 121.0 ps (insertion 487.3 to
+                               608.3 ps, mean 520.5 ps); 73.4 ps at FF
+own scan-shift, xcheck,        pass (SLVT 8.2%; idle 0.774 mW, 2.4% of 32.055
+vt-mix, idle-power,            mW)
+reset-bypass
 =============================  ================================================
 
-The data slew of F5 (393 ps at SS, 411 ps at FF) is gone on this database;
-the failing electrical item had not been read when this record was written
-(max capacitance and fanout reports show no violation). Clocks, sdc,
-constrained, exceptions and goals had not ended.
-The skew at SS is not. On the final parasitics the latest flops are line
+The data slew of F5 (393 ps at SS, 411 ps at FF) is gone, so its pending
+row goes (commit 57391d8). The clock pins over 60 ps sit on leaf-group nets
+behind BUFx4 and BUFx8; the global route read 63.6 ps on 1 pin there. The
+skew at SS is not met. On the final parasitics the latest flops are line
 address flops of split slot-gate leaves (u_slot_ctl.g_owner[45].line_r[36]
 at 608.3 ps), the earliest the dependency rows (u_hazard.g_dep_row[0] at
 487.3 ps), with the median at 516.1 ps and the 99th percentile at 581.2 ps.
 The balance runs on placement estimates (508.6 to 545.6 ps in Q1), which do
 not see the routed wire of a split leaf's net to its group buffers.
 
-10 Open after this record
+11 Clean run Q3
+===============
+
+Q3 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
+build folder, started at commit 8e17c39 at 11:53. Its tree and global route
+equal N1d's figures (tree stage 65,974 instances, setup +10.0 ps, hold +9.4
+ps, pick loop +133.6 ps; clock-pin slew at TT 63.6 ps on 1 pin). During its
+detailed route, at 12:50, its checkout was brought to commit 57391d8, which
+changes only the pending rows and documents, so that its sign-off reads the
+pending rows of F6; no input of a flow stage differs between the two
+commits.
+
+12 Open after this record
 =========================
 
-The sign-off verdict of the current flow waits for Q3. The register files' leaves (up to 68 ps at SS on placement
-estimates) are not judged by sign-off's clock-pin slew and were left as
-built.
+The clock-pin slew at TT on the leaf groups (7 pins, 74.4 ps on N1d) and the
+skew at SS (121.0 ps on N1d) are open, and the sign-off verdict of the
+current flow waits for Q3. The register files' leaves (up to 68 ps at SS on
+placement estimates) are not judged by sign-off's clock-pin slew and were
+left as built.

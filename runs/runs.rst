@@ -76,5 +76,5 @@ Q2   2026-12-26 10:57  clock tree  +19.2         n/a       +10.9         +122.7 
 Q2   2026-12-26 11:17  global rt.  n/a           n/a       n/a           n/a     n/a        504       n/a   n/a             r12: overflow after 50 iterations, stopped
 N1d  2026-12-26 11:48  det. route  n/a           n/a       n/a           n/a     n/a        0         0     n/a             r12: 31 min, 11.0 GB, 535,607 um
 N1d  2026-12-26 11:58  final       +14.0         n/a       +4.3          +84.9   n/a        0         0     n/a             r12: no threshold swap needed
-F6   2026-12-26 12:20  sign-off    pass          n/a       pass          n/a     n/a        0         n/a   n/a             r12: on N1d; slack pass, skew SS 121.0 ps
+F6   2026-12-26 12:45  sign-off    +14.0         0         +4.3 (FF)     +84.9   74.4       0         0     9,891           r12: on N1d; FAIL (stale row), clocks open
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -30,10 +30,15 @@ ran it; the clean run Q1 (commit `7ab6512`) was stopped in its global route,
 whose second pass did not converge; Q2 (commit `a3e3cb0`) stopped in its
 global route with overflow. Without the tree's non-default rules and with
 the leaf groups of commit `324340b`, trial N1d (Q1's repair database) routed
-clean in 31 minutes at 11.0 GB, and its sign-off run F6 passed slack (42 of
-42) and corners, showed no data slew over 320 ps, and left the skew at SS at
-121.0 ps (runs/r12, section 10). The clean run Q3 of commit `8e17c39` started
-at 11:53. The figures below are F5's unless a row names another run.
+clean in 31 minutes at 11.0 GB. Its sign-off run F6 gave SIGNOFF FAIL: 25
+checks pass (slack with setup +14.0 ps at SS and hold +4.3 ps at FF, drc,
+lvs, ir, gatesim, mutants among them), clocks is open at 74.4 ps of
+clock-pin slew at TT on 7 of 12,499 pins, electrical failed only on its
+stale pending row (no slew over 320 ps), and record on F5's figures; the own
+clock-tree check fails at SS with 121.0 ps of skew (runs/r12, section 10).
+The clean run Q3 (started at commit `8e17c39`, its sign-off reading the
+pending rows of `57391d8`) was in detailed route at this commit. The
+figures below are F5's unless a row names another run.
 
 ## Targets and results
 
