@@ -280,7 +280,7 @@ Q3 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
 build folder, started at commit 8e17c39 at 11:53. Its tree and global route
 equal N1d's figures (tree stage 65,974 instances, setup +10.0 ps, hold +9.4
 ps, pick loop +133.6 ps; clock-pin slew at TT 63.6 ps on 1 pin). During its
-detailed route, at 12:50, its checkout was brought to commit 57391d8, which
+detailed route, at about 12:43, its checkout was brought to commit 57391d8, which
 changes only the pending rows and documents, so that its sign-off reads the
 pending rows of F6; no input of a flow stage differs between the two
 commits.
