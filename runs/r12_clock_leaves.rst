@@ -277,19 +277,39 @@ not see the routed wire of a split leaf's net to its group buffers.
 ===============
 
 Q3 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty
-build folder, started at commit 8e17c39 at 11:53. Its tree and global route
-equal N1d's figures (tree stage 65,974 instances, setup +10.0 ps, hold +9.4
-ps, pick loop +133.6 ps; clock-pin slew at TT 63.6 ps on 1 pin). During its
-detailed route, at about 12:43, its checkout was brought to commit 57391d8, which
-changes only the pending rows and documents, so that its sign-off reads the
-pending rows of F6; no input of a flow stage differs between the two
-commits.
+build folder, started at commit 8e17c39 at 11:53. During its detailed route,
+at about 12:43, its checkout was brought to commit 57391d8, which changes
+only the pending rows and documents, so that its sign-off read the pending
+rows of F6; no input of a flow stage differs between the two commits. Its
+figures equal N1d's at every stage.
+
+==============================  ==================================================
+Stage                           Q3
+==============================  ==================================================
+Repair (12:00)                  WNS -26.2 ps, pick loop +106.6 ps
+Tree (12:19)                    setup +10.0 ps, hold +9.4 ps, pick loop +133.6 ps
+Global route (12:29)            setup +25.1 ps, hold +15.0 ps, pick loop +92.5 ps,
+                                clock-pin slew at TT 63.6 ps on 1 pin
+Detailed route (12:58)          0 violations
+ECO and final stage (13:02)     no swap; setup +14.0 ps, hold +4.3 ps, pick +84.9 ps
+Sign-off (13:04 to 13:46)       SIGNOFF OPEN, 26 checks pass, clocks open
+==============================  ==================================================
+
+::
+
+    OPEN  clocks       14 of 16 items passed, 2402 s
+    SIGNOFF OPEN wcb (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own checks failed: clock-tree
+
+Clocks reads 74.4 ps of clock-pin slew at TT on 7 of 12,499 pins in both
+modes, under its pending row, and the own clock-tree check reads 121.0 ps of
+skew at SS. Every other sign-off check and own check passes. The figures are
+in runs/signoff.csv and the layout picture of the README is Q3's.
 
 12 Open after this record
 =========================
 
-The clock-pin slew at TT on the leaf groups (7 pins, 74.4 ps on N1d) and the
-skew at SS (121.0 ps on N1d) are open, and the sign-off verdict of the
-current flow waits for Q3. The register files' leaves (up to 68 ps at SS on
+The clock-pin slew at TT on the leaf groups (7 pins, 74.4 ps) and the skew
+at SS (121.0 ps) are open. The register files' leaves (up to 68 ps at SS on
 placement estimates) are not judged by sign-off's clock-pin slew and were
 left as built.

@@ -77,4 +77,6 @@ Q2   2026-12-26 11:17  global rt.  n/a           n/a       n/a           n/a    
 N1d  2026-12-26 11:48  det. route  n/a           n/a       n/a           n/a     n/a        0         0     n/a             r12: 31 min, 11.0 GB, 535,607 um
 N1d  2026-12-26 11:58  final       +14.0         n/a       +4.3          +84.9   n/a        0         0     n/a             r12: no threshold swap needed
 F6   2026-12-26 12:45  sign-off    +14.0         0         +4.3 (FF)     +84.9   74.4       0         0     9,891           r12: on N1d; FAIL (stale row), clocks open
+Q3   2026-12-26 12:29  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +92.5   63.6       0         n/a   n/a             r12: commit 8e17c39, empty folder, as N1d
+Q3   2026-12-26 13:46  sign-off    +14.0         0         +4.3 (FF)     +84.9   74.4       0         0     9,891           r12: SIGNOFF OPEN, 26 pass; skew 121.0 ps
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -10,35 +10,25 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the final layout of run L1 from the final stage of sign-off
-run F4 (F5's final stage gave the same figures), made by `flow/image.tcl`
+The picture is the final layout of the clean run Q3, made by `flow/image.tcl`
 (`make flow-image`, cut to 400 pixels). The hazard matrix fills the north; the tag banks and the three line-macro
 columns sit in the south (column 2 mirrored, back to back with column 1),
 with the transaction-layer pins on the west edge and AXI on the east.
 
-**Status: not signed off.** The latest complete sign-off verdict is still
-F5 (SIGNOFF OPEN, 25 checks pass, clocks and electrical open), made on the
-routed database of run L1 at the first outline (commit `ecb68ad`). Since
-then the die has grown to 1.4:1 (125.982 x 176.310 um), the power grid no
-longer places the supply stacks that shorted on M7, runs repeat exactly at a
-fixed thread count, high-fanout buffers get copies before the tree, the pick
-loop's slack is recorded at every stage (runs/r08), and the tree stage puts
-a buffer under each group of flops of the wide slot-gate leaves (runs/r12).
-No clean run of these commits has reached a sign-off verdict: M9 (commit
-`5067880`) died in its fourth detailed-routing pass with the session that
-ran it; the clean run Q1 (commit `7ab6512`) was stopped in its global route,
-whose second pass did not converge; Q2 (commit `a3e3cb0`) stopped in its
-global route with overflow. Without the tree's non-default rules and with
-the leaf groups of commit `324340b`, trial N1d (Q1's repair database) routed
-clean in 31 minutes at 11.0 GB. Its sign-off run F6 gave SIGNOFF FAIL: 25
-checks pass (slack with setup +14.0 ps at SS and hold +4.3 ps at FF, drc,
-lvs, ir, gatesim, mutants among them), clocks is open at 74.4 ps of
-clock-pin slew at TT on 7 of 12,499 pins, electrical failed only on its
-stale pending row (no slew over 320 ps), and record on F5's figures; the own
-clock-tree check fails at SS with 121.0 ps of skew (runs/r12, section 10).
-The clean run Q3 (started at commit `8e17c39`, its sign-off reading the
-pending rows of `57391d8`) was in detailed route at this commit. The
-figures below are F5's unless a row names another run.
+**Status: not signed off.** The clean run Q3 (`make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--record` from an empty build folder, started at commit
+`8e17c39` at 11:53, its checkout brought to `57391d8` during its detailed
+route, which changes only pending rows and documents) gave SIGNOFF OPEN:
+26 checks pass, and clocks stays open under its pending row with 74.4 ps of
+clock-pin slew at TT on 7 of 12,499 pins. Of the own checks beside it,
+clock-tree fails on skew at SS (121.0 ps against 80 ps); scan-shift, xcheck,
+vt-mix, idle-power and reset-bypass pass. The flow took 1 h 11 min to the
+GDS and the sign-off 42 min (runs/r12). Since F5 the die has grown to 1.4:1,
+the power grid no longer places the supply stacks that shorted on M7, runs
+repeat exactly at a fixed thread count, high-fanout buffers get copies
+before the tree, the tree stage buffers each group of flops of the wide
+slot-gate leaves and builds the tree without non-default rules, and the
+detailed route takes about 30 minutes at 11 GB.
 
 ## Targets and results
 
@@ -48,45 +38,44 @@ measured figure and the run that produced it. Runs are described in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off F5 | met |
+| Ingress throughput | at least 0.99 beats per cycle | 1.0 | bench `test=workload`, sign-off Q3 | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | same | met |
-| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off F5 | met |
-| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | sign-off F5 `size` (48,127 in the flow's count) | met |
-| Placed setup slack at SS | within 50 ps of the period at placement | -1.8 ps | run L1 repair stage (runs/r07) | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +22.1 ps | sign-off F5 `slack` | met |
-| Hold at FF and TT, 8 ps uncertainty | no negative slack | +8.4 ps FF, +19.3 ps TT, both modes | sign-off F5 `slack` | met |
-| Scan mode at 100 MHz | no negative slack | setup +827.6 ps, hold +8.4 ps | sign-off F5 `slack` | met |
-| core_clk skew at registers | at most 80 ps | 86.1 ps SS (macro read clock at 481.0 ps), 58.8 ps FF | own clock check beside F5 | open |
-| Clock-pin slew (TT) | at most 60 ps | 95.2 ps on 11 of 12,499 pins | sign-off F5 `clocks` | open |
-| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 33.2 ps against 50 ps | sign-off F5 `sdc`, `clocks` | met |
-| Electrical slew | 320 ps | 393 ps at SS on 63 pins, 411 ps at FF on 82 pins | sign-off F5 `electrical` | open |
-| Vt mix | SLVT at most 35% of cells | 8.3% | own Vt check beside F5 | met |
-| Flops behind clock gates | at least 92% | 98.5% | own clock check beside F5 | met |
-| Idle standard-cell power | at most 15% of full load | 2.1% (0.665 against 31.622 mW, TT) | own power check on the final netlist of L1, beside F5 | met |
-| Full-load power | none | 143.1 mW (estimate, typical-only macro views) | sign-off F5 `power` | recorded |
-| Static IR drop | 3% per rail, 3 mW per macro | 1.60% VDD, 1.56% VSS | sign-off F5 `ir` | met |
+| Closed line to AXI, uncontended | at most 10 cycles | 6 | bench `test=latency`, sign-off Q3 | met |
+| Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | sign-off Q3 `size` (48,127 in the flow's count) | met |
+| Placed setup slack at SS | within 50 ps of the period at placement | -26.2 ps | run Q3 repair stage (runs/r12) | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +14.0 ps | sign-off Q3 `slack` | met |
+| Hold at FF and TT, 8 ps uncertainty | no negative slack | +4.3 ps FF, +8.3 ps TT, both modes | sign-off Q3 `slack` | met |
+| Scan mode at 100 MHz | no negative slack | setup +784.2 ps, hold +4.3 ps | sign-off Q3 `slack` | met |
+| core_clk skew at registers | at most 80 ps | 121.0 ps SS (487.3 to 608.3 ps, latest the split slot-gate leaves), 73.4 ps FF | own clock check beside Q3 | open |
+| Clock-pin slew (TT) | at most 60 ps | 74.4 ps on 7 of 12,499 pins | sign-off Q3 `clocks` | open |
+| Port budgets | 350/400 ps TL, 500 ps AXI, 4 ns register port | constrained as specified; port-register skew 39.0 ps against 50 ps | sign-off Q3 `sdc`, `clocks` | met |
+| Electrical slew | 320 ps | 221.0 ps worst (FF), no pin over the limit | sign-off Q3 `electrical` | met |
+| Vt mix | SLVT at most 35% of cells | 8.2% | own Vt check beside Q3 | met |
+| Flops behind clock gates | at least 92% | 98.5% | own clock check beside Q3 | met |
+| Idle standard-cell power | at most 15% of full load | 2.4% (0.774 against 32.055 mW, TT) | own power check on the final netlist of Q3 | met |
+| Full-load power | none | 143.6 mW (estimate, typical-only macro views) | sign-off Q3 `power` | recorded |
+| Static IR drop | 3% per rail, 3 mW per macro | 1.60% | sign-off Q3 `ir` | met |
 | Outline | 1.4:1 taller than wide, 46% | die 125.982 x 176.310 um (22,212 um2, 1.3995:1), core 121.662 x 170.370 um, 45.4% at floorplan | floorplan check on run M9's placement and in CI at `5067880` | met |
-| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off F5 `routing` | met |
-| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check beside F5 | met |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations (31,929 markers in rules that stock blocks break, not judged), LVS clean | sign-off F5 `routing`, `drc`, `lvs` | met |
-| RTL against netlist | equal | equal (7 of 7 items) | sign-off F5 `rtl` | met |
+| Pin edges and layers | TL west, AXI east, rest south; signals M2 to M7 | 719 west, 662 east, 111 south; none above M7 | floorplan check, sign-off Q3 `routing` | met |
+| Scan | 16 chains, one clock each | 16 chains of 147 to 824 flops, each shifts its length on the final netlist | floorplan check; own scan-shift check beside Q3 | met |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS clean | sign-off Q3 `routing`, `drc`, `lvs` | met |
+| RTL against netlist | equal | equal (7 of 7 items) | sign-off Q3 `rtl` | met |
 
-Sign-off F5 is `signoff run signoff/wcb.toml -j 10 --record` of 2026-12-25
-22:33 to 23:04 on the final database of run L1, started by `make signoff
-SIGNOFF_ARGS=--record` at commit `ecb68ad`. Its figures are in
-`runs/signoff.csv`. Sign-off F4 (commit `8b9282f`, `ECO_FIX=0`) gave the
-same figures; it failed slack only on a stale pending row (runs/r07).
+Sign-off Q3 is the `signoff run signoff/wcb.toml -j 10 --record` of 13:04
+to 13:46 on 2026-12-26 that `make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--record` ran on the final database of the clean run Q3 (flow
+from commit `8e17c39`, pending rows of `57391d8`). Its figures are in
+`runs/signoff.csv`. Trial N1d's sign-off F6 gave the same figures (runs/r12).
 
 ## What is closed and what is open
 
-The block is not signed off. In sign-off F5 (run L1, first outline) these
-checks pass: design, size, structure, bench, placement, grid, crossings,
-equiv, macros, parasitics, slack, corners, coverage, lvs, power, routing,
-ir, gatesim, drc, mutants, rtl, constrained, exceptions, sdc and goals
-(lock, frozen, antenna, rebuilt, levels and faults do not apply); clocks and
-electrical are open. Of the own checks run beside it, scan-shift, xcheck,
-vt-mix, idle-power (2.1%) and reset-bypass pass, and clock-tree fails on
-skew at SS.
+The block is not signed off. In sign-off Q3 these checks pass: design,
+size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+slack, electrical, sdc, constrained, exceptions and goals (lock, frozen,
+antenna, rebuilt, levels, faults and record do not apply); clocks is open.
+Of the own checks run beside it, scan-shift, xcheck, vt-mix, idle-power
+(2.4%) and reset-bypass pass, and clock-tree fails on skew at SS.
 
 CI (`bash .ci/run`) passes from a fresh clone of commit `4890460` with an
 empty HOME: 4 passed, 0 failed, in 10 min 33 s at 4 threads (the sources
@@ -114,9 +103,11 @@ Closed since F5, each in the flow or the documents of this commit
   more than SS because the FF Liberty gives the same pins 20% more
   capacitance (section 4.1 of runs/r08). Buffers with more than 24 loads now
   get copies after placement repair and after the tree (placement repair
-  left 84 and 77 loads in L1). The routed figure waits for M9.
+  left 84 and 77 loads in L1), and the global-route repair keeps 25% of
+  slew margin. Q3's worst slew is 221.0 ps at FF, and electrical passes.
 - Pick loop: its slack at SS is written at placement repair, after the
-  tree, at global route and on the final parasitics (M9: +106.6, +135.6 and
+  tree, at global route and on the final parasitics (Q3: +106.6, +133.6,
+  +92.5 and +84.9 ps; M9: +106.6, +135.6 and
   +89.6 ps through global route at `bba5098`), against the 40 ps that the
   early close change needs.
 - Pipeline model: it now follows the RTL as built (strict writes take a tag
@@ -138,25 +129,18 @@ Closed since F5, each in the flow or the documents of this commit
 
 Open:
 
-- Clock-pin slew at TT (sign-off `clocks`): 95.2 ps on 11 pins routed in
-  F5, from slot-gate leaves whose flops spread over up to 52 um. On M9's
-  global route every leaf under 40 um of half-perimeter read at most 44.7 ps,
-  and the wider ones up to 173.1 ps. The tree stage now gives each leaf over
-  44 um a BUFx4 or BUFx8 for each group of flops within 40 um
-  (`flow/clock_leaves.tcl`), and builds the tree without non-default rules,
+- Clock-pin slew at TT (sign-off `clocks`): 74.4 ps on 7 of 12,499 pins in
+  Q3 (95.2 ps on 11 pins in F5). The tree stage gives each slot-gate leaf
+  over 44 um a BUFx4 or BUFx8 for each group of flops within 40 um
+  (`flow/clock_leaves.tcl`) and builds the tree without non-default rules,
   whose double-spaced root nets the global route had detoured between the
-  slot gates (one gate's flops up to 250 ps late in Q1). Trial N1d read
-  63.6 ps at TT on 1 pin on its global route; BUFx12 groups of 30 um (Q2)
-  overflowed the global route. No routed figure of this tree exists yet
+  slot gates (runs Q1, N1). The pins still over the limit sit on the group
+  nets; BUFx12 groups of 30 um (Q2) overflowed the global route on M4 to M7
   (runs/r12).
-- Data slew (sign-off `electrical`): 393 ps at SS routed in F5. Buffers
-  with more than 24 loads are copied, and the global-route repair keeps 25%
-  of slew margin, from the extracted-to-estimated ratio on L1 (at most 1.34
-  for pins over 200 ps). Not yet measured on a routed run of this flow.
-- core_clk skew at SS (own clock-tree check, 86.1 ps against 80 ps in F5):
-  the tree stage's balance works to 40 ps on placement estimates with pads
-  the size of their driver (Q1: 482.9 to 552.9 ps after the tree's
-  repairs). Not yet measured on a routed run of this flow.
+- core_clk skew at SS (own clock-tree check): 121.0 ps in Q3 (487.3 to
+  608.3 ps), 73.4 ps at FF. The latest flops sit behind split slot-gate
+  leaves, whose routed wiring to the group buffers the balance on placement
+  estimates does not see (runs/r12, section 10).
 - The buffer round of the ECO stage (`ECO_FIX=1`) now routes its changed
   nets with every other net held (`flow/eco_route.tcl`, runs/r09): a trial
   of 20 cells on L1 reached 0 router markers in 11.5 minutes, but the
