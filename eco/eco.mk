@@ -53,15 +53,16 @@ eco-bench-base eco-bench-eco1 eco-bench-eco2: eco-bench-%: eco-tree-%
 # ------------------------------------------------------------------------------
 
 # Each revision folder build/eco/REV-flow holds the file set of the base flow:
-# synth.v of the patched RTL, 9_eco.odb from flow/eco_apply.tcl, and final.odb,
-# final.def, final.v, final.spef and final.gds from the flow's own final stage
-# and stream out. Each change starts from the final database of the revision
-# before it, and its chain report.
+# synth.v of the patched RTL, 9_eco_groute.odb from flow/eco_edits.tcl,
+# 9_eco.odb from flow/eco_droute.tcl, and final.odb, final.def, final.v,
+# final.spef and final.gds from the flow's own final stage and stream out.
+# Each change starts from the final database of the revision before it, and
+# its chain report.
 ECO_START_eco1  := $(FLOW_OUT)/final.odb
 ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
 ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
 ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
-ECO_INPUTS      := flow/eco_apply.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/final.tcl $(FLOW_SETUP)
+ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/final.tcl $(FLOW_SETUP)
 
 eco-flow: eco-flow-eco2
 
@@ -71,7 +72,10 @@ eco-flow-eco2: $(ECO_ROOT)/eco2-flow/final.gds
 $(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.gds
 
 # The patched copy synthesizes itself into the revision folder. The design
-# file handed to sign-off names the copy's files.
+# file handed to sign-off names the copy's files. Where the detailed route
+# stops with DRT-1231 on pins that no edit touched, their nets lose their
+# wires too and the route starts again from the same global route, up to
+# three attempts.
 $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	$(MAKE) eco-tree-$*
 	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
@@ -83,8 +87,19 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	  $(ECO_ROOT)/$*-flow/design.json $(ECO_ROOT)/$*
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* \
 	  ECO_START=$(ECO_START_$*) ECO_CHAINS=$(ECO_CHAINS_$*) ECO_NETLIST=$(ECO_ROOT)/$*-flow/synth.v \
-	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_apply.tcl \
-	  > $(ECO_ROOT)/$*-flow/logs/9_eco_apply.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_apply.log; exit 1)
+	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_edits.tcl \
+	  > $(ECO_ROOT)/$*-flow/logs/9_eco_edits.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_edits.log; exit 1)
+	rm -f $(ECO_ROOT)/$*-flow/eco_access.txt
+	for attempt in 1 2 3 4; do \
+	  if [ $$attempt -eq 4 ]; then echo "ECO route: DRT-1231 after three attempts"; exit 1; fi; \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_ACCESS=$(ECO_ROOT)/$*-flow/eco_access.txt \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_droute.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log 2>&1 && break; \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log \
+	    > $(ECO_ROOT)/$*-flow/eco_access.new; \
+	  if [ ! -s $(ECO_ROOT)/$*-flow/eco_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log; exit 1; fi; \
+	  cat $(ECO_ROOT)/$*-flow/eco_access.new >> $(ECO_ROOT)/$*-flow/eco_access.txt; \
+	done
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/final.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/10_final.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/10_final.log; exit 1)

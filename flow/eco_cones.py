@@ -229,6 +229,18 @@ class Netlist:
             self.driver[port] = ("", port)
 
 
+def rename_cell(netlist, old, name):
+    """A cell of a netlist under another name, its connections kept"""
+    cell, pins = netlist.cells.pop(old)
+    netlist.cells[name] = (cell, pins)
+    for pin, (net, direction) in pins.items():
+        if direction == "output":
+            if netlist.driver.get(net) == (old, pin):
+                netlist.driver[net] = (name, pin)
+        else:
+            netlist.loads[net] = [(name, p) if (i, p) == (old, pin) else (i, p) for i, p in netlist.loads.get(net, [])]
+
+
 def register_key(name):
     name = name.replace("\\", "")
     return re.sub(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$", "", name)
@@ -641,7 +653,10 @@ def prove(aig, pairs, folder, conflicts=200000, log=None):
         miter = os.path.join(folder, "miter.aig")
         swept = os.path.join(folder, "miter_swept.aig")
         write_miter(aig, [pairs[i] for i in open_pairs], miter)
-        script = f"&r {miter}; &sat -a -z -v -C {conflicts}; &w {swept}"
+        # SAT sweeping first merges the equal inner nodes of two structures,
+        # which settles cones that the solver alone leaves undecided (the
+        # tag compare of eco2 against the base took 200,000 conflicts there).
+        script = f"&r {miter}; &fraig -x; &sat -a -z -v -C {conflicts}; &w {swept}"
         run = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
         if log is not None:
             log.write(run.stdout + run.stderr)
@@ -651,9 +666,9 @@ def prove(aig, pairs, folder, conflicts=200000, log=None):
         if len(outputs) != len(open_pairs):
             raise SystemExit(f"ECO cones: ABC returned {len(outputs)} outputs for {len(open_pairs)}")
         undecided = re.search(r"Undef\s+calls\s+(\d+)", run.stdout)
-        if undecided is None:
+        if undecided is None and any(lit != 0 for lit in outputs):
             raise SystemExit(f"ECO cones: no SAT statistics from ABC on {miter}")
-        remaining = "undecided" if int(undecided.group(1)) > 0 else "different"
+        remaining = "undecided" if undecided is None or int(undecided.group(1)) > 0 else "different"
         for i, lit in zip(open_pairs, outputs):
             result[i] = "equal" if lit == 0 else remaining
         os.remove(swept)
@@ -815,16 +830,17 @@ class Values:
 class Editor:
     """Edits of the database netlist, kept as a list for the layout"""
 
-    def __init__(self, netlist, library, revision):
+    def __init__(self, netlist, library, revision, kind="patch"):
         self.netlist = netlist
         self.library = library
         self.revision = revision
+        self.kind = kind
         self.count = 0
         self.edits = []
 
     def fresh(self):
         self.count += 1
-        return f"{self.revision}_patch_{self.count}"
+        return f"{self.revision}_{self.kind}_{self.count}"
 
     def connect(self, inst, pin, net):
         netlist = self.netlist
@@ -1355,6 +1371,14 @@ class Rectifier:
         self.log = []
         self.proofs = 0
         self.rejected = 0
+        self.register_literals = {}
+
+    def offer(self, nets):
+        """Nets made before the search (new flops and copies) as literals"""
+        for net in nets:
+            literal = self.db_side.net(net)
+            if literal not in (0, 1) and literal not in self.by_literal:
+                self.by_literal[literal] = net
 
     def drive(self, net):
         """Size of a net's driver, and whether it is a logic cell"""
@@ -1473,11 +1497,19 @@ class Rectifier:
                     frontier.append((input_net, level + 1))
         return nets
 
+    def register_of(self, index):
+        """A pin point's register without its last bit index"""
+        point = self.points[index][0]
+        if not point.startswith("pin:"):
+            return None
+        return re.sub(r"\[[0-9]+\]$", "", register_key(point[4:].rsplit("/", 1)[0]))
+
     def pool(self, index, cells):
-        """Nets an edit may read: the nets around the point in the database,
-        the database's nets with the function of a net around the point in
-        the new netlist, and their complements, one net per function"""
-        nets = []
+        """Nets an edit may read: the literals of edits kept for other bits of
+        the same register, the nets around the point in the database, the
+        database's nets with the function of a net around the point in the
+        new netlist, and their complements, one net per function"""
+        nets = list(self.register_literals.get(self.register_of(index), []))
         for inst in cells:
             nets.extend(net for pin, (net, direction) in sorted(self.db.cells[inst][1].items()))
         for net in self.new_cone_nets(self.points[index][2], self.depth + 1):
@@ -1547,6 +1579,12 @@ class Rectifier:
             fall = must_zero & m
             ones = [(net, value) for net, value in literals if np.all((value & rise) == rise)]
             zeros = [(net, value) for net, value in literals if not np.any(value & fall)]
+
+            # the pin reads another net that has its new function
+            if "rewire" in tiers:
+                for net, value in literals:
+                    if fits(value):
+                        yield [("connect", inst, pin, net)], f"connect {inst}/{pin} to {net} in place of {m_net}"
 
             # the AND or OR term on the pin takes one more literal, in place
             driver = self.db.driver.get(m_net)
@@ -1643,6 +1681,15 @@ class Rectifier:
         self.same[index] = True
         for other in others:
             self.same[other] = True
+
+        # The bits of one register often need the same literals (the grant
+        # and the open state of a slot), which may lie deeper than the other
+        # bits' neighbourhood, so they are offered there first.
+        register = self.register_of(index)
+        if register is not None:
+            for edit in edits:
+                if edit[0] == "cell":
+                    self.register_literals.setdefault(register, []).extend(edit[2].values())
         for edit in edits:
             if edit[0] == "swap":
                 self.edits.append(edit)
@@ -1675,7 +1722,7 @@ class Rectifier:
             restart = False
             # Swaps add no cell. New cells go as near the point as they can,
             # to keep a late literal close to the register.
-            for tiers in ((0,), (1, 2, 3)):
+            for tiers in (("rewire",), (0,), (1, 2, 3)):
                 for edits, text in self.candidates(index, pins, pool, tiers):
                     if text in tried:
                         continue
@@ -1717,6 +1764,148 @@ class Rectifier:
 
 
 # ------------------------------------------------------------------------------
+# Unnamed and new flops
+# ------------------------------------------------------------------------------
+
+UNNAMED = re.compile(r"\.gate_[0-9]+$")
+
+
+def pair_unnamed(db, new, library, hold, folder):
+    """Flops without an RTL name carry Yosys's cell number, which moves from
+    one synthesis to the next. An unpaired one of the netlist takes the name
+    of the unpaired one of the database in its module whose data input is
+    proved equal to its own, in rounds until no pair is found."""
+    renames = {}
+    while True:
+        db_regs = registers_by_key(db, ("register",))
+        new_regs = registers_by_key(new, ("register",))
+        db_open = [k for k in sorted(db_regs) if k not in new_regs and UNNAMED.search(k)]
+        new_open = [k for k in sorted(new_regs) if k not in db_regs and UNNAMED.search(k)]
+        if not db_open or not new_open:
+            return renames
+        aig = Aig()
+        db_side = Side("db", db, library, aig, hold)
+        new_side = Side("new", new, library, aig, hold)
+        db_data = {k: db_side.net(db.cells[db_regs[k]][1]["D"][0]) for k in db_open}
+        new_data = {k: new_side.net(new.cells[new_regs[k]][1]["D"][0]) for k in new_open}
+        value = simulate(aig, list(db_data.values()) + list(new_data.values()))
+        by_value = {}
+        for key, literal in db_data.items():
+            by_value.setdefault((UNNAMED.sub("", key), value(literal).tobytes()), []).append(key)
+        candidates = []
+        for key, literal in new_data.items():
+            match = by_value.get((UNNAMED.sub("", key), value(literal).tobytes()), [])
+            if len(match) == 1:
+                candidates.append((key, match[0]))
+        results = prove(aig, [(new_data[n], db_data[d]) for n, d in candidates], folder)
+        found = 0
+        taken = set()
+        for (key, db_key), result in zip(candidates, results):
+            if result != "equal" or db_key in taken:
+                continue
+            taken.add(db_key)
+            rename_cell(new, new_regs[key], db_regs[db_key])
+            renames[key] = db_key
+            found += 1
+        if found == 0:
+            return renames
+
+
+# The scan twin of each flop master that synthesis gives, as flow/scan_swap.tcl
+SCAN_TWIN = {"DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L"}
+
+
+class Copier:
+    """Nets of the netlist built in the database: a database net with the
+    same function where one exists, and otherwise a copy of the net's driver
+    on such nets"""
+
+    def __init__(self, stage, db, start=0):
+        self.db = db
+        self.new = stage.new
+        self.editor = Editor(db, stage.library, stage.args.revision, "copy")
+        self.editor.count = start
+        aig = Aig()
+        self.db_side = Side("db", db, stage.library, aig, stage.hold)
+        self.new_side = Side("new", stage.new, stage.library, aig, stage.hold)
+        self.by_literal = {}
+        for net in sorted(db.driver):
+            self.note(net)
+        self.edits = []
+
+    def note(self, net):
+        literal = self.db_side.net(net)
+        if literal not in (0, 1) and literal not in self.by_literal:
+            self.by_literal[literal] = net
+
+    def net(self, net):
+        literal = self.new_side.net(net)
+        if literal in self.by_literal:
+            return self.by_literal[literal]
+        inst, pin = self.new.driver[net]
+        if inst == "" or cell_kind(self.new.cells[inst][0]) not in ("logic", "buffer", "inverter", "tie"):
+            raise SystemExit(f"ECO cones: {net} of the netlist has no counterpart in the database")
+        master, cell_pins = self.new.cells[inst]
+        connections = {p: self.net(n) for p, (n, d) in sorted(cell_pins.items()) if d != "output"}
+        made, made_net = self.editor.add_cell(master, connections, pin)
+        self.edits.append(("cell", made, master, connections, pin, made_net))
+        self.note(made_net)
+        return made_net
+
+    def cells(self):
+        return sum(1 for edit in self.edits if edit[0] == "cell")
+
+
+# The scan twin of each flop master that synthesis gives, as flow/scan_swap.tcl
+SCAN_TWIN = {"DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L"}
+
+
+def add_flops(stage, db, new_flops):
+    """New flops of the netlist made in the database, with their data cones
+    copied. Each flop lists the database flops that share its clock net in
+    the netlist, so that the layout can hang it on the leaf of the nearest
+    one. An inverter or buffer on a flop's output is copied as well, so that
+    edits can read either polarity. Returns the edits and the copier."""
+    edits = []
+    db_regs = registers_by_key(db, ("register",))
+    new = stage.new
+    for name in new_flops:
+        cell, pins = new.cells[name]
+        if cell not in SCAN_TWIN:
+            raise SystemExit(f"ECO cones: no scan twin of {cell} for the new flop {name}")
+        clock = pins["CLK"][0]
+        module = name.split(".")[0] + "."
+        twins = [db_regs[register_key(inst)] for inst, pin in new.loads.get(clock, [])
+                 if pin == "CLK" and register_key(inst) in db_regs and "sync" not in inst
+                 and "SI" in db.cells[db_regs[register_key(inst)]][1]]
+        near = [t for t in twins if t.startswith(module)]
+        twins = near or twins
+        if not twins:
+            raise SystemExit(f"ECO cones: no flop of the database shares the clock of {name}")
+        first = db.cells[twins[0]][1]
+        output = f"{stage.args.revision}_{register_key(name)}_qn"
+        flop_pins = {"CLK": (first["CLK"][0], "input"), "SE": (first["SE"][0], "input"),
+                     "SI": (first["SI"][0], "input"), "QN": (output, "output")}
+        db.cells[name] = (SCAN_TWIN[cell], flop_pins)
+        db.driver[output] = (name, "QN")
+        for pin in ("CLK", "SE", "SI"):
+            db.loads.setdefault(flop_pins[pin][0], []).append((name, pin))
+        edits.append(("flop", name, SCAN_TWIN[cell], output, twins))
+
+    copier = Copier(stage, db)
+    for name in new_flops:
+        pins = new.cells[name][1]
+        for inst, pin in new.loads.get(pins["QN"][0], []):
+            if cell_kind(new.cells[inst][0]) in ("buffer", "inverter"):
+                copier.net(new.cells[inst][1]["Y"][0])
+        source = copier.net(pins["D"][0])
+        db.cells[name][1]["D"] = (source, "input")
+        db.loads.setdefault(source, []).append((name, "D"))
+        copier.edits.append(("connect", name, "D", source))
+    return edits + copier.edits, copier
+
+
+# ------------------------------------------------------------------------------
 # Stage steps
 # ------------------------------------------------------------------------------
 
@@ -1734,6 +1923,7 @@ class Stage:
             self.hold[port] = int(value)
         self.new = Netlist(args.new, self.library)
         self.folder = tempfile.mkdtemp(prefix="eco_cones_", dir=args.work)
+        self.paired = None
 
     def say(self, text):
         line = f"{time.time() - self.started:7.1f} s  {text}"
@@ -1744,8 +1934,16 @@ class Stage:
     def read_db(self):
         return Netlist(self.args.db, self.library)
 
+    def pair(self, db):
+        """Unnamed flops of the netlist take their database names, once"""
+        if self.paired is None:
+            self.paired = pair_unnamed(db, self.new, self.library, self.hold, self.folder)
+            for key, db_key in sorted(self.paired.items()):
+                self.say(f"unnamed flop {key} of the netlist paired with {db_key} by its data input")
+
     def check(self, db):
         """Every compare point proved, as (points, results, AIG, pairs)"""
+        self.pair(db)
         points, new_flops = compare_points(db, self.new)
         if new_flops:
             raise SystemExit(f"ECO cones: {len(new_flops)} flops of the netlist are not in the database, "
@@ -1831,6 +2029,16 @@ def command_patch(args):
 def command_rectify(args):
     stage = Stage(args)
     db = stage.read_db()
+    stage.pair(db)
+    new_flops = compare_points(db, stage.new, named=False)[1]
+    flop_edits, copier = add_flops(stage, db, new_flops)
+    made_nets = [edit[3] for edit in flop_edits if edit[0] == "flop"] + [edit[5] for edit in flop_edits if edit[0] == "cell"]
+    for edit in flop_edits:
+        if edit[0] == "flop":
+            stage.say(f"new flop {edit[1]} ({edit[2]}), {len(edit[4])} flops of the database on its clock")
+    copies = sum(1 for edit in flop_edits if edit[0] == "cell")
+    if new_flops:
+        stage.say(f"{len(new_flops)} new flops, {copies} cells copied into their data cones")
     points, results, aig, pairs = stage.check(db)
     changed = {i for i, r in enumerate(results) if r != "equal"}
     stage.say(f"changed points by proof: {stage.tally(points, results)}")
@@ -1842,21 +2050,44 @@ def command_rectify(args):
     stage.say(f"{len(forced)} counterexamples of the changed points taken into the patterns")
 
     rectifier = Rectifier(stage, db, points, results, pairs, forced, stage.sides)
+    rectifier.offer(made_nets)
     unpatched = rectifier.run(changed, stage.say)
     for line in rectifier.log:
         stage.log.write(line + "\n")
+
+    # A register or macro pin that no single edit serves reads a copy of its
+    # new cone, down to nets whose function the database has. Named nets
+    # only guide the search, and one left different is listed.
+    fallback = Copier(stage, db, copier.editor.count)
+    for point in unpatched:
+        if not point.startswith("pin:"):
+            continue
+        index = [i for i, (p, d, n) in enumerate(points) if p == point][0]
+        inst, pin = point[4:].rsplit("/", 1)
+        source = fallback.net(points[index][2])
+        fallback.editor.connect(inst, pin, source)
+        fallback.edits.append(("connect", inst, pin, source))
+        stage.say(f"{point}: cone copied, {fallback.cells()} cells so far")
+    copies += fallback.cells()
     swapped = sum(1 for edit in rectifier.edits if edit[0] == "swap")
-    added = sum(1 for edit in rectifier.edits if edit[0] == "cell")
+    added = sum(1 for edit in rectifier.edits if edit[0] == "cell") + copies + len(new_flops)
     stage.say(f"{added} cells added, {swapped} swapped in place, {rectifier.proofs} proofs, "
               f"{rectifier.rejected} edits rejected, {len(unpatched)} points without an edit")
 
     # The edited netlist as a whole, every point
     check_points, check_results, check_aig, check_pairs = stage.check(db)
-    wrong = [point for (point, d, n), result in zip(check_points, check_results) if result != "equal"]
+    wrong = [point for (point, d, n), result in zip(check_points, check_results)
+             if result != "equal" and not point.startswith("net:")]
+    for (point, d, n), result in zip(check_points, check_results):
+        if result != "equal" and point.startswith("net:"):
+            stage.log.write(f"named net left {result}: {point}\n")
     stage.say(f"proof of the edited netlist: {stage.tally(check_points, check_results)}")
     with open(args.out, "w") as channel:
-        for edit in rectifier.edits:
-            if edit[0] == "swap":
+        for edit in flop_edits + rectifier.edits + fallback.edits:
+            if edit[0] == "flop":
+                kind, name, master, output, twins = edit
+                channel.write(f"flop {name} {master} QN {output} {' '.join(twins)}\n")
+            elif edit[0] == "swap":
                 kind, inst, master, connections = edit
                 text = " ".join(f"{p} {n}" for p, n in sorted(connections.items()))
                 channel.write(f"swap {inst} {master} {text}\n")
@@ -1866,7 +2097,7 @@ def command_rectify(args):
                 channel.write(f"cell {name} {master} {output_pin} {output} {text}\n")
             else:
                 channel.write(f"connect {edit[1]} {edit[2]} {edit[3]}\n")
-    if wrong or unpatched:
+    if wrong:
         for point in wrong:
             stage.log.write(f"not equal {point}\n")
         stage.say(f"{len(wrong)} points not proved equal after the edits, {len(unpatched)} without an edit")

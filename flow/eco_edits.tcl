@@ -17,6 +17,14 @@ foreach inst [$block getInsts] {
 }
 set start_cells [dict size $start_location]
 
+# The global route follows every edit, so its guides cover the touched nets.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+
 # ------------------------------------------------------------------------------
 # Edit list
 # ------------------------------------------------------------------------------
@@ -82,6 +90,7 @@ proc connect {inst pin net} {
 
 set created {}
 set swapped {}
+set new_flops {}
 set channel [open $out/9_eco_edits.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
   set words [regexp -all -inline {\S+} $line]
@@ -122,6 +131,16 @@ foreach line [split [string trim [read $channel]] "\n"] {
       foreach {pin net} [lrange $words 5 end] { connect $inst $pin [find_net $net] }
       lappend created $inst
     }
+    flop {
+      # A new flop gets its clock, scan enable and chain place once it is placed.
+      lassign $words - name master_name output_pin output_net
+      if {[$block findInst [db_name $name]] ne "NULL"} { error "ECO: cell $name exists already" }
+      set inst [odb::dbInst_create $block [find_master $master_name] [db_name $name]]
+      set made_net($output_net) [odb::dbNet_create $block [db_name $output_net]]
+      connect $inst $output_pin $made_net($output_net)
+      lappend created $inst
+      lappend new_flops [list $inst [lrange $words 5 end]]
+    }
     connect {
       lassign $words - name pin net
       connect [find_inst $name] $pin [find_net $net]
@@ -135,11 +154,16 @@ close $channel
 # First places
 # ------------------------------------------------------------------------------
 
-# A new cell starts at the mean of the placed cells it connects to over nets
-# of up to 30 pins, or over any net where it has none.
+# Each new cell starts at the mean of the placed cells it connects to, over
+# nets of up to 30 pins, in passes until every chain of new cells has
+# followed its placed ends. Cells that reach placed cells only over larger
+# nets take those in the end.
 set new_names [dict create]
 foreach inst [concat $created $swapped] { dict set new_names [$inst getName] 1 }
-foreach net_limit {30 1000000} {
+set unplaced [llength $created]
+set net_limit 30
+for {set pass 0} {$unplaced > 0} {incr pass} {
+  set before $unplaced
   foreach inst $created {
     if {[$inst isPlaced]} continue
     set xs 0; set ys 0; set count 0
@@ -148,7 +172,8 @@ foreach net_limit {30 1000000} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $net_limit} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || ![$neighbour isPlaced] || [dict exists $new_names [$neighbour getName]]} continue
+        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+        if {$pass == 0 && [dict exists $new_names [$neighbour getName]]} continue
         set box [$neighbour getBBox]
         set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
         set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
@@ -159,10 +184,68 @@ foreach net_limit {30 1000000} {
     $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
     $inst setPlacementStatus PLACED
   }
+  set unplaced 0
+  foreach inst $created { if {![$inst isPlaced]} { incr unplaced } }
+  if {$pass > 0 && $unplaced == $before} {
+    if {$net_limit > 30} break
+    set net_limit 1000000
+  }
 }
 foreach inst $created {
   if {![$inst isPlaced]} { error "ECO: [$inst getName] has no placed neighbour" }
 }
+
+# ------------------------------------------------------------------------------
+# Clock leaves and scan chains of new flops
+# ------------------------------------------------------------------------------
+
+# A new flop joins the leaf net of the nearest flop that shares its clock in
+# the netlist, takes that flop's scan enable, and enters its chain just ahead
+# of it. The chain report is read as text and names are compared without
+# their escapes.
+proc plain {name} { return [string map {\\ ""} $name] }
+set chain_file $::env(ECO_CHAINS)
+set channel [open $chain_file]
+set chain_lines {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> chain name]} { error "ECO: unparsed line of $chain_file: $line" }
+  lappend chain_lines [list $chain $name]
+}
+close $channel
+
+set stitched {}
+foreach entry $new_flops {
+  lassign $entry flop twins
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach twin $twins {
+    set other [find_inst $twin]
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best_distance} { set best_distance $distance; set best $other }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  connect $flop CLK $leaf
+  connect $flop SE [[$best findITerm SE] getNet]
+  connect $flop SI [[$best findITerm SI] getNet]
+  connect $best SI [[$flop findITerm QN] getNet]
+
+  set index -1
+  set wanted [plain [$best getName]]
+  for {set i 0} {$i < [llength $chain_lines]} {incr i} {
+    if {[plain [lindex $chain_lines $i 1]] eq $wanted} { set index $i; break }
+  }
+  if {$index < 0} { error "ECO: [$best getName] is in no chain of $chain_file" }
+  set chain [lindex $chain_lines $index 0]
+  set chain_lines [linsert $chain_lines $index [list $chain [$flop getName]]]
+  set line "[$flop getName] on leaf [$leaf getName] of [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away, ahead of it in chain $chain"
+  lappend stitched $line
+  puts "ECO $line"
+}
+set channel [open $reports/scan_chains.txt w]
+foreach line $chain_lines { puts $channel "[lindex $line 0] [lindex $line 1]" }
+close $channel
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -194,6 +277,7 @@ set channel [open $reports/eco_changes.txt w]
 puts $channel "revision $revision, netlist $::env(ECO_NETLIST), start $::env(ECO_START)"
 puts $channel "start cells placed $start_cells, added [llength $created], swapped [llength $swapped], swapped and moved $swapped_moved, other cells moved $moved"
 puts $channel "nets to route [dict size $touched]"
+foreach line $stitched { puts $channel "new flop $line" }
 foreach inst $swapped { puts $channel "swapped [[$inst getMaster] getName] [$inst getName]" }
 foreach inst $created { puts $channel "added [[$inst getMaster] getName] [$inst getName]" }
 foreach name [lsort [dict keys $touched]] { puts $channel "route $name" }
@@ -213,4 +297,20 @@ if {[catch {exec python3 flow/eco_cones.py prove --db $out/9_eco_netlist.v --new
   error "ECO $revision: the changed database is not proved equal to $::env(ECO_NETLIST), see $reports/eco_proof.txt"
 }
 puts $proof
-write_db $out/9_eco_placed.odb
+
+# ------------------------------------------------------------------------------
+# Global route of the touched nets
+# ------------------------------------------------------------------------------
+
+# Only the touched nets lose their wires; the detailed route of
+# flow/eco_droute.tcl routes them on the guides written here.
+set route_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend route_nets $name
+}
+global_route -end_incremental
+write_db $out/9_eco_groute.odb
+flow_record $revision "[llength $created] cells added, [llength $swapped] swapped, $moved of $start_cells other cells moved, [llength $route_nets] nets to route"

@@ -37,11 +37,8 @@ plusargs  = ["+test=models +seed=11"]
 start  = "$start/final.odb"
 keep   = ["outline", "pins", "pin_order", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = [
-  "u_csr.no_way_seen_q*", "u_csr.status_q*74*", "u_csr.status_bundle_core_q*74*",
-  "u_lookup.gate_2648", "u_lookup.gate_2649",
-]
-reason = "the flops that eco2 adds (the no-free-way event, its bundle field and the sticky status bit, two flops of the lookup's way check) join existing clock leaves; the two lookup flops have no RTL name in synthesis"
+except = ["u_csr.no_way_seen_q*", "u_csr.status_q*74*", "u_csr.status_bundle_core_q*74*"]
+reason = "the three flops that eco2 adds (the no-free-way event, and the top bit of the status bundle and of the status register, which grow by one field) join existing clock leaves"
 
 [[goal]]
 figure = "cells_added"
