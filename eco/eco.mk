@@ -62,7 +62,7 @@ ECO_START_eco1  := $(FLOW_OUT)/final.odb
 ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
 ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
 ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
-ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/final.tcl $(FLOW_SETUP)
+ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/eco.tcl flow/final.tcl $(FLOW_SETUP)
 
 eco-flow: eco-flow-eco2
 
@@ -75,7 +75,8 @@ $(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.gds
 # file handed to sign-off names the copy's files. Where the detailed route
 # stops with DRT-1231 on pins that no edit touched, their nets lose their
 # wires too and the route starts again from the same global route, up to
-# three attempts.
+# three attempts. The flow's threshold swaps then repair what the extracted
+# parasitics still show, since they leave every wire in place.
 $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	$(MAKE) eco-tree-$*
 	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
@@ -100,6 +101,17 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	  if [ ! -s $(ECO_ROOT)/$*-flow/eco_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log; exit 1; fi; \
 	  cat $(ECO_ROOT)/$*-flow/eco_access.new >> $(ECO_ROOT)/$*-flow/eco_access.txt; \
 	done
+	cp $(ECO_ROOT)/$*-flow/9_eco.odb $(ECO_ROOT)/$*-flow/9_eco_work.odb
+	for round in 1 2 3; do \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_STEP=pick ECO_ROUND=$$round \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_pick_$$round.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_pick_$$round.log; exit 1; }; \
+	  if [ $$round -eq 3 ] || [ ! -s $(ECO_ROOT)/$*-flow/eco_picks_$$round.txt ]; then break; fi; \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_STEP=apply ECO_ROUND=$$round \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_apply_$$round.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_apply_$$round.log; exit 1; }; \
+	done
+	mv $(ECO_ROOT)/$*-flow/9_eco_work.odb $(ECO_ROOT)/$*-flow/9_eco.odb
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/final.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/10_final.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/10_final.log; exit 1)

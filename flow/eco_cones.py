@@ -230,7 +230,11 @@ class Netlist:
 
 
 def rename_cell(netlist, old, name):
-    """A cell of a netlist under another name, its connections kept"""
+    """A cell of a netlist under another name, its connections kept. A cell
+    that holds the name already (Yosys numbers logic and flops alike) moves
+    aside first."""
+    if name in netlist.cells:
+        rename_cell(netlist, name, name + "$moved")
     cell, pins = netlist.cells.pop(old)
     netlist.cells[name] = (cell, pins)
     for pin, (net, direction) in pins.items():

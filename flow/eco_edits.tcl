@@ -196,6 +196,68 @@ foreach inst $created {
 }
 
 # ------------------------------------------------------------------------------
+# Buffers on widely read literals
+# ------------------------------------------------------------------------------
+
+# A literal that many edits read (slot_none_free enters a term of every slot)
+# would otherwise drive them all from its old driver, an INVx1 there with a
+# slew of 929 ps at SS. Its new loads go behind buffers, one for each group
+# of up to 8 loads in a 20 um square, and those behind one root buffer next
+# to the driver.
+set group_size 8
+set square [ord::microns_to_dbu 20]
+set buffers 0
+proc add_buffer {master_name source location} {
+  set name [db_name "${::revision}_fanout_[incr ::buffers]"]
+  set inst [odb::dbInst_create $::block [find_master $master_name] $name]
+  set net [odb::dbNet_create $::block ${name}_y]
+  connect $inst A $source
+  connect $inst Y $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend ::created $inst
+  dict set ::new_names [$inst getName] 1
+  return $net
+}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $group_size} continue
+
+  set squares [dict create]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend squares "[expr {$x / $square}] [expr {$y / $square}]" $iterm
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { error "ECO: literal $name has no driver" }
+  set root [add_buffer BUFx12f_ASAP7_75t_L $net [[$driver getInst] getLocation]]
+  set groups 0
+  dict for {key members} $squares {
+    for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+      set group [lrange $members $first [expr {$first + $group_size - 1}]]
+      set xs 0; set ys 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x; incr ys $y
+      }
+      set count [llength $group]
+      set leaf [add_buffer BUFx4f_ASAP7_75t_L $root [list [expr {$xs / $count}] [expr {$ys / $count}]]]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr groups
+    }
+  }
+  puts "ECO literal $name: [llength $loads] new loads behind $groups buffers and a root buffer"
+}
+
+# ------------------------------------------------------------------------------
 # Clock leaves and scan chains of new flops
 # ------------------------------------------------------------------------------
 

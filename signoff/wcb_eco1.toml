@@ -42,7 +42,7 @@ layers = ["V7", "M8", "V8", "M9"]
 figure = "cells_added"
 max    = 150
 
-# 2% of the 65,516 placed cells of the base (run L1, fill left out)
+# 2% of the 66,305 placed cells of the base (run Q3, fill left out)
 [[goal]]
 figure = "cells_moved"
-max    = 1310
+max    = 1326

@@ -44,8 +44,7 @@ reason = "the three flops that eco2 adds (the no-free-way event, and the top bit
 figure = "cells_added"
 max    = 150
 
-# 2% of the 65,847 placed cells of eco1 on run L1 (trial EC8 of record R10,
-# fill left out)
+# 2% of the 66,429 placed cells of eco1 on run Q3 (record R13, fill left out)
 [[goal]]
 figure = "cells_moved"
-max    = 1316
+max    = 1328
