@@ -67,9 +67,12 @@ ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow
 eco-flow: eco-flow-eco2
 
 eco-flow-eco1: $(ECO_ROOT)/eco1-flow/final.gds
-eco-flow-eco2: $(ECO_ROOT)/eco2-flow/final.gds
+eco-flow-eco2: eco-flow-eco1 $(ECO_ROOT)/eco2-flow/final.gds
 
-$(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.gds
+# Eco2 follows eco1's database, not its stream: the stream out below runs
+# flow-gds on eco2's folder, where a prerequisite on eco1's GDS would rebuild
+# eco1 with eco2's folder as FLOW_OUT.
+$(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.odb
 
 # The patched copy synthesizes itself into the revision folder. The design
 # file handed to sign-off names the copy's files. Where the detailed route

@@ -2,6 +2,7 @@
 # eco_edits.tcl  Proved edit list of a late change, applied in place
 # ==============================================================================
 
+set flow_corners {slow fast}
 source flow/setup.tcl
 read_db $::env(ECO_START)
 
@@ -64,7 +65,9 @@ proc find_inst {name} {
 array set made_net {}
 proc find_net {name} {
   if {[info exists ::made_net($name)]} { return $::made_net($name) }
+  # Port nets keep their bus bits unescaped.
   set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} { set net [$::block findNet $name] }
   if {$net eq "NULL"} { error "ECO: no net $name in the database" }
   return $net
 }
@@ -207,8 +210,8 @@ foreach inst $created {
 set group_size 8
 set square [ord::microns_to_dbu 20]
 set buffers 0
-proc add_buffer {master_name source location} {
-  set name [db_name "${::revision}_fanout_[incr ::buffers]"]
+proc add_buffer {kind master_name source location} {
+  set name [db_name "${::revision}_${kind}_[incr ::buffers]"]
   set inst [odb::dbInst_create $::block [find_master $master_name] $name]
   set net [odb::dbNet_create $::block ${name}_y]
   connect $inst A $source
@@ -235,7 +238,7 @@ foreach name [lsort [dict keys $touched]] {
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { error "ECO: literal $name has no driver" }
-  set root [add_buffer BUFx12f_ASAP7_75t_L $net [[$driver getInst] getLocation]]
+  set root [add_buffer fanout BUFx12f_ASAP7_75t_L $net [[$driver getInst] getLocation]]
   set groups 0
   dict for {key members} $squares {
     for {set first 0} {$first < [llength $members]} {incr first $group_size} {
@@ -246,7 +249,7 @@ foreach name [lsort [dict keys $touched]] {
         incr xs $x; incr ys $y
       }
       set count [llength $group]
-      set leaf [add_buffer BUFx4f_ASAP7_75t_L $root [list [expr {$xs / $count}] [expr {$ys / $count}]]]
+      set leaf [add_buffer fanout BUFx4f_ASAP7_75t_L $root [list [expr {$xs / $count}] [expr {$ys / $count}]]]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $leaf
@@ -308,6 +311,42 @@ foreach entry $new_flops {
 set channel [open $reports/scan_chains.txt w]
 foreach line $chain_lines { puts $channel "[lindex $line 0] [lindex $line 1]" }
 close $channel
+
+# ------------------------------------------------------------------------------
+# Hold on changed register inputs
+# ------------------------------------------------------------------------------
+
+# A copied cone can be far shorter than the logic it stands for (in eco2,
+# csr_addr[1] reached csr_rdata[2] 3.6 ps inside the hold window at FF). The
+# data pins of registers on touched nets are timed on placement parasitics,
+# and each one under 10 ps of hold slack gets a delay cell in front of it, in
+# up to three rounds.
+set ::clock_tree_built 1
+source flow/constraints.tcl
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set short {}
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SE SI}} continue
+      set sta_pin [sta::find_pin "[[$iterm getInst] getName]/$pin"]
+      if {$sta_pin eq "NULL"} { error "ECO: no timing pin [[$iterm getInst] getName]/$pin" }
+      if {[get_property $sta_pin slack_min] < 10.0} { lappend short $iterm }
+    }
+  }
+  puts "ECO hold round $round: [llength $short] register inputs under 10 ps"
+  if {[llength $short] == 0} break
+  foreach iterm $short {
+    set delayed [add_buffer hold HB1xp67_ASAP7_75t_L [$iterm getNet] [[$iterm getInst] getLocation]]
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Legalization
