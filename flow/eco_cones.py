@@ -1838,8 +1838,13 @@ class Copier:
         self.edits = []
 
     def note(self, net):
+        # An input port's own net is taken only where no buffered copy of it
+        # exists, since the port's buffer is part of its budget.
         literal = self.db_side.net(net)
-        if literal not in (0, 1) and literal not in self.by_literal:
+        if literal in (0, 1):
+            return
+        known = self.by_literal.get(literal)
+        if known is None or (self.db.driver[known][0] == "" and self.db.driver[net][0] != ""):
             self.by_literal[literal] = net
 
     def net(self, net):
