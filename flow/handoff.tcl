@@ -197,7 +197,9 @@ if {$step eq "check"} {
     close $channel
     lappend texts $lines
   }
-  if {[lindex $texts 0] ne [lindex $texts 1]} {
+  # OpenSTA writes the derates of the two register files in either order, so
+  # the commands are compared as sorted lists.
+  if {[lsort [lindex $texts 0]] ne [lsort [lindex $texts 1]]} {
     error "HANDOFF $mode SDC read back differs from the file ($rewritten)"
   }
   file delete $rewritten

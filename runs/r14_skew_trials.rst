@@ -99,6 +99,9 @@ T7     T6, plus a pad above each gate whose enable       T3                     
        misses setup
 T8     T7 from the repair database                       setup -2.1, 1 of 11    n/a                    stopped after the tree stage
                                                          gates padded
+T9     T3's tree, tree cells held in the global route's  T3                     setup -40.1, 52.4 ps   routed at 3 threads; final stage:
+       repair, no second balance                                                                       setup -40.0, hold -1.4; skew at SS
+                                                                                                       97.1 ps (514.6 to 611.7 ps)
 =====  ================================================  =====================  =====================  ==================================
 
 The balance on the global route does what it is meant to do: T3's flops
@@ -152,4 +155,49 @@ The flow of commit 1c3a053 takes the groups of section 3 and nothing else
 from the trials: no tree cell is held, no second balance runs, and the
 global-route stage is Q3's. Q4 is ``make signoff FLOW_THREADS=8
 SIGNOFF_ARGS=--record`` from an empty build folder, started 2026-12-26
-16:36 at that commit.
+16:36 at that commit. At 17:20, during its detailed route, its checkout was
+brought to commit 33df1e4, which changes only the pending rows and this
+record, so that its sign-off would not read the clock-pin slew row of Q3.
+
+==============================  ==================================================
+Stage                           Q4
+==============================  ==================================================
+Repair (16:44)                  WNS -26.2 ps, pick loop +106.6 ps (as Q3)
+Tree (16:55)                    setup +5.1 ps, hold +9.3 ps, pick loop +127.7 ps,
+                                insertion 483.6 to 535.0 ps
+Global route (17:03)            setup -0.7 ps, hold +15.0 ps, pick loop +113.7 ps,
+                                clock-pin slew at TT 51.7 ps (a register file),
+                                50.3 ps on a flop, none over 60 ps
+Detailed route (17:45)          0 violations
+ECO and final stage (17:52)     no swap found; setup -3.1 ps, hold -3.9 ps,
+                                pick loop +93.2 ps
+Own clock-tree check            skew at SS 113.6 ps (481.1 to 594.7 ps)
+Sign-off (from 17:54)           slack fails on one hold endpoint
+==============================  ==================================================
+
+Sign-off's slack check found one endpoint short, in both modes::
+
+    fail hold/func/FF: -0.00391 ns (at least 0), u_ingress.s1_data_q[355]$_DFF_P_/QN
+         to u_slot_ctl.owner_index_q[50][4]$_DFF_P_/SI; 1 of 26689 endpoints miss
+
+The path is a shift path from the ingress stage into a slot flop behind a
+group buffer: launch at 256.9 ps and capture at 354.8 ps at FF, through two
+LVT HB4 delay cells that the threshold-swap ECO cannot slow further. Setup
+passed in sign-off, whose port budgets count from its own reading of the
+mean arrival. The flow's ECO stage swaps thresholds only, so it had nothing
+to offer for either miss.
+
+The leaf groups therefore trade the clock-pin slew for a hold miss of 3.9 ps
+on one endpoint, and Q4 is not kept: the commit of this record takes the
+groups back to Q3's, so that the flow reproduces Q3, the base on which the
+late changes were built.
+
+6 Open after this record
+========================
+
+Q4's groups with one more hold cell on that shift path, or with the slot
+flops' group buffers nearer the balance, would leave the skew at SS as the
+only miss (113.6 ps in Q4). The skew needs the unit gates lower in the tree
+or a registered share of their enables from the ports, so that a balance on
+the global route can raise the registers without taking the gates' enable
+time (section 4).

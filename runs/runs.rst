@@ -79,4 +79,17 @@ N1d  2026-12-26 11:58  final       +14.0         n/a       +4.3          +84.9  
 F6   2026-12-26 12:45  sign-off    +14.0         0         +4.3 (FF)     +84.9   74.4       0         0     9,891           r12: on N1d; FAIL (stale row), clocks open
 Q3   2026-12-26 12:29  global rt.  +25.1 (flow)  n/a       +15.0 (flow)  +92.5   63.6       0         n/a   n/a             r12: commit 8e17c39, empty folder, as N1d
 Q3   2026-12-26 13:46  sign-off    +14.0         0         +4.3 (FF)     +84.9   74.4       0         0     9,891           r12: SIGNOFF OPEN, 26 pass; skew 121.0 ps
+T1   2026-12-26 14:49  clock tree  -2.1          n/a       +9.1          +133.7  n/a        n/a       n/a   n/a             r14: Q3's repair, tree held in repair, BUFx8 groups
+T1   2026-12-26 15:09  global rt.  -20.5 (flow)  n/a       +15.0 (flow)  +97.4   72.4       0         n/a   n/a             r14: second balance, 411 pads; route stopped
+T2   2026-12-26 15:06  clock tree  -2.4          n/a       -9.1          +135.5  n/a        n/a       n/a   n/a             r14: second balance in the tree stage; stopped
+T3   2026-12-26 15:34  clock tree  -2.1          n/a       +11.0         +127.7  n/a        n/a       n/a   n/a             r14: T1 with 30 um groups cut at gaps
+T3   2026-12-26 15:54  global rt.  -26.6 (flow)  n/a       +15.0 (flow)  +102.5  52.4       0         n/a   n/a             r14: 537.2 to 574.4 ps at SS; gate enables miss
+T5   2026-12-26 16:18  clock tree  +23.5         n/a       +10.0         +135.6  n/a        n/a       n/a   n/a             r14: groups on the parent net; stopped at 617.3 ps
+T8   2026-12-26 16:41  clock tree  -2.1          n/a       +11.0         +127.7  n/a        n/a       n/a   n/a             r14: gate pads in the tree stage (1 of 11)
+T9   2026-12-26 16:52  global rt.  -40.1 (flow)  n/a       +15.0 (flow)  +83.4   52.4       0         n/a   n/a             r14: T3's tree, no second balance
+T9   2026-12-26 17:48  final       -40.0         n/a       -1.4          +87.2   n/a        0         0     n/a             r14: skew 97.1 ps at SS (estimate of this record)
+Q4   2026-12-26 16:44  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r14: commit 1c3a053, empty folder, as Q3
+Q4   2026-12-26 16:55  clock tree  +5.1          n/a       +9.3          +127.7  n/a        n/a       n/a   n/a             r14: 746 BUFx8 groups of 30 um cut at gaps
+Q4   2026-12-26 17:03  global rt.  -0.7 (flow)   n/a       +15.0 (flow)  +113.7  51.7       0         n/a   n/a             r14: no flop over 50.3 ps at TT
+Q4   2026-12-26 17:52  final       -3.1          n/a       -3.9          +93.2   n/a        0         0     n/a             r14: no threshold swap found; skew 113.6 ps at SS
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
