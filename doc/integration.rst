@@ -130,21 +130,22 @@ registers, so the chip must budget the insertion delay of the block's tree on
 every port path.
 
 The mean clock arrivals below, in ps, were measured by ``make handoff`` on the
-routed database of layout run L1 (first outline, 2026-12-26). They are the
-latency that the chip should budget until a routed database of the 1.4:1
-outline is signed off; its own notes file will replace them.
+routed database of the clean run Q3 (1.4:1 outline, 2026-12-26), whose flow
+is that of the base revision.
 
 ==========  ==========  ========  ========  ========
 Mode        Clock       SS        TT        FF
 ==========  ==========  ========  ========  ========
-func        core_clk    396.9     289.5     227.5
-func        cfg_clk     124.4     90.9      71.3
-scan        core_clk    421.7     309.2     244.5
-scan        cfg_clk     121.2     88.9      70.0
+func        core_clk    486.1     358.3     285.6
+func        cfg_clk     122.4     89.4      70.0
+scan        core_clk    505.3     368.7     291.8
+scan        cfg_clk     119.2     87.4      68.6
 ==========  ==========  ========  ========  ========
 
-The core_clk arrivals at the registers and register files spread over 86.1 ps
-at SS on L1 (own clock-tree check), against 80 ps in the specification.
+The core_clk arrivals at the registers and register files spread over 121.0 ps
+at SS on Q3 (own clock-tree check; 73.4 ps at FF), against 80 ps in the
+specification. The chip should allow for that spread on paths between the
+block's ports and its registers until the skew is closed.
 
 Each hand-off revision lists the mean arrival of each clock at SS, TT and FF
 for its own layout in its notes file (section 9).
@@ -213,9 +214,9 @@ build/handoff/REVISION, from the results of a flow folder. The base revision
 is written by default from the project's own flow, and the changed revision
 as ``make handoff HANDOFF_REV=eco FLOW_OUT=FOLDER`` from the flow folder in
 which it was built. A flow folder named this way is read and never rebuilt.
-The target fails when any view below is missing or empty. It has been run on
-the routed layout of run L1, whose outline is the earlier 8-row one
-(174.690 um die), and the views of the closing run are written the same way.
+The target fails when any view below is missing or empty. The base views
+were written by ``make handoff FLOW_OUT=...`` from the routed layout of the
+clean run Q3 (1.4:1 outline, 176.310 um die) in 4 min 30 s at 2 threads.
 
 =============  ===================================================================
 File           Content
@@ -246,7 +247,8 @@ routed block after the clock tree, so every value is a number and they read
 no other file. Port delays count from the clock arrival at one named register
 clock pin (-reference_pin), the register nearest the mean arrival at SS, TT
 and FF. Each file is read back in OpenSTA with the netlist alone and must be
-written again unchanged. The files are in ps and fF, which their
+written again with the same commands (compared as sorted lists, since
+OpenSTA writes the register files' derates in either order). The files are in ps and fF, which their
 ``set_units`` line states.
 
 10 Revisions
