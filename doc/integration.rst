@@ -216,7 +216,7 @@ as ``make handoff HANDOFF_REV=eco FLOW_OUT=FOLDER`` from the flow folder in
 which it was built. A flow folder named this way is read and never rebuilt.
 The target fails when any view below is missing or empty. The base views
 were written by ``make handoff FLOW_OUT=...`` from the routed layout of the
-clean run Q3 (1.4:1 outline, 176.310 um die) in 4 min 30 s at 2 threads.
+clean run Q3 (1.4:1 outline, 176.310 um die), at 2 threads.
 
 =============  ===================================================================
 File           Content
