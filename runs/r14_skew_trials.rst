@@ -155,7 +155,7 @@ The flow of commit 1c3a053 takes the groups of section 3 and nothing else
 from the trials: no tree cell is held, no second balance runs, and the
 global-route stage is Q3's. Q4 is ``make signoff FLOW_THREADS=8
 SIGNOFF_ARGS=--record`` from an empty build folder, started 2026-12-26
-16:36 at that commit. At 17:20, during its detailed route, its checkout was
+16:36 at that commit. At 17:19, during its detailed route, its checkout was
 brought to commit 33df1e4, which changes only the pending rows and this
 record, so that its sign-off would not read the clock-pin slew row of Q3.
 
@@ -172,8 +172,15 @@ Detailed route (17:45)          0 violations
 ECO and final stage (17:52)     no swap found; setup -3.1 ps, hold -3.9 ps,
                                 pick loop +93.2 ps
 Own clock-tree check            skew at SS 113.6 ps (481.1 to 594.7 ps)
-Sign-off (from 17:54)           slack fails on one hold endpoint
+Sign-off (17:54 to 18:20)       SIGNOFF FAIL, 26 checks pass, slack fails on one
+                                hold endpoint, clocks passes (16 of 16)
 ==============================  ==================================================
+
+::
+
+    PASS  clocks       16 of 16 items passed, 1667 s
+    SIGNOFF FAIL wcb (not signed off): 26 passed; failed: slack; not applicable: lock,
+    frozen, antenna, rebuilt, levels, faults, record
 
 Sign-off's slack check found one endpoint short, in both modes::
 
@@ -182,10 +189,15 @@ Sign-off's slack check found one endpoint short, in both modes::
 
 The path is a shift path from the ingress stage into a slot flop behind a
 group buffer: launch at 256.9 ps and capture at 354.8 ps at FF, through two
-LVT HB4 delay cells that the threshold-swap ECO cannot slow further. Setup
-passed in sign-off, whose port budgets count from its own reading of the
-mean arrival. The flow's ECO stage swaps thresholds only, so it had nothing
-to offer for either miss.
+LVT HB4 delay cells that the threshold-swap ECO cannot slow further. The
+hold repair of the global-route stage had left it 15 ps of margin on that
+route's estimates, and the routed clock of the slot flops arrived later.
+Setup passed in sign-off at +14.0 ps, whose port budgets count from its own
+reading of the mean arrival. The clock-pin slew passed at every corner and
+mode, 50.6 ps at worst. The flow's ECO stage swaps thresholds only, so it had nothing to offer
+for either miss of the flow's own figures. The figures that ``--record``
+wrote to the run table of Q4's own checkout were not brought into this
+repository, since its flow is not kept.
 
 The leaf groups therefore trade the clock-pin slew for a hold miss of 3.9 ps
 on one endpoint, and Q4 is not kept: the commit of this record takes the
@@ -195,9 +207,10 @@ late changes were built.
 6 Open after this record
 ========================
 
-Q4's groups with one more hold cell on that shift path, or with the slot
-flops' group buffers nearer the balance, would leave the skew at SS as the
-only miss (113.6 ps in Q4). The skew needs the unit gates lower in the tree
+Q4's groups with more hold margin at the global route (its shift path into
+a slot flop lost at least 18.9 ps of hold from that route's estimate to sign-off),
+or a hold cell on that path in the ECO stage, would leave the skew at SS as
+the only miss (113.6 ps in Q4); that needs a clean run of its own. The skew needs the unit gates lower in the tree
 or a registered share of their enables from the ports, so that a balance on
 the global route can raise the registers without taking the gates' enable
 time (section 4).

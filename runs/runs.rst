@@ -92,4 +92,5 @@ Q4   2026-12-26 16:44  repair      -26.2         -179.6    n/a           +106.6 
 Q4   2026-12-26 16:55  clock tree  +5.1          n/a       +9.3          +127.7  n/a        n/a       n/a   n/a             r14: 746 BUFx8 groups of 30 um cut at gaps
 Q4   2026-12-26 17:03  global rt.  -0.7 (flow)   n/a       +15.0 (flow)  +113.7  51.7       0         n/a   n/a             r14: no flop over 50.3 ps at TT
 Q4   2026-12-26 17:52  final       -3.1          n/a       -3.9          +93.2   n/a        0         0     n/a             r14: no threshold swap found; skew 113.6 ps at SS
+Q4   2026-12-26 18:20  sign-off    +14.0         0         -3.9 (FF)     +93.2   50.6       0         0     9,918           r14: FAIL on one hold endpoint; clocks pass; not kept
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
