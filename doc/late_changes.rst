@@ -19,7 +19,9 @@ File                   Content
 ``eco/eco1.patch``     Early close, against the base
 ``eco/eco2.patch``     No-free-way status, against the base with eco1 applied
 ``eco/eco.mk``         Targets ``eco-tree-REV``, ``eco-bench-REV``,
-                       ``eco-trees``, ``eco-bench`` and ``eco-check``
+                       ``eco-trees``, ``eco-bench``, ``eco-check``, and the
+                       layout targets ``eco-flow-REV`` and ``eco-scan-REV``
+                       (section 5)
 =====================  ========================================================
 
 ``make eco-bench-REV`` runs ``signoff run signoff/wcb.toml --only
@@ -285,16 +287,81 @@ hazard unit first (48,988, the hazard unit +669), and a variant that dropped
 the slot-open term of an allocating slot gave 48,394. Eco2 with the event
 formed at the top level gave 48,403.
 
-5 Open items
+5 Layout changes
+================
+
+5.1 Stage
+---------
+
+Each change is a scripted stage on the routed database of the revision
+before it (the base, then eco1), run by ``make eco-flow-REV`` into
+``build/eco/REV-flow``. The stage finds every object by name or query, so it
+can run on a rebuild of that base. Its steps are listed below.
+
+=========================  =====================================================
+Step                       Content
+=========================  =====================================================
+Synthesis                  The flow's synthesis of the patched copy
+Edit search                Proved single edits of the start's own netlist
+                           (``flow/eco_cones.py rectify``): a term widened in
+                           place, one new cell on a pin, or a pin moved to a
+                           net that has its new function. A pin that no single
+                           edit serves reads a copy of its new cone, and new
+                           flops are made with their data cones.
+Layout of the edits        ``flow/eco_edits.tcl``: new cells at the mean of
+                           their neighbours, buffers for a literal with more
+                           than 8 new loads, delay cells on changed register
+                           inputs under 10 ps of hold, legalization of new and
+                           swapped cells only, and the proof of the result
+New flops                  On the leaf net of the nearest flop that shares
+                           their clock net, with its scan enable, just ahead of
+                           it in its chain. The chain report is written again.
+Route                      Incremental global route and detailed route of the
+                           touched nets (``flow/eco_droute.tcl``)
+Timing                     The flow's threshold swaps (``flow/eco.tcl``)
+Final                      ``flow/final.tcl`` and the stream out
+=========================  =====================================================
+
+The proof compares every register, macro and clock gate input and every
+output port of the changed netlist with the synthesis of the patched RTL,
+with ``scan_en`` and ``scan_mode`` held at 0. A point that is not proved
+equal stops the stage. Flops without an RTL name take the name of the
+database flop whose data input is proved equal to theirs.
+
+5.2 Results
+-----------
+
+The results on the routed base of run Q3 are listed below (record R13).
+
+=============================  ====================  ====================
+Figure                         Eco1 on Q3            Eco2 on eco1
+=============================  ====================  ====================
+Cells added                    124                   28
+Cells swapped in place         54                    0
+Threshold swaps                130                   none
+Other placed cells moved       0 of 66,305           0 of 66,429
+New flops                      none                  3
+Router violations              0                     0
+Proof                          passes                passes
+Setup slack at SS (sign-off)   +14.2 ps              +14.1 ps
+Hold slack at FF (sign-off)    +4.4 ps               +4.4 ps
+Sign-off verdict               FAIL: clocks, record  FAIL: clocks, record
+=============================  ====================  ====================
+
+Eco1's early-close term reaches every slot through ``slot_none_free`` (54
+widened terms and two new cells), so its 56 new loads sit behind 9 buffers
+and a root buffer. Eco2 adds its three
+flops with 23 cells of logic and 2 delay cells, and keeps the two lookup
+flops that synthesis renumbers. Whole-design synthesis of eco2 adds 195
+cells over eco1, nearly all of it restructured logic of unchanged modules,
+which the stage does not copy.
+
+6 Open items
 ============
 
-* Eco2 measures 195 cells over eco1 in whole-design synthesis, above the
-  limit of 150 cells, although its own modules add 60. The count that the
-  scripted change on the routed database adds is not yet known.
-* The pick loop and the ``closed_next`` path of eco1 are not timed. No
-  placement, routing or timing run was made on either revision.
+* The clock-pin slew at TT (74.4 ps on 7 pins) of the base is open for both
+  revisions, but the pending row of the base does not cover their sign-off
+  configurations. Neither revision has a row in the sign-off record.
 * The lock check is N/A in the copies, because no lock folder lies beside
-  them. Coverage, mutants, gate-level simulation and the other checks were not
-  run on the revisions, and neither revision has its own sign-off
-  configuration, [frozen] table or ECO script yet.
+  them.
 * The pipeline model's early-close variant was not run for these patches.
