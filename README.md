@@ -30,6 +30,14 @@ before the tree, the tree stage buffers each group of flops of the wide
 slot-gate leaves and builds the tree without non-default rules, and the
 detailed route takes about 30 minutes at 11 GB.
 
+A later clean run, Q4 (commit `1c3a053`, 16:36 to 18:20), split those leaves
+into groups of at most 30 um cut at the widest gap, each behind a BUFx8.
+Its clocks check passed (worst clock-pin slew 50.6 ps at TT) and setup held
+at +14.0 ps, but it gave SIGNOFF FAIL on one hold endpoint (-3.9 ps at FF, a
+shift path into a slot flop), and its own skew at SS was 113.6 ps. Its
+groups were taken back (commit `bf07189`), so the flow of this commit is
+Q3's, the base on which the late changes were built (runs/r14).
+
 ## Targets and results
 
 The table gives each target of the specification against the latest
@@ -134,29 +142,42 @@ Open:
   over 44 um a BUFx4 or BUFx8 for each group of flops within 40 um
   (`flow/clock_leaves.tcl`) and builds the tree without non-default rules,
   whose double-spaced root nets the global route had detoured between the
-  slot gates (runs Q1, N1). The pins still over the limit sit on the group
-  nets; BUFx12 groups of 30 um (Q2) overflowed the global route on M4 to M7
-  (runs/r12).
+  slot gates (runs Q1, N1). The pins still over the limit sit on group nets
+  that straddle a line macro column. Groups of 30 um cut at the widest gap,
+  all behind BUFx8, cleared it in the clean run Q4 (50.6 ps), which then
+  missed hold by 3.9 ps on one endpoint and was not kept (runs/r14).
 - core_clk skew at SS (own clock-tree check): 121.0 ps in Q3 (487.3 to
-  608.3 ps), 73.4 ps at FF. The latest flops sit behind split slot-gate
-  leaves, whose routed wiring to the group buffers the balance on placement
-  estimates does not see (runs/r12, section 10).
+  608.3 ps), 73.4 ps at FF; 113.6 ps in Q4. The flops behind the group
+  buffers arrive last: one level deeper than the other leaves, and their
+  routed tree is 20 ps slower than its global-route estimate while the rest
+  gains 4.5 ps. Setup repair after the tree also swapped the hazard branch's
+  clock cells to SLVT. A second balance on the global route brought trial T3
+  to 37.2 ps there, but by raising the registers past the unit clock gates,
+  whose enables then missed setup (u_drain.u_icg from the port axi_bvalid by
+  26.6 ps); runs/r14 gives the trials and what a fix needs.
 - The buffer round of the ECO stage (`ECO_FIX=1`) now routes its changed
   nets with every other net held (`flow/eco_route.tcl`, runs/r09): a trial
   of 20 cells on L1 reached 0 router markers in 11.5 minutes, but the
   router's checker then found 7 M3 corner-spacing markers beside the
   rerouted nets, so the round stays off by default.
-- The late changes: both patches pass the bench on their copies (eco1 15 of
-  15 and eco2 16 of 16 items, doc/late_changes.rst). The scripted ECO stage
-  (`flow/eco_apply.tcl`) and the sign-off configurations of both revisions
-  (`signoff/wcb_eco1.toml`, `signoff/wcb_eco2.toml`) exist. On L1's
-  database the stage's cone copy adds 1,225 cells against the 150 allowed
-  (runs/r10). A SAT proof (`flow/eco_cones.py`) now decides the changed
-  pins, 224 for eco1 in every slot, and the stage stops unless its result
-  is proved equal to the changed synthesis; the cone copy fails that proof
-  on 46 pins in 23 slots, so eco1 is not built (runs/r11). Its route
-  overran the 16 GB set for it. Neither changed revision is built, so
-  `make handoff` writes the base revision only and no release is made.
+- The late changes are built on Q3's routed base and routed clean, but not
+  signed off (runs/r13). `make eco-flow-eco2 FLOW_OUT=<Q3's flow folder>`
+  builds eco1 and then eco2 in 1 h 25 min at 4 threads: a proved edit
+  search (`flow/eco_cones.py`, `flow/eco_edits.tcl`), legalization of new
+  and swapped cells only, incremental global route and detailed route of
+  the touched nets (`flow/eco_droute.tcl`), threshold swaps, final stage and
+  GDS. eco1 adds 124 cells and swaps 54 in place, moves no other cell, and
+  proves equal at 18,856 points; eco2 adds 28 cells (its 3 new flops hang
+  on existing leaves and enter existing chains) and proves equal at 18,859
+  points. Both route to 0 violations at 10.4 GB; setup +14.2 and +14.1 ps,
+  hold +4.4 ps each (sign-off B1 and B3). Both sign-offs failed only on
+  clocks, the TT clock-pin slew of Q3's frozen tree that no pending row
+  then covered, and on record, which had no row for them; 28 checks pass in
+  each, frozen, equiv, rtl, drc and lvs among them. The pending rows now
+  cover both configurations; their recorded sign-off runs are described in
+  runs/r13. The first route pass covers the whole die and rewired 64 and 15
+  untouched nets, one a cfg_clk tree net. The changes were not rebuilt on
+  another base, and no release is made.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
@@ -201,5 +222,5 @@ only), patch (for `make eco-bench`), NumPy (for the ECO stage's proof) and the A
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and notes of a revision (`HANDOFF_REV`, default base) in build/handoff/REV |
 | `make check-floorplan`, `make check-floorplan-negative` | the floorplan and scan check on the placed database, and the same check on a database with known faults, where it must fail |
 | `make eco-bench` | the bench on patched copies of the base, eco1 and eco2 (`eco/eco.mk`) |
-| `make eco-flow-eco1`, `make eco-flow-eco2` | the scripted ECO stages on the routed database (not yet within their limits, runs/r10) |
+| `make eco-flow-eco1`, `make eco-flow-eco2` | the scripted late changes on the routed base named by `FLOW_OUT`, each proved against its patched RTL (runs/r13) |
 | `bash .ci/run` | the CI test command: sources checks, flow to placement, early sign-off, floorplan check |
