@@ -204,6 +204,12 @@ on one endpoint, and Q4 is not kept: the commit of this record takes the
 groups back to Q3's, so that the flow reproduces Q3, the base on which the
 late changes were built.
 
+A trial T10 from Q4's tree database (commit 1c3a053 with the global-route
+hold margin at 25 ps in place of 15 ps, 6 threads, 18:27) found 6,024
+endpoints under the margin where Q4 had inserted 364 hold buffers, and its
+hold repair had not ended after 20 minutes, so it was stopped. A wider
+margin over the whole design is not the fix for one path.
+
 6 Open after this record
 ========================
 
