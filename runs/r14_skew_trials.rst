@@ -213,10 +213,11 @@ margin over the whole design is not the fix for one path.
 6 Open after this record
 ========================
 
-Q4's groups with more hold margin at the global route (its shift path into
-a slot flop lost at least 18.9 ps of hold from that route's estimate to sign-off),
-or a hold cell on that path in the ECO stage, would leave the skew at SS as
-the only miss (113.6 ps in Q4); that needs a clean run of its own. The skew needs the unit gates lower in the tree
+Q4's groups with a hold cell on that shift path (it lost at least 18.9 ps
+of hold from the global route's estimate to sign-off), placed by the ECO
+stage on extracted parasitics or by a margin on the slot flops' shift paths
+alone, would leave the skew at SS as the only miss (113.6 ps in Q4); that
+needs a clean run of its own. The skew needs the unit gates lower in the tree
 or a registered share of their enables from the ports, so that a balance on
 the global route can raise the registers without taking the gates' enable
 time (section 4).
