@@ -257,8 +257,12 @@ OpenSTA writes the register files' derates in either order). The files are in ps
 Two revisions are delivered, the base and the changed revision (``eco``)
 with the two late changes, each applied to the frozen routed database. Pins,
 outline, macro placement and clock tree are the same in both, so the
-revisions can be exchanged without changing the floorplan of the chip. The
-changed revision is not built yet. What each revision has at the ports and
+revisions can be exchanged without changing the floorplan of the chip. Both
+revisions are built on the routed block of the clean run Q3 and their views
+were written by ``make handoff`` (the changed one from the eco2 flow folder,
+mean core_clk arrival 487.2 ps at SS, 359.1 ps at TT and 286.4 ps at FF in
+func), but neither is signed off: both keep Q3's clock-pin slew at TT (74.4
+ps on 7 pins) and its skew. What each revision has at the ports and
 registers is listed below.
 
 ==================  ==============================  ==============================
