@@ -85,10 +85,11 @@ antenna, rebuilt, levels, faults and record do not apply); clocks is open.
 Of the own checks run beside it, scan-shift, xcheck, vt-mix, idle-power
 (2.4%) and reset-bypass pass, and clock-tree fails on skew at SS.
 
-CI (`bash .ci/run`) passes from a fresh clone of commit `4890460` with an
-empty HOME: 4 passed, 0 failed, in 10 min 33 s at 4 threads (the sources
+CI (`bash .ci/run`) passes from a fresh clone of commit `bbb1697` with an
+empty HOME: 4 passed, 0 failed, in 10 min 20 s at 4 threads (the sources
 checks with coverage and mutants, the flow to global placement, the early
-sign-off and the floorplan check).
+sign-off and the floorplan check). Later commits change only documents, run
+records and sign-off rows.
 
 Closed since F5, each in the flow or the documents of this commit
 (runs/r08 unless named):
