@@ -65,8 +65,9 @@ exercise every row under random traffic and are not repeated in the table.
      - Ready is (closed, or open while no slot is free) and no dependency. S2
        decides from registered state and treats a draining slot as a miss.
      - In part. test=conflict covers the base (a fence with every slot busy,
-       a merge in the pick cycle). The early close change is not built, so
-       its part is covered only by the pipeline model with early close.
+       a merge in the pick cycle). The early close change is built as the
+       eco1 revision, whose bench adds test=early; its sign-off passed the
+       bench, equiv and slack checks (runs/r13).
    * - DR-6
      - A core reset with an AW accepted and its W pending drops the W, every
        later W pairs with the wrong AW and the B count wraps. A cut TLP
@@ -127,8 +128,10 @@ exercise every row under random traffic and are not repeated in the table.
      - low
      - The change adds the sticky flop with its launch and capture flops on
        the existing handshake enables.
-     - In part. test=conflict checks only that STATUS bit 2 reads 0. The
-       change is not built.
+     - In part. test=conflict checks that STATUS bit 2 reads 0 in the base.
+       The change is built as the eco2 revision, whose bench adds
+       test=noway; its sign-off passed the bench and equiv checks
+       (runs/r13).
    * - DR-14
      - Two misses with equal hashes on consecutive beats both choose the way
        that S2 is allocating.

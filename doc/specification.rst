@@ -766,10 +766,9 @@ test=random     Mixed random traffic with configuration changes, AXI
 test=soak       As test=random, 30 phases
 ==============  ==============================================================
 
-Further checks are planned: a four-state simulation in which no control
-output is unknown after reset, a scan shift simulation through every chain,
-and bench runs of the early close and status revisions, which are not built
-yet.
+The early close and status revisions run this bench with their own tests
+added (test=early, test=noway) on patched copies of the sources, and both
+revisions are built on the routed base (Skylark-WCB Late Changes).
 
 12.3 Sign-off
 -------------
