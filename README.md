@@ -177,8 +177,10 @@ Open:
   each, frozen, equiv, rtl, drc and lvs among them. The pending rows now
   cover both configurations; their recorded sign-off runs are described in
   runs/r13. The first route pass covers the whole die and rewired 64 and 15
-  untouched nets, one a cfg_clk tree net. The changes were not rebuilt on
-  another base, and no release is made.
+  untouched nets, one a cfg_clk tree net. `make handoff` wrote the views
+  of both revisions, the base from Q3's flow folder and the changed one
+  from eco2's (`HANDOFF_REV=eco`). The changes were not rebuilt on another
+  base, and no release is made.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
