@@ -436,3 +436,25 @@ line for line.
 
 An earlier run of ``make eco-flow-eco1`` into the same root (16:10) stopped 21 minutes
 in, in the layout step, on a script edited while it ran (section 7).
+
+10 Recorded sign-off of both revisions
+======================================
+
+With pending rows for the clock-pin slew of each configuration
+(``wcb_eco1:clocks``, ``wcb_eco2:clocks``, commit aea488b), each revision
+was signed off once more with ``--record``, in a checkout of that commit
+whose build folder is this one, at 4 threads each, side by side (G1 and
+G2, 18:45 to 19:24)::
+
+    signoff run signoff/wcb_eco1.toml -j 4 --record --out ... -D start=/var/cache/wcb-Q3-build/flow
+    SIGNOFF OPEN wcb_eco1 (not signed off): 27 passed; open: clocks; not applicable:
+    lock, antenna, rebuilt, levels, faults, record
+
+    signoff run signoff/wcb_eco2.toml -j 4 --record --out ...
+    SIGNOFF OPEN wcb_eco2 (not signed off): 27 passed; open: clocks; not applicable:
+    lock, antenna, rebuilt, levels, faults, record
+
+The 23 figures of each were written to ``runs/signoff.csv`` (setup +14.2
+and +14.1 ps at SS, hold +4.4 ps at FF, cell area 9,906.7 and 9,910.0 um2).
+Clocks stays open on Q3's tree in both. The lock check is not applicable
+in that checkout, as in the clean runs.

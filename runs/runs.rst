@@ -95,4 +95,6 @@ Q4   2026-12-26 17:52  final       -3.1          n/a       -3.9          +93.2  
 Q4   2026-12-26 18:20  sign-off    +14.0         0         -3.9 (FF)     +93.2   50.6       0         0     9,918           r14: FAIL on one hold endpoint; clocks pass; not kept
 B1   2026-12-26 16:30  sign-off    +14.2         0         +4.4 (FF)     +85.1   74.4       0         0     n/a             r13: eco1 on Q3; FAIL on clocks (Q3's tree) and record
 B3   2026-12-26 18:43  sign-off    +14.1         0         +4.4 (FF)     +85.1   74.4       0         0     n/a             r13: eco2 on eco1; FAIL on clocks (Q3's tree) and record
+G1   2026-12-26 19:22  sign-off    +14.2         0         +4.4 (FF)     +85.1   74.4       0         0     9,907           r13: eco1, recorded; OPEN, 27 pass, clocks open
+G2   2026-12-26 19:24  sign-off    +14.1         0         +4.4 (FF)     +85.1   74.4       0         0     9,910           r13: eco2, recorded; OPEN, 27 pass, clocks open
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

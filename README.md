@@ -174,9 +174,10 @@ Open:
   hold +4.4 ps each (sign-off B1 and B3). Both sign-offs failed only on
   clocks, the TT clock-pin slew of Q3's frozen tree that no pending row
   then covered, and on record, which had no row for them; 28 checks pass in
-  each, frozen, equiv, rtl, drc and lvs among them. The pending rows now
-  cover both configurations; their recorded sign-off runs are described in
-  runs/r13. The first route pass covers the whole die and rewired 64 and 15
+  each, frozen, equiv, rtl, drc and lvs among them. With pending rows for
+  both configurations, their recorded sign-offs G1 and G2 gave SIGNOFF OPEN,
+  27 checks passing and clocks open, and their figures are in
+  `runs/signoff.csv` (runs/r13, section 10). The first route pass covers the whole die and rewired 64 and 15
   untouched nets, one a cfg_clk tree net. `make handoff` wrote the views
   of both revisions, the base from Q3's flow folder and the changed one
   from eco2's (`HANDOFF_REV=eco`). The changes were not rebuilt on another
