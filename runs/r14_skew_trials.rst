@@ -171,7 +171,10 @@ Global route (17:03)            setup -0.7 ps, hold +15.0 ps, pick loop +113.7 p
 Detailed route (17:45)          0 violations
 ECO and final stage (17:52)     no swap found; setup -3.1 ps, hold -3.9 ps,
                                 pick loop +93.2 ps
-Own clock-tree check            skew at SS 113.6 ps (481.1 to 594.7 ps)
+Own checks                      clock-tree fails at SS, 113.6 ps (481.1 to
+                                594.7 ps), 77.5 ps at FF; scan-shift, xcheck,
+                                vt-mix (8.2%), idle-power (2.4%) and
+                                reset-bypass pass
 Sign-off (17:54 to 18:20)       SIGNOFF FAIL, 26 checks pass, slack fails on one
                                 hold endpoint, clocks passes (16 of 16)
 ==============================  ==================================================
