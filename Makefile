@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 
 .PHONY: all lint bench bench-mutants early ci-flow check-floorplan check-floorplan-negative
-.PHONY: signoff signoff-run own-checks clean handoff
+.PHONY: signoff signoff-run own-checks clean handoff signoff-revisions
 
 all: handoff
 
@@ -59,16 +59,25 @@ check-floorplan-negative: $(FLOW_OUT)/5_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off command and the own checks run side by side, and either one
-# failing fails the target.
+# Sign-off of the base and of both late-change revisions. The base's flow runs
+# first; its sign-off and own checks then run beside the scripted changes
+# (eco1 on the base, eco2 on eco1), and the revisions' sign-offs and own
+# checks follow. Every one runs, and any one failing fails the target.
 SIGNOFF_ARGS    ?=
-SIGNOFF_THREADS ?= 10
+SIGNOFF_THREADS ?= 6
+REVISIONS       := eco1 eco2
 
 signoff: flow-gds
-	$(MAKE) -k -j2 signoff-run own-checks
+	$(MAKE) -k -j3 signoff-run own-checks signoff-revisions
 
 signoff-run:
 	signoff run signoff/wcb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-revisions: eco-flow-eco2
+	$(MAKE) -k -j4 $(addprefix signoff-run-,$(REVISIONS)) $(addprefix own-checks-,$(REVISIONS))
+
+$(addprefix signoff-run-,$(REVISIONS)): signoff-run-%:
+	signoff run signoff/wcb_$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

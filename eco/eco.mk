@@ -125,3 +125,14 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 eco-scan-eco1 eco-scan-eco2: eco-scan-%: $(ECO_ROOT)/%-flow/final.gds
 	$(MAKE) -f scripts/checks.mk check-scan-shift CHECKS_OUT=$(ECO_ROOT)/$*-flow/checks \
 	  SCAN_NETLIST=$(ECO_ROOT)/$*-flow/final.v SCAN_CHAINS=$(ECO_ROOT)/$*-flow/reports/scan_chains.txt
+
+# The own checks on a revision: run from its patched copy (its RTL and bench),
+# on its flow folder's netlist, database, parasitics and chain report.
+.PHONY: own-checks-eco1 own-checks-eco2 signoff-run-eco1 signoff-run-eco2
+own-checks-eco1 own-checks-eco2: own-checks-%: $(ECO_ROOT)/%-flow/final.gds
+	$(MAKE) -C $(ECO_ROOT)/$* -f scripts/checks.mk own-checks \
+	  CHECKS_OUT=$(abspath $(ECO_ROOT))/$*-flow/checks FLOW_OUT=$(abspath $(ECO_ROOT))/$*-flow \
+	  FLOW_LIB=$(abspath $(ECO_ROOT))/$*-flow/lib SCAN_NETLIST=$(abspath $(ECO_ROOT))/$*-flow/final.v \
+	  SCAN_CHAINS=$(abspath $(ECO_ROOT))/$*-flow/reports/scan_chains.txt TREE_ODB=$(abspath $(ECO_ROOT))/$*-flow/final.odb \
+	  VT_ODB=$(abspath $(ECO_ROOT))/$*-flow/final.odb POWER_NETLIST=$(abspath $(ECO_ROOT))/$*-flow/final.v \
+	  POWER_ODB=$(abspath $(ECO_ROOT))/$*-flow/final.odb

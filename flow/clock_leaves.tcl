@@ -10,18 +10,23 @@
 # whose half-perimeter (driver included) was under 40 um read at most 44.7 ps.
 # Two earlier fixes copied the leaf buffer on its parent net (runs M5 and M7);
 # the parent nets then carried up to 14 loads and read 480 to 675 ps. Here the
-# leaf keeps its buffer and its parent: its flops are halved along the longer
+# leaf keeps its buffer and its parent: its flops are split along the longer
 # side until each group spans at most group_span_um and has at most
-# group_loads flops, and each group gets a buffer of its own at its centre,
-# driven by the leaf net. The added level makes these leaves later by one
-# buffer delay; the balance that follows pads the other branches
-# (clock_balance.tcl). With these values trial N1d read 63.6 ps at TT on one
-# clock pin of its global route. BUFx12 groups of 30 um (951 buffers, run Q2)
-# left the global route with an overflow of 504 on M4 to M7 (168 regions, most at
-# x 60 to 90 um, y 20 to 50 um).
+# group_loads flops, and each group gets a BUFx8 of its own at its centre,
+# driven by the leaf net. The cut falls at the widest gap of at least
+# group_gap_um, else at the median, so that a group does not straddle a macro
+# column. Halved groups of 40 um behind BUFx4 and BUFx8 read up to 94 ps of
+# clock-pin slew at SS once routed (run Q3, 74.4 ps at TT); groups of 30 um
+# cut at gaps, all behind BUFx8 (746 buffers), read at most 52.4 ps at TT on
+# the global route of trial T3, none of it on a flop. The added level makes
+# these leaves later by one buffer delay; the balance that follows pads the
+# other branches (clock_balance.tcl). BUFx12 groups of 30 um halved at the
+# median (951 buffers, run Q2) left the global route with an overflow of 504
+# on M4 to M7.
 
 set leaf_span_um   44.0
-set group_span_um  40.0
+set group_span_um  30.0
+set group_gap_um   4.0
 set group_loads    16
 
 proc leaf_span {points} {
@@ -42,10 +47,25 @@ proc leaf_groups {loads} {
   set ys [lmap load $loads {lindex $load 1}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [leaf_groups [lrange $sorted $half end]]]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+
+  # Cut at the widest gap along the longer side, so that a group does not
+  # straddle a macro column; without a clear gap, cut at the median.
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set at $i
+    }
+  }
+  if {$widest >= $::group_gap_um * 1000} {
+    set cut $at
+  }
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]]] \
+                 [leaf_groups [lrange $sorted $cut end]]]
 }
 
 proc split_clock_leaves {} {
@@ -102,8 +122,7 @@ proc split_clock_leaves {} {
       set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double($n)}]
       set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($n)}]
       set pins [lmap load $group {lindex $load 2}]
-      set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -buffer_name clkleaf -net_name clkleaf_net \
         -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]]
       incr buffers
     }

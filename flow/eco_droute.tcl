@@ -1,9 +1,13 @@
 # ==============================================================================
-# eco_droute.tcl  Detailed route of a late change's touched nets
+# eco_droute.tcl  Detailed route of the touched nets of an ECO
 # ==============================================================================
 
+# A late change routes 9_eco_groute.odb into 9_eco.odb; the flow's own buffer
+# round names its files in ECO_ROUTE_IN and ECO_ROUTE_OUT.
 source flow/setup.tcl
-read_db $out/9_eco_groute.odb
+set route_in  [expr {[info exists ::env(ECO_ROUTE_IN)]  ? $::env(ECO_ROUTE_IN)  : "9_eco_groute.odb"}]
+set route_out [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "9_eco.odb"}]
+read_db $out/$route_in
 
 set revision $::env(ECO_REVISION)
 set block    [ord::get_db_block]
@@ -38,5 +42,5 @@ if {$violations != 0} {
   error "ECO $revision: $violations router violations left"
 }
 
-write_db $out/9_eco.odb
+write_db $out/$route_out
 flow_record route "$revision: 0 router violations, $released nets released for pin access"

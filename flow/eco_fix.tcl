@@ -2,10 +2,12 @@
 # eco_fix.tcl  Buffer ECO on the routed database: hold and clock-pin slew
 # ==============================================================================
 
-# Picks are made from extracted parasitics in sessions of their own (steps
-# hold_pick and clock_pick); this step, fix_apply, makes the edits without
-# parasitics loaded, legalizes the new cells with every other cell locked, and
-# routes again only the nets whose pins changed.
+# Picks are made from extracted parasitics in sessions of their own
+# (flow/eco_fix_pick.tcl); this step makes the edits without parasitics
+# loaded, legalizes the new cells with every other cell locked, removes the
+# wires of the nets whose pins changed and routes them globally, on the
+# incremental global route, into 9_eco_fix_groute.odb. The detailed route of
+# those nets is flow/eco_droute.tcl, the same stage as the late changes'.
 #
 #  hold   ENDPOINT_PIN CELL    a delay cell ahead of one load pin
 #  clock  LEAF_NET SINK_PINS   a copy of the leaf's driver, fed from the same
@@ -18,7 +20,6 @@
 
 set flow_corners {slow fast}
 source flow/setup.tcl
-source flow/eco_route.tcl
 read_db $out/9_eco_work.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -95,14 +96,21 @@ foreach pick $picks {
     set iterm [eco_iterm $pin_name]
     set net [$iterm getNet]
     dict set touched [$net getName] 1
-    # The cell goes beside the pin, on the side of the driver.
+    # The cell goes beside the pin. It is made in the database rather than
+    # by insert_buffer, which before any legalization in a session left the
+    # legalizer to crash (runs/r14).
     lassign [$iterm getAvgXY] ok px py
     set name eco_hold_$count_hold
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $pin_name] \
-      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
-    # insert_buffer appends a number to the names it is given.
-    dict set touched [[[eco_iterm $pin_name] getNet] getName] 1
+    set inst [odb::dbInst_create $block [$tech_db findMaster $cell] $name]
+    if {$inst eq "NULL"} { error "ECO could not create $name ($cell)" }
+    set delayed [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+    dict set touched ${name}_net 1
     incr count_hold
   } elseif {$kind eq "repeater"} {
     lassign $pick kind net_name loads
@@ -120,10 +128,19 @@ foreach pick $picks {
     set mx [expr {($dx + $xs / [llength $loads]) / 2.0 / $dbu}]
     set my [expr {($dy + $ys / [llength $loads]) / 2.0 / $dbu}]
     set name eco_rep_$count_slew
-    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -load_pins $sta_pins \
-      -location [list $mx $my] -buffer_name $name -net_name ${name}_net
+    set inst [odb::dbInst_create $block [$tech_db findMaster BUFx4f_ASAP7_75t_L] $name]
+    set repeated [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $repeated
+    foreach load $loads {
+      set iterm [eco_iterm $load]
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    $inst setLocation [expr {int($mx * $dbu)}] [expr {int($my * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict set touched ${name}_net 1
     dict set touched $net_name 1
-    dict set touched [[[eco_iterm [lindex $loads 0]] getNet] getName] 1
     incr count_slew
   } elseif {$kind in {clock slew}} {
     lassign $pick kind leaf_name sinks
@@ -177,34 +194,15 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_connect
 
-# Only the nets whose pins changed are routed again. Every other net is held
-# in the route, so the nets of the cells beside a new cell keep their wires: on
-# L1 those were 747 nets for 20 cells, some of them spread over the die, and
-# routing them again cost 14 GB in the first pass (runs/r09).
-
-# Pins that a previous attempt's detailed route left without an access point
-# (DRT-1231, written to eco_fix_access.txt by the make recipe): their nets
-# lose their wires as well.
-set access_file $out/eco_fix_access.txt
-if {[file exists $access_file]} {
-  set channel [open $access_file]
-  while {[gets $channel line] >= 0} {
-    if {[string trim $line] eq ""} continue
-    set iterm [eco_iterm [string trim $line]]
-    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-  }
-  close $channel
-}
-
+# Only the nets whose pins changed lose their wires and are routed again,
+# globally here and in detail by flow/eco_droute.tcl, which holds every other
+# wire of the die. Where that route leaves a pin without an access point
+# (DRT-1231) its net is released there.
 dict for {name _} $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-set markers [eco_route [dict keys $touched] $reports/eco_route_drc.rpt]
-if {$markers != 0} {
-  error "ECO fix: $markers router markers left"
-}
-write_db $out/9_eco_work.odb
-puts "ECO fix applied: $count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets routed again"
-flow_record eco_fix "$count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets routed again"
+write_db $out/9_eco_fix_groute.odb
+puts "ECO fix applied: $count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets to route"
+flow_record eco_fix "$count_hold hold cells, $count_clock leaf copies, $count_slew slew copies, [dict size $touched] nets to route"

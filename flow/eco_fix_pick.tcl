@@ -21,7 +21,7 @@ set started  [clock seconds]
 # Targets: hold slack after the fix, and the clock-pin slew that leaves a
 # margin under the 60 ps limit for the difference between this extraction and
 # sign-off's.
-set hold_target_ps  1.5
+set hold_target_ps  3.0
 set clock_slew_ps  54.0
 
 set scenes [expr {$mode eq "clock" ? [list hold $corner] : [list hold $corner slow SS]}]

@@ -13,9 +13,9 @@ FLOW_THREADS  ?= 8
 # 1 adds the buffer round (hold cells, copies of the drivers of clock leaves
 # and data nets whose far loads miss the slew limits, and their detailed
 # route) to the ECO stage; 0 keeps the threshold swaps alone. The round's
-# detailed route has not yet ended clean on a routed database (runs/r07,
-# section 6), so it stays off by default.
-ECO_FIX       ?= 0
+# route is the late changes' (flow/eco_droute.tcl), which ended clean there
+# (runs/r13).
+ECO_FIX       ?= 1
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_OUT FLOW_DESIGN FLOW_SDC FLOW_THREADS
@@ -96,7 +96,7 @@ INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl 
 INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
                     constraints/wcb_func.sdc constraints/wcb_scan.sdc
 INPUTS_route     := $(FLOW_OUT)/8_groute.odb flow/route.tcl $(FLOW_SETUP)
-INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl flow/eco_route.tcl \
+INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl flow/eco_droute.tcl \
                     $(FLOW_SETUP) constraints/wcb_func.sdc constraints/wcb_scan.sdc $(FLOW_STAMPS)/eco_fix.setting
 INPUTS_final     := $(FLOW_OUT)/9_eco.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
@@ -174,15 +174,19 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	    ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
 	      > $(FLOW_LOGS)/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix_pick_$$session.log; exit 1; }; \
 	  done; \
-	  rm -f $(FLOW_OUT)/eco_fix_access.txt; \
-	  for attempt in 1 2 3 4; do \
-	    if [ $$attempt -eq 4 ]; then echo "ECO fix: DRT-1231 after three attempts"; exit 1; fi; \
-	    $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix_$$attempt.log 2>&1 && break; \
-	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/9_eco_fix_$$attempt.log \
-	      > $(FLOW_OUT)/eco_fix_access.new; \
-	    if [ ! -s $(FLOW_OUT)/eco_fix_access.new ]; then tail -30 $(FLOW_LOGS)/9_eco_fix_$$attempt.log; exit 1; fi; \
-	    cat $(FLOW_OUT)/eco_fix_access.new >> $(FLOW_OUT)/eco_fix_access.txt; \
-	  done; \
+	  rm -f $(FLOW_OUT)/eco_fix_access.txt $(FLOW_OUT)/9_eco_fix_groute.odb; \
+	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/9_eco_fix.log 2>&1 || { tail -30 $(FLOW_LOGS)/9_eco_fix.log; exit 1; }; \
+	  if [ -s $(FLOW_OUT)/9_eco_fix_groute.odb ]; then \
+	    for attempt in 1 2 3 4; do \
+	      if [ $$attempt -eq 4 ]; then echo "ECO fix route: DRT-1231 after three attempts"; exit 1; fi; \
+	      ECO_REVISION=base ECO_ROUTE_IN=9_eco_fix_groute.odb ECO_ROUTE_OUT=9_eco_work.odb ECO_ACCESS=$(FLOW_OUT)/eco_fix_access.txt \
+	        $(FLOW_OPENROAD) flow/eco_droute.tcl > $(FLOW_LOGS)/9_eco_fix_route_$$attempt.log 2>&1 && break; \
+	      sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/9_eco_fix_route_$$attempt.log \
+	        > $(FLOW_OUT)/eco_fix_access.new; \
+	      if [ ! -s $(FLOW_OUT)/eco_fix_access.new ]; then tail -30 $(FLOW_LOGS)/9_eco_fix_route_$$attempt.log; exit 1; fi; \
+	      cat $(FLOW_OUT)/eco_fix_access.new >> $(FLOW_OUT)/eco_fix_access.txt; \
+	    done; \
+	  fi; \
 	fi
 	for round in 1 2 3; do \
 	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/9_eco_pick_$$round.log 2>&1 \

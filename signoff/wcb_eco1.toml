@@ -42,7 +42,9 @@ layers = ["V7", "M8", "V8", "M9"]
 figure = "cells_added"
 max    = 150
 
-# 2% of the 66,305 placed cells of the base (run Q3, fill left out)
+# 2% of the 66,264 placed cells (fill left out) of the base of run Q4, whose
+# flow up to the route is that of this commit; the ECO stage of the base and
+# eco1 only add cells, so the bound is never looser than 2% of the start.
 [[goal]]
 figure = "cells_moved"
-max    = 1326
+max    = 1325

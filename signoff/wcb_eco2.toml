@@ -44,7 +44,9 @@ reason = "the three flops that eco2 adds (the no-free-way event, and the top bit
 figure = "cells_added"
 max    = 150
 
-# 2% of the 66,429 placed cells of eco1 on run Q3 (record R13, fill left out)
+# 2% of the 66,264 placed cells (fill left out) of the base of run Q4, whose
+# flow up to the route is that of this commit; the ECO stage of the base and
+# eco1 only add cells, so the bound is never looser than 2% of the start.
 [[goal]]
 figure = "cells_moved"
-max    = 1328
+max    = 1325
