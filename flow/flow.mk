@@ -96,7 +96,7 @@ INPUTS_cts       := $(FLOW_OUT)/6_repair.odb flow/cts.tcl flow/clock_leaves.tcl 
 INPUTS_groute    := $(FLOW_OUT)/7_cts.odb flow/groute.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_SETUP) \
                     constraints/wcb_func.sdc constraints/wcb_scan.sdc
 INPUTS_route     := $(FLOW_OUT)/8_groute.odb flow/route.tcl $(FLOW_SETUP)
-INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl flow/eco_droute.tcl \
+INPUTS_eco       := $(FLOW_OUT)/8_route.odb flow/eco.tcl flow/eco_skew.tcl flow/eco_fix.tcl flow/eco_fix_pick.tcl flow/eco_droute.tcl \
                     $(FLOW_SETUP) constraints/wcb_func.sdc constraints/wcb_scan.sdc $(FLOW_STAMPS)/eco_fix.setting
 INPUTS_final     := $(FLOW_OUT)/9_eco.odb flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
@@ -158,7 +158,10 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call flow_stage,flow/route.tcl,8_route)
 
 # The ECO repairs what the extracted parasitics still show, and passes the
-# database on unchanged when nothing misses. With ECO_FIX=1 it starts with a
+# database on unchanged when nothing misses. It starts with up to four rounds
+# of threshold swaps of clock-tree cells on the late branches of core_clk
+# (flow/eco_skew.tcl), each picked in one session and applied in another; the
+# fifth pick only reports. With ECO_FIX=1 it goes on with a
 # buffer round: hold cells and copies of leaf drivers whose clock pins miss
 # the slew limit, picked in one session for each hold corner and mode and
 # applied with a detailed route of the changed nets. Where that route stops
@@ -169,6 +172,14 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sum
 $(FLOW_OUT)/9_eco.odb: $(FLOW_STAMPS)/eco.sum | flow-lib
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_OUT)/8_route.odb $(FLOW_OUT)/9_eco_work.odb
+	rm -f $(FLOW_OUT)/eco_skew.spef
+	for round in 1 2 3 4 5; do \
+	  ECO_STEP=pick ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco_skew.tcl > $(FLOW_LOGS)/9_eco_skew_pick_$$round.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/9_eco_skew_pick_$$round.log; exit 1; }; \
+	  if [ $$round -eq 5 ] || [ ! -s $(FLOW_OUT)/eco_skew_$$round.txt ]; then break; fi; \
+	  ECO_STEP=apply ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco_skew.tcl > $(FLOW_LOGS)/9_eco_skew_apply_$$round.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/9_eco_skew_apply_$$round.log; exit 1; }; \
+	done
 	if [ "$(ECO_FIX)" = 1 ]; then \
 	  for session in FF_func TT_func FF_scan TT_scan TT_clock; do \
 	    ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} $(FLOW_OPENROAD) flow/eco_fix_pick.tcl \
