@@ -97,4 +97,8 @@ B1   2026-12-26 16:30  sign-off    +14.2         0         +4.4 (FF)     +85.1  
 B3   2026-12-26 18:43  sign-off    +14.1         0         +4.4 (FF)     +85.1   74.4       0         0     n/a             r13: eco2 on eco1; FAIL on clocks (Q3's tree) and record
 G1   2026-12-26 19:22  sign-off    +14.2         0         +4.4 (FF)     +85.1   74.4       0         0     9,907           r13: eco1, recorded; OPEN, 27 pass, clocks open
 G2   2026-12-26 19:24  sign-off    +14.1         0         +4.4 (FF)     +85.1   74.4       0         0     9,910           r13: eco2, recorded; OPEN, 27 pass, clocks open
+T11  2026-12-26 19:45  ECO         n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r15: buffer round alone on Q4's route; DRT-1231 retry; stopped
+Q5   2026-12-26 19:42  clock tree  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r15: commit 1968bd5, clean; stopped in the tree stage for Q6
+T12  2026-12-26 19:57  skew ECO    n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r15: on Q4's route; 113.6 to 69.5 ps at SS, 227 swaps
+T12  2026-12-26 20:19  final       -2.3          n/a       +4.0          +93.2   n/a        0         0     n/a             r15: 2 hold cells routed clean (second attempt)
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

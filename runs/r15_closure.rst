@@ -1,0 +1,153 @@
+===================================================================
+R15 Closure: hold cells and skew swaps on the routed base, run Q6
+===================================================================
+
+1 Starting point
+================
+
+The clean run Q4 (commit 1c3a053, runs/r14) met the clock-pin slew at TT
+(50.6 ps, sign-off ``clocks`` passed) with leaf groups of at most 30 um cut
+at the widest gap, each behind a BUFx8. It missed two things:
+
+* sign-off ``slack``: one hold endpoint at FF, -3.9 ps, the shift path
+  ``u_ingress.s1_data_q[355]`` to ``u_slot_ctl.owner_index_q[50][4]/SI``
+  (launch 256.9 ps, capture 354.8 ps, two HB4 cells already on it);
+* the own clock-tree check: core_clk skew 113.6 ps at SS (481.1 to
+  594.7 ps) and 77.5 ps at FF.
+
+Each was read on Q4's databases, kept in its build folder, in OpenROAD
+sessions of their own with ``constraints/wcb_func.sdc`` and
+``constraints/wcb_scan.sdc``.
+
+2 The hold miss
+===============
+
+The hold slack of every register data pin under 60 ps was read at FF on the
+global route (``8_groute.odb`` with ``8_groute_fast.spef``) and on the
+final database (``final.odb`` with ``final.spef``). Of the endpoints under
+20 ps once routed, the loss from global route to route was, by unit:
+
+=============  =========  ===============  ===============
+Unit           Endpoints  Mean loss (ps)   Worst loss (ps)
+=============  =========  ===============  ===============
+u_slot_ctl     694        2.3              18.8
+u_ingress      694        1.1              24.8
+u_csr          144        2.1              10.6
+u_lookup       104        1.2              7.9
+u_hazard       2,507      0.2              5.2
+u_drain        157        0.3              3.1
+=============  =========  ===============  ===============
+
+On the worst endpoints the capture clock arrived 7 to 15 ps later on the
+route than on the global route's estimate. The global-route repair holds
+15 ps of hold margin; a margin of 25 ps there touched 6,024 endpoints in
+trial T10 (runs/r14), and 20 ps would touch 4,081 (counted on Q4's global
+route). Only three endpoints were under 3 ps once routed (-3.9, +1.0 and
++2.2 ps), so the fix belongs to the ECO stage on the routed database.
+
+The ECO stage's buffer round (``ECO_FIX=1``) had stayed off because its own
+route of the changed nets (``flow/eco_route.tcl``) left M3 spacing markers
+(runs/r09). The round now makes its cells in the database (insert_buffer
+before any legalization in a session crashes the legalizer, runs/r14),
+legalizes them with every other cell locked, routes the changed nets on the
+incremental global route, and routes them in detail with the late changes'
+stage ``flow/eco_droute.tcl``, which ended clean on both changes
+(runs/r13). ``flow/eco_route.tcl`` is removed. The hold target of the picks
+is 3 ps.
+
+Trial T11 ran the round alone on Q4's routed database at 8 threads: 3 hold
+cells (HB1) on the three endpoints above, 6 nets to route. Its first route
+attempt stopped on DRT-1231 at a pin that no edit touched
+(``u_hazard.g_age_col[32].g_age_row[16].first_q/SE``); the recipe released
+that net and started again. T11 was stopped during that second attempt,
+since trial T12 (section 4) covers the same round after the skew swaps.
+
+3 The skew
+==========
+
+3.1 Where it comes from
+-----------------------
+
+The register clock pins of Q4 were read at SS on the final parasitics.
+Median 502.6 ps; 5,353 pins under 500 ps, 183 over 561 ps and 67 over
+570 ps. Every pin over 561 ps is a slot flop behind a slot gate
+(``u_slot_ctl.gate_*``) and a leaf-group buffer. For each of the 746 group
+buffers, the delay from its parent buffer's output to its input (wire) and
+through the buffer (cell) was read:
+
+* median wire 5.1 ps and cell 34.4 ps; 19 group buffers with over 20 ps of
+  wire, the worst 40.2 ps (``clkleaf8228`` on ``clknet_2_0_0__40347_``,
+  which drives 7 group buffers up to 43 um from its driver);
+* the slow input slew makes the worst group buffers slow too, up to
+  50.2 ps.
+
+The latest pin, ``u_slot_ctl.g_owner[9].line_r[4]`` at 594.7 ps, passes
+the unit gate ``u_slot_ctl.u_icg`` at 159.9 ps (after the source latency),
+five buffers to the slot gate (356.5 ps), then three levels below it, where
+the group buffer alone takes 77.1 ps. The tree stage balanced these
+branches on placement parasitics (483.6 to 535.0 ps in Q4's tree stage).
+
+Removing only the excess wire and cell delay of the group buffers from the
+arrivals would leave 106.2 ps: other late slot branches, such as slot 50's
+(``u_slot_ctl.gate_7957``, 578 to 588 ps), are slow at the levels above.
+
+3.2 Threshold swaps of clock-tree cells
+---------------------------------------
+
+An LVT clock-tree cell and its SLVT twin share footprint and pins, so a
+swap makes a branch faster with no wire moved, and the late branches can be
+pulled in without raising the early registers (which made the unit gates'
+enables miss setup in trial T3, runs/r14). Experiments on Q4's final
+database, each timed with Q4's ``final.spef`` after the swaps:
+
+* Every LVT cell on the clock path of each pin over the earliest plus
+  70 ps, up to the first cell that drives a pin within 12 ps of the
+  earliest: 291 swaps, latest 550.6 ps, but the earliest fell from 481.1 to
+  458.5 ps (92.1 ps), because the swaps in series add up.
+* At most 3 swaps a path and round, none on a cell that drives a pin within
+  30 ps of the earliest: 209 swaps, 481.1 to 569.0 ps (87.9 ps); a second
+  round of at most 6 cells a path and a 25 ps floor added 18 swaps: 481.1 to
+  550.6 ps, skew 69.5 ps.
+
+The own clock-tree check on that database (with Q4's ``final.spef``) gave
+69.5 ps at SS and 62.0 ps at FF in both modes (insertion 481.1, mean 507.4,
+maximum 550.6 ps at SS; 286.2, 303.6 and 348.2 ps at FF), and passed.
+Worst slacks on the same parasitics, func mode: setup -2.3 ps and hold
++1.0 ps against -3.1 and -3.9 ps before the swaps; scan mode unchanged
+(setup +860.8, hold +15.7 ps).
+
+``flow/eco_skew.tcl`` makes this the first step of the ECO stage: rounds of
+at most 3 swaps a path, a floor of 25 ps and a target of 70 ps, picked on
+the stage's own extraction in one session and applied in another, until a
+round picks nothing (at most four). The buffer round and the threshold
+swaps for setup and hold follow on the new clock.
+
+4 Trial T12: the new ECO stage on Q4's route
+=============================================
+
+Trial T12 ran the ECO stage of commit 3d17f76 (``make build/flow/final.odb
+-o build/flow/8_route.odb`` at 8 threads) on a copy of Q4's flow folder,
+whose stages up to the route equal those of this commit's flow. From the
+flow's run log (``RUNS.txt``):
+
+==================  ======  ===========================================================
+Step                Time    Result
+==================  ======  ===========================================================
+skew round 1        55 s    481.1 to 594.7 ps at SS (113.6 ps), 428 pins over 70 ps, 209 swaps
+skew round 2        30 s    481.1 to 569.0 ps (87.9 ps), 48 pins over, 18 swaps
+skew round 3        31 s    481.1 to 550.6 ps (69.5 ps), none over, no swap
+buffer round        47 s    2 hold cells (HB1, ``u_ingress.s2_data[506]/D`` at +1.0 ps and
+                            ``s2_data[165]/D`` at +2.2 ps, FF func), 4 nets to route
+route of the round  568 s   0 router violations on the second attempt; the first stopped on
+                            DRT-1231 at the same untouched SE pin as T11, whose net was released
+threshold swaps     76 s    none picked
+final               133 s   setup -2.3 ps, hold +4.0 ps, pick loop +93.2 ps (flow's figures)
+==================  ======  ===========================================================
+
+The Q4 hold miss into ``owner_index_q[50][4]/SI`` is gone once the swaps
+make its slot's clock earlier: the buffer round found only the two
+endpoints above. The flow's worst setup figure, -2.3 ps (Q4: -3.1 ps), is
+the clock-gating check of ``u_drain.u_icg`` from the port ``axi_bvalid``,
+whose input delay the flow's constraints start at the registers' mean
+arrival (527.5 ps) while the gate's clock arrives at 193.1 ps; sign-off
+gave Q4 +14.0 ps of setup over its own port model.

@@ -220,11 +220,12 @@ only), patch (for `make eco-bench`), NumPy (for the ECO stage's proof) and the A
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-place` | synthesis to global placement |
 | `make flow-groute` | the flow to global route, with the clock-pin slew read at SS, TT and FF in both modes |
-| `make flow-final` | the whole flow, with the threshold-swap ECO (`ECO_FIX=1` adds the buffer round, whose route is not yet clean, runs/r09), to the final database, DEF, netlist and SPEF |
+| `make flow-final` | the whole flow to the final database, DEF, netlist and SPEF; its ECO stage on the routed database makes threshold swaps of the late clock branches for core_clk skew, a buffer round of hold cells with a detailed route of their nets (`ECO_FIX=0` leaves it out), and threshold swaps for setup and hold (runs/r15) |
 | `make flow-gds` | the GDS |
-| `make signoff` | every stage, then the whole sign-off run and the project's own checks side by side (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | every stage of the base, then its sign-off run and own checks beside the scripted changes eco1 and eco2, then the sign-off runs and own checks of both revisions (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and notes of a revision (`HANDOFF_REV`, default base) in build/handoff/REV |
 | `make check-floorplan`, `make check-floorplan-negative` | the floorplan and scan check on the placed database, and the same check on a database with known faults, where it must fail |
 | `make eco-bench` | the bench on patched copies of the base, eco1 and eco2 (`eco/eco.mk`) |
-| `make eco-flow-eco1`, `make eco-flow-eco2` | the scripted late changes on the routed base named by `FLOW_OUT`, each proved against its patched RTL (runs/r13) |
+| `make eco-flow-eco1`, `make eco-flow-eco2` | the scripted late changes on the routed base (`FLOW_OUT`, the project's flow folder by default), each proved against its patched RTL (runs/r13) |
+| `make own-checks-eco1`, `make own-checks-eco2` | the own checks on a revision, run from its patched copy on its flow folder |
 | `bash .ci/run` | the CI test command: sources checks, flow to placement, early sign-off, floorplan check |
