@@ -1746,6 +1746,23 @@ class Rectifier:
                     break
         return False
 
+    def retry(self, index):
+        """A point that found no edit within the limit is searched again
+        before its cone is copied: first with four times the attempts, then
+        one level deeper as well. On the base of run Q6 one slot's state
+        register found no edit within 40 rejected candidates, where the same
+        search had found one on the base of run Q3 (runs/r15)."""
+        depth, limit = self.depth, self.limit
+        try:
+            for self.depth, self.limit in ((depth, 4 * limit), (depth + 1, 4 * limit)):
+                self.log.append(f"search again for {self.points[index][0]}: depth {self.depth}, "
+                                f"{self.limit} attempts")
+                if self.rectify(index):
+                    return True
+        finally:
+            self.depth, self.limit = depth, limit
+        return False
+
     def run(self, changed, say):
         """Named nets first, then the pins still different"""
         unpatched = []
@@ -1759,7 +1776,7 @@ class Rectifier:
             for index in group:
                 if self.same[index]:
                     continue
-                if not self.rectify(index):
+                if not self.rectify(index) and not self.retry(index):
                     unpatched.append(self.points[index][0])
                     self.log.append(f"no edit for {self.points[index][0]}")
             say(f"{len(group)} changed points: {len(self.edits)} edits so far, {self.proofs} proofs, "
