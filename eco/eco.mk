@@ -10,6 +10,10 @@
 ECO_ROOT    := build/eco
 ECO_THREADS ?= 4
 
+# The buffer round's pick sessions of a revision: no clock session, since a
+# late change keeps the clock tree.
+ECO_FIX_SESSIONS := FF_func TT_func FF_scan TT_scan
+
 # Revision chain: base, then eco1 on base, then eco2 on eco1.
 ECO_CHAIN_base :=
 ECO_CHAIN_eco1 := eco1
@@ -62,7 +66,8 @@ ECO_START_eco1  := $(FLOW_OUT)/final.odb
 ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
 ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
 ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
-ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/eco.tcl flow/final.tcl $(FLOW_SETUP)
+ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/eco_fix_pick.tcl flow/eco_fix.tcl \
+                   flow/eco.tcl flow/final.tcl $(FLOW_SETUP)
 
 eco-flow: eco-flow-eco2
 
@@ -78,8 +83,11 @@ $(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.odb
 # file handed to sign-off names the copy's files. Where the detailed route
 # stops with DRT-1231 on pins that no edit touched, their nets lose their
 # wires too and the route starts again from the same global route, up to
-# three attempts. The flow's threshold swaps then repair what the extracted
-# parasitics still show, since they leave every wire in place.
+# three attempts. The flow's buffer round then puts a hold cell ahead of each
+# register input under 3 ps of hold on the extracted parasitics (in eco2 on
+# Q6's base a new flop read -0.1 ps at FF there, after 10 ps or more on
+# placement parasitics), with no clock pick, since the tree is frozen; and
+# the threshold swaps repair what is still missing, leaving every wire.
 $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	$(MAKE) eco-tree-$*
 	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
@@ -105,6 +113,28 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	  cat $(ECO_ROOT)/$*-flow/eco_access.new >> $(ECO_ROOT)/$*-flow/eco_access.txt; \
 	done
 	cp $(ECO_ROOT)/$*-flow/9_eco.odb $(ECO_ROOT)/$*-flow/9_eco_work.odb
+	for session in $(ECO_FIX_SESSIONS); do \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_fix_pick.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_fix_pick_$$session.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix_pick_$$session.log; exit 1; }; \
+	done
+	rm -f $(ECO_ROOT)/$*-flow/eco_fix_access.txt $(ECO_ROOT)/$*-flow/9_eco_fix_groute.odb
+	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_FIX_SESSIONS="$(ECO_FIX_SESSIONS)" \
+	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_fix.tcl \
+	  > $(ECO_ROOT)/$*-flow/logs/9_eco_fix.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix.log; exit 1; }
+	if [ -s $(ECO_ROOT)/$*-flow/9_eco_fix_groute.odb ]; then \
+	  for attempt in 1 2 3 4; do \
+	    if [ $$attempt -eq 4 ]; then echo "ECO fix route: DRT-1231 after three attempts"; exit 1; fi; \
+	    FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_ROUTE_IN=9_eco_fix_groute.odb \
+	      ECO_ROUTE_OUT=9_eco_work.odb ECO_ACCESS=$(ECO_ROOT)/$*-flow/eco_fix_access.txt \
+	      openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_droute.tcl \
+	      > $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log 2>&1 && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log \
+	      > $(ECO_ROOT)/$*-flow/eco_fix_access.new; \
+	    if [ ! -s $(ECO_ROOT)/$*-flow/eco_fix_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log; exit 1; fi; \
+	    cat $(ECO_ROOT)/$*-flow/eco_fix_access.new >> $(ECO_ROOT)/$*-flow/eco_fix_access.txt; \
+	  done; \
+	fi
 	for round in 1 2 3; do \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_STEP=pick ECO_ROUND=$$round \
 	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco.tcl \

@@ -34,7 +34,14 @@ set picks {}
 set slew_session [dict create]
 set hold_cell [dict create]
 set cell_rank {HB1xp67_ASAP7_75t_L 1 HB2xp67_ASAP7_75t_L 2 HB3xp67_ASAP7_75t_L 3 HB4xp67_ASAP7_75t_L 4}
-foreach session {FF_func TT_func FF_scan TT_scan TT_clock} {
+# A late change reads no clock pick, since its clock tree is frozen: it names
+# its sessions in ECO_FIX_SESSIONS, and its revision in ECO_REVISION, which
+# prefixes the names of its cells so that they never meet the base's.
+set sessions {FF_func TT_func FF_scan TT_scan TT_clock}
+if {[info exists ::env(ECO_FIX_SESSIONS)]} { set sessions $::env(ECO_FIX_SESSIONS) }
+set prefix eco
+if {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION) ne "base"} { set prefix $::env(ECO_REVISION)_fix }
+foreach session $sessions {
   set file $out/eco_fix_$session.txt
   if {![file exists $file]} { error "ECO pick file $file missing" }
   set channel [open $file]
@@ -100,7 +107,7 @@ foreach pick $picks {
     # by insert_buffer, which before any legalization in a session left the
     # legalizer to crash (runs/r14).
     lassign [$iterm getAvgXY] ok px py
-    set name eco_hold_$count_hold
+    set name ${prefix}_hold_$count_hold
     set inst [odb::dbInst_create $block [$tech_db findMaster $cell] $name]
     if {$inst eq "NULL"} { error "ECO could not create $name ($cell)" }
     set delayed [odb::dbNet_create $block ${name}_net]
@@ -127,7 +134,7 @@ foreach pick $picks {
     }
     set mx [expr {($dx + $xs / [llength $loads]) / 2.0 / $dbu}]
     set my [expr {($dy + $ys / [llength $loads]) / 2.0 / $dbu}]
-    set name eco_rep_$count_slew
+    set name ${prefix}_rep_$count_slew
     set inst [odb::dbInst_create $block [$tech_db findMaster BUFx4f_ASAP7_75t_L] $name]
     set repeated [odb::dbNet_create $block ${name}_net]
     [$inst findITerm A] connect $net
@@ -156,9 +163,9 @@ foreach pick $picks {
       set xs [expr {$xs + $px}]; set ys [expr {$ys + $py}]
     }
     if {$kind eq "clock"} {
-      set name eco_clk_$count_clock
+      set name ${prefix}_clk_$count_clock
     } else {
-      set name eco_slew_$count_slew
+      set name ${prefix}_slew_$count_slew
     }
     set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
     $copy setLocation [expr {int($xs / [llength $sinks])}] [expr {int($ys / [llength $sinks])}]
