@@ -217,21 +217,26 @@ bypass
 =========
 
 The figures below come from the own checks that ``make signoff`` ran beside
-sign-off run F5 (2026-12-25 23:04) on the final database, netlist and
-parasitics of run L1, whose detailed routing ended clean (runs/r07). The
-checks beside F4 gave the same figures.
+sign-off Q6 (2026-12-26 21:27 to 22:11) on the final database, netlist and
+parasitics of the clean run Q6, commit ``3d17f76`` (runs/r15).
 
 ===================  ==================  ==============================  ====================
 Check                Item                Limit                           Figure
 ===================  ==================  ==============================  ====================
 scan-shift           chain_0 to 15       delay equal to chain length     16 of 16, 147 to 824
 xcheck               control outputs     no unknown value after reset    0 unknown
-clock-tree           core_clk skew SS    80 ps, each corner and mode     86.1 ps (fails)
-clock-tree           core_clk skew FF    80 ps, each corner and mode     58.8 ps
-clock-tree           insertion delay     none                            394.9 to 481.0 ps (SS)
+clock-tree           core_clk skew SS    80 ps, each corner and mode     69.5 ps
+clock-tree           core_clk skew FF    80 ps, each corner and mode     62.0 ps
+clock-tree           insertion delay     none                            481.1 to 550.6 ps (SS),
+                                                                         286.2 to 348.2 ps (FF)
 clock-tree           gated flops         at least 92%                    98.5%
-vt-mix               SLVT share          at most 35%                     8.3%
-idle-power           load power          none                            31.6 mW (TT)
-idle-power           idle power          at most 15% of load             0.665 mW, 2.1%
+vt-mix               SLVT share          at most 35%                     8.6%
+idle-power           load power          none                            32.0 mW (TT)
+idle-power           idle power          at most 15% of load             0.778 mW, 2.4%
 reset-bypass         scan_bypass         proof                           proved
 ===================  ==================  ==============================  ====================
+
+The clock-tree check judges the 12,350 flops and 13 register-file clock pins
+of core_clk in both modes; the figures of func and scan are equal. Before
+the ECO stage's skew swaps (``flow/eco_skew.tcl``) the same tree read
+113.6 ps at SS (runs/r14, run Q4).

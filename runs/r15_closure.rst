@@ -151,3 +151,142 @@ the clock-gating check of ``u_drain.u_icg`` from the port ``axi_bvalid``,
 whose input delay the flow's constraints start at the registers' mean
 arrival (527.5 ps) while the gate's clock arrives at 193.1 ps; sign-off
 gave Q4 +14.0 ps of setup over its own port model.
+
+5 Clean run Q6
+==============
+
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` ran from an empty build
+folder in a fresh clone at commit 3d17f76, unattended, from 19:57 to 22:11 on
+2026-12-26. Its checkout was brought to 65a75c8 and then 5812a20 at 22:02,
+after the base's sign-off had ended and while the own checks ran; those
+commits change only the pending list, documents, records and the recorded
+figures.
+
+5.1 Flow
+--------
+
+From the flow's run log:
+
+==========  =======  =========================================================================
+Stage       Time     Result
+==========  =======  =========================================================================
+synthesis   65 s     48,127 cells, 12,499 flops, 193 clock gates
+placement   243 s    50,797 instances, 16 chains
+repair      80 s     WNS -26.2 ps, TNS -179.6 ps, pick loop +106.6 ps, utilization 52.8%
+clock tree  714 s    setup +5.1 ps, hold +9.3 ps, pick loop +127.7 ps, insertion 483.6 to 535.0 ps
+global rt.  347 s    setup -0.7 ps, hold +15.0 ps, pick loop +113.7 ps; clock-pin slew at most
+                     51.7 ps at TT and FF in both modes (72.4 ps at SS on a line-macro clock pin)
+route       about    0 router violations
+            39 min
+skew ECO    107 s    113.6 to 87.9 to 69.5 ps at SS, 209 and 18 swaps
+buffer      14 min   2 hold cells, 4 nets routed to 0 violations on the second attempt (1 net
+round                released for pin access)
+swaps       82 s     none picked
+final       145 s    setup -2.3 ps, hold +4.0 ps, pick loop +93.2 ps (flow's figures)
+==========  =======  =========================================================================
+
+The GDS was written at 21:26, 1 h 29 min after the start. Every database
+from synthesis to the route has the same bytes as Q4's (commit 1c3a053,
+another checkout, the same 8 threads), and the final database and netlist
+have the same bytes as trial T12's.
+
+5.2 Sign-off
+------------
+
+Sign-off Q6 (``signoff run signoff/wcb.toml -j 6 --record``, 21:27 to
+22:02): **SIGNOFF PASS wcb: 27 passed**; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable (record wrote 22 figures to
+``runs/signoff.csv``). Figures from its report:
+
+==========================  ==============================================================
+Item                        Figure
+==========================  ==============================================================
+setup, func                 +13.9 ps SS (``u_csr.core_axi_id[2]`` to ``u_hazard.ready_q[46]/D``
+                            and the output ``axi_wdata[401]``), +124.3 ps TT, +184.7 ps FF
+hold, func and scan         +4.0 ps FF (``u_ingress.s1_be_q[57]`` to ``s2_be[57]/D``),
+                            +13.6 ps TT, +24.0 ps SS
+setup, scan                 +775.6 ps SS
+clock-pin slew at TT        50.6 ps (``u_slot_ctl.g_owner[5].line_r[11]/CLK``), 0 of 12,499 over
+port-register skew          28.7 ps at SS (core_clk, 2,569 port registers, mean 473.7 ps)
+electrical slew             296.4 ps at SS (``u_slot_ctl.gate_755/A``), no pin over 320 ps
+power                       143.5 mW at TT, 111.4 mW of it macros
+IR drop                     1.60%
+DRC, router, LVS            0 DRC violations, 0 router violations, LVS clean
+==========================  ==============================================================
+
+The own checks beside it (``make own-checks``) all passed: scan-shift (16
+chains, 12,495 scan flops), xcheck, clock-tree (69.5 ps at SS and 62.0 ps at
+FF in both modes; 98.5% of flops gated), vt-mix (8.6% SLVT), idle-power
+(0.778 mW against 31.976 mW, 2.4%) and reset-bypass (proved).
+
+The flow's own worst setup figure, -2.3 ps, is the clock-gating check of
+``u_drain.u_icg`` from ``axi_bvalid`` under the flow's port model (section
+4). Sign-off's port model starts the input at the port registers' mean
+arrival, 473.7 ps at SS, and gives that path +138.1 ps at TT; at SS it is
+not the worst path.
+
+5.3 The late changes in the same run
+------------------------------------
+
+The run then built eco1 on Q6's base. Its edit search (``flow/eco_cones.py
+rectify``, 1,310 s) found an edit for every changed point (56 nets, 168
+pins) but ``u_slot_ctl.state_q[54][0]/D``, which had none within 40
+rejected candidates; it copied that pin's new cone (100 cells) and stopped
+at 213 added cells, over the limit of 150 (``ECO 213 cells added, above the
+limit of 150``). The edit list that the search wrote on Q3's base holds a
+new AO21 with ``grant_slot[54]`` on ``u_slot_ctl.gate_7145/C``, which Q6's
+list lacks.
+The base's sign-off and own checks had already ended, so ``make signoff``
+ended with an error at 22:11. Commit e56fa0c makes the search try such a
+point again, with four times the attempts and then one level deeper,
+before it copies a cone; section 6 gives the revisions built with it.
+
+6 The late changes on Q6's base
+===============================
+
+6.1 Eco1
+--------
+
+With commit e56fa0c the revisions were built in the Q6 checkout by ``make
+signoff-revisions ECO_THREADS=8 SIGNOFF_ARGS=--record`` (from 22:14). Eco1's
+search ran 1,153 s: ``u_slot_ctl.state_q[54][0]/D`` again found no edit
+within 40 candidates, and the second search (depth 3, 160 attempts) found
+the new AO21 with ``grant_slot[54]`` on ``u_slot_ctl.gate_7145/C``, the edit
+of Q3's list. From eco1's run log:
+
+===============  =======  ===================================================================
+Step             Time     Result
+===============  =======  ===================================================================
+edits            1,229 s  124 cells added, 54 swapped in place (45 of them moved by the
+                          legalizer), 0 of 66,266 other placed cells moved, 545 nets to route;
+                          the whole edited netlist proved equal at 18,856 points
+route            632 s    0 router violations, no net released
+swaps            178 s    9 threshold swaps for setup in round 1, none in round 2
+final            163 s    setup -2.5 ps, hold +4.4 ps, pick loop +92.9 ps (flow's figures)
+===============  =======  ===================================================================
+
+The pick loop keeps 92.9 ps of slack at SS with early close in it, against
+the 40 ps that the specification sets aside for it.
+
+6.2 Eco2 and the hold of a new flop
+-----------------------------------
+
+Eco2 added 29 cells (its 3 new flops hang on existing leaves and enter
+existing chains; ``u_csr.status_bundle_core_q[74]`` on the leaf-group net
+``clkleaf_net8889``), moved no other cell and routed its 63 nets to 0
+violations in 630 s. The threshold round then read -0.1 ps of hold at FF on
+the new flop's data input (from ``u_slot_ctl.st_idle`` through an existing
+HB4 and an inverter; capture clock 324.3 ps at FF) and found no swap. The
+edit stage's own hold step had seen 10 ps or more there on placement
+parasitics. The run was stopped at 23:08, before either sign-off.
+
+Commit 56c3154 gives the revision flow the base's buffer round after its
+route, on the extracted parasitics, with the four hold sessions and no
+clock session (the tree is frozen), cells named after the revision. Eco1
+was kept as built: the four pick sessions on eco1's final database (FF and
+TT, func and scan, at 2 threads) found no hold pick and no slew pick, so the
+round makes no edit there. Eco1 was signed off with ``make
+signoff-run-eco1 own-checks-eco1 SIGNOFF_ARGS=--record -o
+build/eco/eco1-flow/final.gds`` from 23:08, and eco2 was rebuilt with
+``make eco-flow-eco2 ECO_THREADS=8 -o build/eco/eco1-flow/final.gds -o
+build/eco/eco1-flow/final.odb`` and then signed off the same way.

@@ -31,19 +31,19 @@ wcb_eco1,bench_load_end_ns,2431
 wcb_eco1,bench_load_start_ns,431
 wcb_eco1,bench_strict_stream_lines_per_cycle,1
 wcb_eco1,bench_unaligned_stream_beats_per_cycle,1
-wcb_eco1,cell_area_um2,9906.72
+wcb_eco1,cell_area_um2,9933.34
 wcb_eco1,core_area_um2,20727.6
 wcb_eco1,die_area_um2,22211.9
 wcb_eco1,excepted_endpoints,388
 wcb_eco1,exceptions,15
-wcb_eco1,hold_slack_ns,0.004408
+wcb_eco1,hold_slack_ns,0.004422
 wcb_eco1,max_delays_ns,1
 wcb_eco1,period_ns,1
-wcb_eco1,power_mw,143.609
-wcb_eco1,setup_slack_ns,0.014242
+wcb_eco1,power_mw,143.53
+wcb_eco1,setup_slack_ns,0.013214
 wcb_eco1,synth_cells,48226
 wcb_eco1,timed_endpoints,54762
-wcb_eco1,wire_length_um,539038
+wcb_eco1,wire_length_um,537814
 wcb_eco2,bench_close_to_axi_cycles,6
 wcb_eco2,bench_drain_lines_per_cycle,1
 wcb_eco2,bench_early_close_cycles,7
