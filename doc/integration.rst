@@ -130,22 +130,22 @@ registers, so the chip must budget the insertion delay of the block's tree on
 every port path.
 
 The mean clock arrivals below, in ps, were measured by ``make handoff`` on the
-routed database of the clean run Q3 (1.4:1 outline, 2026-12-26), whose flow
-is that of the base revision.
+routed database of the clean run Q6 (1.4:1 outline, 2026-12-26, commit
+``3d17f76``), whose flow is that of the base revision.
 
 ==========  ==========  ========  ========  ========
 Mode        Clock       SS        TT        FF
 ==========  ==========  ========  ========  ========
-func        core_clk    486.1     358.3     285.6
-func        cfg_clk     122.4     89.4      70.0
-scan        core_clk    505.3     368.7     291.8
-scan        cfg_clk     119.2     87.4      68.6
+func        core_clk    473.7     348.0     276.7
+func        cfg_clk     123.2     89.9      70.4
+scan        core_clk    483.2     353.4     279.7
+scan        cfg_clk     119.9     87.8      68.9
 ==========  ==========  ========  ========  ========
 
-The core_clk arrivals at the registers and register files spread over 121.0 ps
-at SS on Q3 (own clock-tree check; 73.4 ps at FF), against 80 ps in the
-specification. The chip should allow for that spread on paths between the
-block's ports and its registers until the skew is closed.
+The core_clk arrivals at the registers and register files spread over 69.5 ps
+at SS on Q6 (481.1 to 550.6 ps, own clock-tree check) and 62.0 ps at FF
+(286.2 to 348.2 ps), inside the 80 ps of the specification. The spread of the
+port registers alone is 28.7 ps at SS (sign-off Q6).
 
 Each hand-off revision lists the mean arrival of each clock at SS, TT and FF
 for its own layout in its notes file (section 9).
@@ -215,8 +215,8 @@ is written by default from the project's own flow, and the changed revision
 as ``make handoff HANDOFF_REV=eco FLOW_OUT=FOLDER`` from the flow folder in
 which it was built. A flow folder named this way is read and never rebuilt.
 The target fails when any view below is missing or empty. The base views
-were written by ``make handoff FLOW_OUT=...`` from the routed layout of the
-clean run Q3 (1.4:1 outline, 176.310 um die), at 2 threads.
+were written by ``make handoff`` from the routed layout of the clean run Q6
+(1.4:1 outline, 176.310 um die) in that run's checkout, at 2 threads.
 
 =============  ===================================================================
 File           Content
@@ -258,12 +258,12 @@ Two revisions are delivered, the base and the changed revision (``eco``)
 with the two late changes, each applied to the frozen routed database. Pins,
 outline, macro placement and clock tree are the same in both, so the
 revisions can be exchanged without changing the floorplan of the chip. Both
-revisions are built on the routed block of the clean run Q3 and their views
-were written by ``make handoff`` (the changed one from the eco2 flow folder,
-mean core_clk arrival 487.2 ps at SS, 359.1 ps at TT and 286.4 ps at FF in
-func), but neither is signed off: both keep Q3's clock-pin slew at TT (74.4
-ps on 7 pins) and its skew. What each revision has at the ports and
-registers is listed below.
+revisions are built on the routed block of the clean run Q6 and signed off
+at the same targets (SIGNOFF PASS on wcb and on wcb_eco2, runs/r15); their
+views were written by ``make handoff`` (the changed one from the eco2 flow
+folder, mean core_clk arrival 474.3 ps at SS, 348.5 ps at TT and 277.1 ps
+at FF in func). What each revision has at the ports and registers is listed
+below.
 
 ==================  ==============================  ==============================
 Item                base                            eco

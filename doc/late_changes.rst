@@ -331,37 +331,47 @@ database flop whose data input is proved equal to theirs.
 5.2 Results
 -----------
 
-The results on the routed base of run Q3 are listed below (record R13).
+The results on the routed base of the clean run Q6 are listed below (record
+R15, section 6). Eco1 was built by ``make signoff-revisions`` at commit
+``e56fa0c``; eco2 was rebuilt at ``56c3154``, which added the buffer round
+after the route, with eco1 kept as built (the round's picks find nothing on
+eco1's final database).
 
 =============================  ====================  ====================
-Figure                         Eco1 on Q3            Eco2 on eco1
+Figure                         Eco1 on Q6            Eco2 on eco1
 =============================  ====================  ====================
-Cells added                    124                   28
+Cells added                    124                   29 + 1 hold cell
 Cells swapped in place         54                    0
-Threshold swaps                130                   none
-Other placed cells moved       0 of 66,305           0 of 66,429
+Threshold swaps                9                     none
+Other placed cells moved       0 of 66,266           0 of 66,390
 New flops                      none                  3
 Router violations              0                     0
-Proof                          passes                passes
-Setup slack at SS (sign-off)   +14.2 ps              +14.1 ps
-Hold slack at FF (sign-off)    +4.4 ps               +4.4 ps
-Sign-off verdict               FAIL: clocks, record  FAIL: clocks, record
+Proof                          passes (18,856 pts)   passes
+Setup slack at SS (sign-off)   +13.2 ps              @E2_SETUP@
+Hold slack at FF (sign-off)    +4.4 ps               @E2_HOLD@
+Sign-off verdict               PASS, 28 checks       @E2_VERDICT@
 =============================  ====================  ====================
 
 Eco1's early-close term reaches every slot through ``slot_none_free`` (54
-widened terms and two new cells), so its 56 new loads sit behind 9 buffers
-and a root buffer. Eco2 adds its three
-flops with 23 cells of logic and 2 delay cells, and keeps the two lookup
-flops that synthesis renumbers. Whole-design synthesis of eco2 adds 195
-cells over eco1, nearly all of it restructured logic of unchanged modules,
-which the stage does not copy.
+widened terms and new cells), so its 56 new loads sit behind 9 buffers and
+a root buffer. Its search found no edit for one slot's state register
+within 40 rejected candidates and found it on the second search with four
+times the attempts (``flow/eco_cones.py``). Eco2's 29 cells are its three
+flops, 23 cells of logic (7 of them in copied cones) and 3 delay cells of
+the edit stage's hold step; on the route its new flop ``u_csr.status_bundle_core_q[74]`` read
+-0.1 ps of hold at FF, and the buffer round put one more delay cell ahead of
+it. Sign-off counts the legalizer's moves of swapped cells as moved cells
+(45 for eco1) and the in-place swaps with the threshold swaps as resized
+cells (63 for eco1).
 
 6 Open items
 ============
 
-* The clock-pin slew at TT (74.4 ps on 7 pins) of the base is open for both
-  revisions, but the pending row of the base does not cover their sign-off
-  configurations. Neither revision has a row in the sign-off record.
 * The lock check is N/A in the copies, because no lock folder lies beside
-  them.
+  them; the sign-off of each revision from the project's checkout compares
+  the lock.
 * The pipeline model's early-close variant was not run for these patches.
+* The edit search is greedy: on Q6's base it needed its second search for
+  one point, and it copies a cone where no single edit serves.
+* The route's first pass covers the whole die and may rewire nets that no
+  edit touched (runs/r13, section 8).

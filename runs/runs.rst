@@ -101,4 +101,14 @@ T11  2026-12-26 19:45  ECO         n/a           n/a       n/a           n/a    
 Q5   2026-12-26 19:42  clock tree  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r15: commit 1968bd5, clean; stopped in the tree stage for Q6
 T12  2026-12-26 19:57  skew ECO    n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r15: on Q4's route; 113.6 to 69.5 ps at SS, 227 swaps
 T12  2026-12-26 20:19  final       -2.3          n/a       +4.0          +93.2   n/a        0         0     n/a             r15: 2 hold cells routed clean (second attempt)
+Q6   2026-12-26 20:04  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r15: commit 3d17f76, empty folder; bytes equal to Q4's
+Q6   2026-12-26 20:16  clock tree  +5.1          n/a       +9.3          +127.7  n/a        n/a       n/a   n/a             r15: insertion 483.6 to 535.0 ps (estimate)
+Q6   2026-12-26 20:22  global rt.  -0.7 (flow)   n/a       +15.0 (flow)  +113.7  51.7       0         n/a   n/a             r15: clock-pin slew read at SS, TT and FF
+Q6   2026-12-26 21:03  skew ECO    n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r15: 113.6 to 69.5 ps at SS, 227 swaps
+Q6   2026-12-26 21:26  final       -2.3 (flow)   n/a       +4.0          +93.2   n/a        0         0     n/a             r15: 2 hold cells; bytes equal to T12's
+Q6   2026-12-26 22:02  sign-off    +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r15: SIGNOFF PASS wcb, 27 pass; own checks pass
+W1   2026-12-26 22:37  release     +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r15: --release from the checkout; PASS, 29 pass
+V1   2026-12-26 22:51  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r15: 124 cells added, 0 moved; second search
+V2   2026-12-26 23:07  eco2 ECO    -2.5 (flow)   n/a       -0.1          n/a     n/a        0         0     n/a             r15: new flop's hold missed; stopped
+G3   2026-12-26 23:44  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r15: SIGNOFF PASS wcb_eco1, 28 pass
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
