@@ -346,10 +346,10 @@ Threshold swaps                9                     none
 Other placed cells moved       0 of 66,266           0 of 66,390
 New flops                      none                  3
 Router violations              0                     0
-Proof                          passes (18,856 pts)   passes
-Setup slack at SS (sign-off)   +13.2 ps              @E2_SETUP@
-Hold slack at FF (sign-off)    +4.4 ps               @E2_HOLD@
-Sign-off verdict               PASS, 28 checks       @E2_VERDICT@
+Proof                          passes (18,856 pts)   passes (18,859 pts)
+Setup slack at SS (sign-off)   +13.2 ps              +13.4 ps
+Hold slack at FF (sign-off)    +4.4 ps               +4.1 ps
+Sign-off verdict               PASS, 28 checks       PASS, 28 checks
 =============================  ====================  ====================
 
 Eco1's early-close term reaches every slot through ``slot_none_free`` (54

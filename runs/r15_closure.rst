@@ -148,9 +148,9 @@ The Q4 hold miss into ``owner_index_q[50][4]/SI`` is gone once the swaps
 make its slot's clock earlier: the buffer round found only the two
 endpoints above. The flow's worst setup figure, -2.3 ps (Q4: -3.1 ps), is
 the clock-gating check of ``u_drain.u_icg`` from the port ``axi_bvalid``,
-whose input delay the flow's constraints start at the registers' mean
-arrival (527.5 ps) while the gate's clock arrives at 193.1 ps; sign-off
-gave Q4 +14.0 ps of setup over its own port model.
+whose input the flow's constraints launch at a clock network delay of
+527.5 ps while the gate's clock arrives at 193.1 ps; sign-off gave Q4
++14.0 ps of setup over its own port model.
 
 5 Clean run Q6
 ==============
@@ -221,9 +221,8 @@ FF in both modes; 98.5% of flops gated), vt-mix (8.6% SLVT), idle-power
 
 The flow's own worst setup figure, -2.3 ps, is the clock-gating check of
 ``u_drain.u_icg`` from ``axi_bvalid`` under the flow's port model (section
-4). Sign-off's port model starts the input at the port registers' mean
-arrival, 473.7 ps at SS, and gives that path +138.1 ps at TT; at SS it is
-not the worst path.
+4). Sign-off's own port model (port registers' mean arrival 473.7 ps at SS)
+gives that path +138.1 ps at TT, and at SS it is not the worst path.
 
 5.3 The late changes in the same run
 ------------------------------------
@@ -290,3 +289,56 @@ signoff-run-eco1 own-checks-eco1 SIGNOFF_ARGS=--record -o
 build/eco/eco1-flow/final.gds`` from 23:08, and eco2 was rebuilt with
 ``make eco-flow-eco2 ECO_THREADS=8 -o build/eco/eco1-flow/final.gds -o
 build/eco/eco1-flow/final.odb`` and then signed off the same way.
+
+6.3 Sign-off of the revisions
+-----------------------------
+
+Eco2, rebuilt with the buffer round: 29 cells added, 63 nets routed to 0
+violations (678 s), then 1 hold cell (HB1 on
+``u_csr.status_bundle_core_q[74]/D``, -0.07 ps at FF func) and its 2 nets
+routed to 0 violations (446 s), no threshold swap, final setup -2.5 ps, hold
++4.1 ps and pick loop +92.9 ps (flow's figures).
+
+======================  ========================  ========================
+Figure (sign-off)       wcb_eco1                  wcb_eco2
+======================  ========================  ========================
+Verdict                 PASS, 28 checks           PASS, 28 checks
+Time                    23:08 to 23:44            23:40 to 00:16
+Setup at SS             +13.2 ps                  +13.4 ps
+Hold at FF, TT          +4.4 ps, +13.8 ps         +4.1 ps, +13.8 ps
+Clock-pin slew at TT    50.5 ps                   50.5 ps
+cells_added (max 150)   124                       30
+cells_moved (max 1325)  45                        0
+frozen                  8 of 8 items              9 of 9 items
+equiv                   12,501 registers, 698     12,504 registers, 698
+                        outputs proved            outputs proved
+======================  ========================  ========================
+
+Own checks on each revision (``make own-checks-REV``, from its patched copy
+on its flow folder): eco1 passed (skew 69.6 ps at SS and 61.9 ps at FF,
+8.6% SLVT, idle 0.779 mW against 31.991 mW, 2.4%, 12,495 scan flops in 16
+chains); eco2 passed (skew 70.1 ps at SS and 61.9 ps at FF, 8.6% SLVT, idle 0.781 mW
+against 31.994 mW, 2.4%, 12,498 scan flops in 16 chains).
+
+7 Release runs and other checks
+===============================
+
+``signoff run signoff/NAME.toml --release`` ran from the project's own
+checkout, whose build folder was linked to Q6's, so the lock was compared
+and the record check compared each run's figures with ``runs/signoff.csv``:
+
+=========  ==========  ==================  ========================================
+Run        Config      Time                Result
+=========  ==========  ==================  ========================================
+W1         wcb         22:03 to 22:37      SIGNOFF PASS, 29 checks (lock, record)
+W2         wcb_eco1    23:44 to 00:16      SIGNOFF PASS, 30 checks
+W3         wcb_eco2    00:16 to 00:49      SIGNOFF PASS, 30 checks
+=========  ==========  ==================  ========================================
+
+Sign-off's DRC runs its deck on 47 of the die's 234 windows, drawn by a
+seed. ``--only drc`` with seeds 2 and 3 on Q6's base passed as well (605 and
+612 s, markers only in the rules that stock blocks break too); seed 4 was
+stopped to free cores for the revisions.
+
+CI (``bash .ci/run``) passed from a fresh clone of e56fa0c with an empty
+HOME at 4 threads: 4 passed, 0 failed, 698 s.

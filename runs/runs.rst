@@ -111,4 +111,8 @@ W1   2026-12-26 22:37  release     +13.9         0         +4.0 (FF)     +93.2  
 V1   2026-12-26 22:51  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r15: 124 cells added, 0 moved; second search
 V2   2026-12-26 23:07  eco2 ECO    -2.5 (flow)   n/a       -0.1          n/a     n/a        0         0     n/a             r15: new flop's hold missed; stopped
 G3   2026-12-26 23:44  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r15: SIGNOFF PASS wcb_eco1, 28 pass
+V3   2026-12-26 23:38  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r15: 29 cells and 1 hold cell, 0 moved
+W2   2026-12-27 00:16  release     +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r15: wcb_eco1 --release; PASS, 30 pass
+G4   2026-12-27 00:16  sign-off    +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r15: SIGNOFF PASS wcb_eco2, 28 pass
+W3   2026-12-27 00:49  release     +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r15: wcb_eco2 --release; PASS, 30 pass
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
