@@ -108,7 +108,8 @@ endif
 
 # One extraction rule set serves every corner, so the three SPEF files are one.
 # The constraints are resolved with all corners loaded, and read back in
-# OpenSTA on the hand-off netlist alone.
+# OpenSTA on the hand-off netlist alone. Each mode is then timed at each corner
+# in OpenSTA from the hand-off files only, and the notes list the worst slacks.
 handoff: $(HANDOFF_FLOW) $(HANDOFF_LIBS)
 	for file in final.gds final.odb final.v final.spef; do \
 	  test -s $(FLOW_OUT)/$$file || { echo "handoff: $(FLOW_OUT)/$$file is missing or empty"; exit 1; }; \
@@ -131,13 +132,21 @@ handoff: $(HANDOFF_FLOW) $(HANDOFF_LIBS)
 	    sta -threads 1 -no_init -no_splash -exit flow/handoff.tcl \
 	    > $(HANDOFF)/handoff_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/handoff_check_$$mode.log; exit 1; }; \
 	done
+	for mode in func scan; do for corner in SS TT FF; do \
+	  HANDOFF_STEP=timing HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) \
+	    sta -threads 1 -no_init -no_splash -exit flow/handoff.tcl \
+	    > $(HANDOFF)/handoff_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/handoff_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	awk '/^HANDOFF TIMING / { printf "  %-5s  %-6s  %-5s  %9s ps  %s\n", $$3, $$4, $$5, $$6, $$8 }' \
+	  $(foreach mode,func scan,$(foreach corner,SS TT FF,$(HANDOFF)/handoff_timing_$(mode)_$(corner).log)) > $(HANDOFF)/timing.txt
+	test "$$(wc -l < $(HANDOFF)/timing.txt)" -eq 12
 	awk '/^HANDOFF .* mean arrival/ { printf "  %-5s  %-9s  %-6s  %s ps\n", $$2, $$3, $$6, $$7 }' \
 	  $(HANDOFF)/handoff_sdc_func.log $(HANDOFF)/handoff_sdc_scan.log > $(HANDOFF)/arrival.txt
 	test "$$(wc -l < $(HANDOFF)/arrival.txt)" -eq 12
 	sed -e '/^#/d' -e 's|@REVISION@|$(HANDOFF_REV)|' -e 's|@FLOW_OUT@|$(abspath $(FLOW_OUT))|' \
-	  -e "s|@COMMIT@|$$(git rev-parse --short HEAD)|" -e '/^@ARRIVAL@$$/{r $(HANDOFF)/arrival.txt' -e 'd}' \
+	  -e "s|@COMMIT@|$$(git rev-parse --short HEAD)|" -e '/^@ARRIVAL@$$/{r $(HANDOFF)/arrival.txt' -e 'd}' -e '/^@TIMING@$$/{r $(HANDOFF)/timing.txt' -e 'd}' \
 	  flow/handoff_notes.txt > $(HANDOFF)/README.txt
-	rm $(HANDOFF)/arrival.txt
+	rm $(HANDOFF)/arrival.txt $(HANDOFF)/timing.txt
 	for file in $(HANDOFF_FILES); do \
 	  test -s $(HANDOFF)/$$file || { echo "handoff: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
 	done

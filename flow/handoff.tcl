@@ -31,7 +31,7 @@ proc read_corner {corner {scene ""}} {
   read_liberty {*}$option $::platform/lib/NLDM/fakeregfile_32x46.lib
 }
 
-if {$step ni {model sdc check}} {
+if {$step ni {model sdc check timing}} {
   error "unknown step $step"
 }
 
@@ -204,4 +204,31 @@ if {$step eq "check"} {
   }
   file delete $rewritten
   puts "HANDOFF $mode SDC read back, [llength [lindex $texts 0]] commands"
+}
+
+# ------------------------------------------------------------------------------
+# Timing of the shipped views
+# ------------------------------------------------------------------------------
+
+# Runs in OpenSTA with one corner's libraries, on the hand-off netlist, SPEF
+# and resolved constraints alone, as chip integration reads them. The worst
+# setup and hold slack and their endpoints go into the hand-off notes.
+if {$step eq "timing"} {
+  set mode   $::env(HANDOFF_MODE)
+  set corner $::env(HANDOFF_CORNER)
+  read_corner $corner
+  read_verilog $handoff/wcb.v
+  link_design wcb
+  read_spef $handoff/wcb.spef
+  read_sdc $handoff/wcb_$mode.sdc
+
+  foreach {check min_max} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count 1]
+    if {[llength $ends] == 0} {
+      error "HANDOFF $mode $corner: no $check path"
+    }
+    set end [lindex $ends 0]
+    puts [format "HANDOFF TIMING %s %s %s %s ps %s" $mode $corner $check \
+            [sta::format_time [$end slack] 1] [get_full_name [$end pin]]]
+  }
 }
