@@ -108,7 +108,12 @@ odb::dbObstruction_destroy $keep_out
 # its net through a stack of the grid's own V5, V6 and V7 arrays. A stack
 # whose vias would come within the M7 spacing of the other net's M7 strap is
 # left out, because its M7 landing shorts that strap; the M5 strap keeps its
-# stacks at the other crossings.
+# stacks at the other crossings. A stack whose M7 landing would meet an M7
+# strap of its own net lands on that strap: its V6 array is centred on the
+# strap, and its V7 array is the grid's own at the strap's M8 crossing. Drawn
+# at the M5 strap's centre instead, its V6 and V7 arrays lay 28 nm beside the
+# strap's, with cuts closer than the V7 spacing and a jog in M7 (deck rules
+# V7.S.1-2-3 and M7.AUX.3, seven places at x = 90.3 um in run Q6).
 set m7_space [[$tech findLayer M7] getSpacing]
 set m7_straps [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
@@ -120,7 +125,8 @@ foreach name {VDD VSS} {
   }
 }
 
-proc near_other_strap {straps via x y space} {
+# The first strap that comes within space of the via placed at x y, or {}
+proc strap_near {straps via x y space} {
   set bbox [$via getBBox]
   set x0 [expr {$x + [$bbox xMin] - $space}]
   set x1 [expr {$x + [$bbox xMax] + $space}]
@@ -129,10 +135,10 @@ proc near_other_strap {straps via x y space} {
   foreach strap $straps {
     lassign $strap sx0 sy0 sx1 sy1
     if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
-      return 1
+      return $strap
     }
   }
-  return 0
+  return {}
 }
 
 foreach {name other} {VDD VSS VSS VDD} {
@@ -165,27 +171,108 @@ foreach {name other} {VDD VSS VSS VDD} {
 
   set stacks 0
   set left_out 0
+  set on_strap 0
   foreach strap $m5 {
     set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
     foreach mesh $m8 {
       set y [expr {([$mesh yMin] + [$mesh yMax]) / 2}]
       if {$y < max([$strap yMin], $y_min) || $y > min([$strap yMax], $y_max)} continue
       set clash 0
+      set own {}
       foreach pair {M6-M7 M7-M8} {
         set via [lindex [dict get $vias $pair] 0]
-        incr clash [near_other_strap [dict get $m7_straps $other] $via $x $y $m7_space]
+        if {[llength [strap_near [dict get $m7_straps $other] $via $x $y $m7_space]]} {
+          incr clash
+        }
+        if {$own eq ""} {
+          set own [strap_near [dict get $m7_straps $name] $via $x $y $m7_space]
+        }
       }
       if {$clash} {
         incr left_out
         continue
       }
-      foreach pair {M5-M6 M6-M7 M7-M8} {
-        odb::dbSBox_create $swire [lindex [dict get $vias $pair] 0] $x $y STRIPE
+      odb::dbSBox_create $swire [lindex [dict get $vias M5-M6] 0] $x $y STRIPE
+      if {[llength $own]} {
+        lassign $own sx0 sy0 sx1 sy1
+        odb::dbSBox_create $swire [lindex [dict get $vias M6-M7] 0] [expr {($sx0 + $sx1) / 2}] $y STRIPE
+        incr on_strap
+      } else {
+        foreach pair {M6-M7 M7-M8} {
+          odb::dbSBox_create $swire [lindex [dict get $vias $pair] 0] $x $y STRIPE
+        }
       }
       incr stacks
     }
   }
-  puts "PDN $name stacks over the line columns $stacks, $left_out left out beside $other M7 straps"
+  puts "PDN $name stacks over the line columns $stacks ($on_strap on an M7 strap of $name), $left_out left out beside $other M7 straps"
+}
+
+# ------------------------------------------------------------------------------
+# Check: no two via arrays of one net overlap off each other's centre
+# ------------------------------------------------------------------------------
+
+# Two arrays of the same cut layer that overlap with different origins put
+# cuts closer than the deck's spacing and jog the metal between them. The
+# stage stops on one, as the final stage does on a via beside the other net.
+# Every cut layer from V1 up is read; the rails' own V1 arrays are not.
+set off_centre 0
+foreach name {VDD VSS} {
+  set arrays [dict create]
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set cut [[[$box getTechVia] getBottomLayer] getName]
+      } else {
+        set cut [[$via getBottomLayer] getName]
+      }
+      # The rails' M1 to M2 arrays run along whole rows, one to a row.
+      if {$cut eq "M1"} continue
+      if {[$box getDX] > 4 * $dbu || [$box getDY] > 4 * $dbu} {
+        error "PDN a via array of $name above $cut is wider than the check's 4 um buckets"
+      }
+      dict lappend arrays $cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Arrays are bucketed on a 4 um grid; any two that overlap lie in the same
+  # or neighbouring buckets, since no array is wider than 4 um.
+  set bucket [expr {4 * $dbu}]
+  dict for {cut boxes} $arrays {
+    set grid [dict create]
+    foreach box [lsort -unique $boxes] {
+      dict lappend grid "[expr {[lindex $box 0] / $bucket}] [expr {[lindex $box 1] / $bucket}]" $box
+    }
+    dict for {key members} $grid {
+      lassign $key gx gy
+      foreach a $members {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            set near "[expr {$gx + $dx}] [expr {$gy + $dy}]"
+            if {![dict exists $grid $near]} continue
+            foreach b [dict get $grid $near] {
+              if {$b eq $a || [string compare $a $b] > 0} continue
+              lassign $b bx0 by0 bx1 by1
+              if {$bx0 < $ax1 && $bx1 > $ax0 && $by0 < $ay1 && $by1 > $ay0} {
+                incr off_centre
+                if {$off_centre <= 10} {
+                  puts [format "PDN %s via arrays above %s overlap off centre at (%.3f, %.3f) and (%.3f, %.3f)" \
+                    $name $cut [expr {double($ax0) / $dbu}] [expr {double($ay0) / $dbu}] \
+                    [expr {double($bx0) / $dbu}] [expr {double($by0) / $dbu}]]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts "PDN via arrays overlapping off centre: $off_centre"
+if {$off_centre} {
+  error "PDN $off_centre pairs of one net's via arrays overlap off centre"
 }
 
 # ------------------------------------------------------------------------------
