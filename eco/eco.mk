@@ -79,6 +79,11 @@ eco-flow-eco2: eco-flow-eco1 $(ECO_ROOT)/eco2-flow/final.gds
 # eco1 with eco2's folder as FLOW_OUT.
 $(ECO_ROOT)/eco2-flow/final.gds: $(ECO_ROOT)/eco1-flow/final.odb
 
+# Eco1's database is written by the recipe of eco1's GDS below. Without this
+# rule, make in an empty build folder stops at once with "No rule to make
+# target build/eco/eco1-flow/final.odb" (run Q8), and eco2 is never built.
+$(ECO_ROOT)/eco1-flow/final.odb: $(ECO_ROOT)/eco1-flow/final.gds ;
+
 # The patched copy synthesizes itself into the revision folder. The design
 # file handed to sign-off names the copy's files. Where the detailed route
 # stops with DRT-1231 on pins that no edit touched, their nets lose their
