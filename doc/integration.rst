@@ -130,8 +130,9 @@ registers, so the chip must budget the insertion delay of the block's tree on
 every port path.
 
 The mean clock arrivals below, in ps, were measured by ``make handoff`` on the
-routed database of the clean run Q6 (1.4:1 outline, 2026-12-26, commit
-``3d17f76``), whose flow is that of the base revision.
+routed database of the clean run Q8 (1.4:1 outline, 2026-12-27, commit
+``28f28f0``), whose flow is that of the base revision. The earlier clean run
+Q6 gave the same figures.
 
 ==========  ==========  ========  ========  ========
 Mode        Clock       SS        TT        FF
@@ -143,9 +144,9 @@ scan        cfg_clk     119.9     87.8      68.9
 ==========  ==========  ========  ========  ========
 
 The core_clk arrivals at the registers and register files spread over 69.5 ps
-at SS on Q6 (481.1 to 550.6 ps, own clock-tree check) and 62.0 ps at FF
+at SS on Q8 (481.1 to 550.6 ps, own clock-tree check) and 62.0 ps at FF
 (286.2 to 348.2 ps), inside the 80 ps of the specification. The spread of the
-port registers alone is 28.7 ps at SS (sign-off Q6).
+port registers alone is 28.7 ps at SS (sign-off Q8).
 
 Each hand-off revision lists the mean arrival of each clock at SS, TT and FF
 for its own layout in its notes file (section 9).
@@ -215,8 +216,13 @@ is written by default from the project's own flow, and the changed revision
 as ``make handoff HANDOFF_REV=eco FLOW_OUT=FOLDER`` from the flow folder in
 which it was built. A flow folder named this way is read and never rebuilt.
 The target fails when any view below is missing or empty. The base views
-were written by ``make handoff`` from the routed layout of the clean run Q6
-(1.4:1 outline, 176.310 um die) in that run's checkout, at 2 threads.
+were written by ``make handoff`` at commit ``28f28f0`` (whose hand-off
+recipe is that of later commits) from the routed layout of the clean run Q8 (1.4:1 outline, 176.310 um die), at 4 threads. Each
+revision's notes (README.txt) also list, for each mode at SS, TT and FF, the
+worst setup and hold slack and their endpoints as OpenSTA reads the shipped
+netlist, SPEF and SDC alone, with one corner's libraries a session; for the
+base, functional setup is +13.7 ps at SS and hold +4.0 ps at FF and
++13.6 ps at TT (runs/r16, section 7).
 
 =============  ===================================================================
 File           Content
@@ -258,11 +264,12 @@ Two revisions are delivered, the base and the changed revision (``eco``)
 with the two late changes, each applied to the frozen routed database. Pins,
 outline, macro placement and clock tree are the same in both, so the
 revisions can be exchanged without changing the floorplan of the chip. Both
-revisions are built on the routed block of the clean run Q6 and signed off
-at the same targets (SIGNOFF PASS on wcb and on wcb_eco2, runs/r15); their
-views were written by ``make handoff`` (the changed one from the eco2 flow
-folder, mean core_clk arrival 474.3 ps at SS, 348.5 ps at TT and 277.1 ps
-at FF in func). What each revision has at the ports and registers is listed
+revisions are built on the routed block of the clean run Q8 and signed off
+at the same targets (SIGNOFF PASS on wcb and on wcb_eco2, runs/r16); their
+views were written by ``make handoff`` at commit ``c554373`` (the changed one
+from the eco2 flow folder, mean core_clk arrival 474.3 ps at SS, 348.5 ps
+at TT and 277.1 ps at FF in func; functional setup +13.9 ps at SS and hold
++4.1 ps at FF as OpenSTA reads its shipped files). What each revision has at the ports and registers is listed
 below.
 
 ==================  ==============================  ==============================

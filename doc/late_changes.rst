@@ -331,14 +331,15 @@ database flop whose data input is proved equal to theirs.
 5.2 Results
 -----------
 
-The results on the routed base of the clean run Q6 are listed below (record
-R15, section 6). Eco1 was built by ``make signoff-revisions`` at commit
-``e56fa0c``; eco2 was rebuilt at ``56c3154``, which added the buffer round
-after the route, with eco1 kept as built (the round's picks find nothing on
-eco1's final database).
+The results on the routed base of the clean run Q8 are listed below (record
+R16, section 4.3). Eco1 was built by Q8's ``make signoff`` at commit
+``28f28f0`` and eco2 by ``make signoff-revisions`` at ``c554373`` in the same
+checkout. Both equal, in netlist, parasitics and every instance and signal
+net, the revisions built earlier on the clean run Q6's base (record R15,
+section 6), whose cells and signal wiring Q8 reproduced.
 
 =============================  ====================  ====================
-Figure                         Eco1 on Q6            Eco2 on eco1
+Figure                         Eco1 on Q8            Eco2 on eco1
 =============================  ====================  ====================
 Cells added                    124                   29 + 1 hold cell
 Cells swapped in place         54                    0
@@ -371,7 +372,9 @@ cells (63 for eco1).
   them; the sign-off of each revision from the project's checkout compares
   the lock.
 * The pipeline model's early-close variant was not run for these patches.
-* The edit search is greedy: on Q6's base it needed its second search for
+* The edit search is greedy: on this base it needs its second search for
   one point, and it copies a cone where no single edit serves.
-* The route's first pass covers the whole die and may rewire nets that no
-  edit touched (runs/r13, section 8).
+* The route's first pass covers the whole die and rewires nets that no edit
+  touched (runs/r13, section 8): 73 signal nets in eco1 and 16 in eco2, one
+  of them the root net of the cfg_clk register tree (record R16, section 5,
+  ``scripts/def_net_diff.py``). Sign-off times the new wiring and passes.

@@ -217,8 +217,10 @@ bypass
 =========
 
 The figures below come from the own checks that ``make signoff`` ran beside
-sign-off Q6 (2026-12-26 21:27 to 22:11) on the final database, netlist and
-parasitics of the clean run Q6, commit ``3d17f76`` (runs/r15).
+sign-off Q8 (2026-12-27, from 03:43) on the final database, netlist and
+parasitics of the clean run Q8, commit ``28f28f0`` (runs/r16). The own
+checks beside sign-off Q6 (commit ``3d17f76``, runs/r15) gave the same
+figures.
 
 ===================  ==================  ==============================  ====================
 Check                Item                Limit                           Figure

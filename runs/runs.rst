@@ -115,4 +115,18 @@ V3   2026-12-26 23:38  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9  
 W2   2026-12-27 00:16  release     +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r15: wcb_eco1 --release; PASS, 30 pass
 G4   2026-12-27 00:16  sign-off    +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r15: SIGNOFF PASS wcb_eco2, 28 pass
 W3   2026-12-27 00:49  release     +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r15: wcb_eco2 --release; PASS, 30 pass
+Q7   2026-12-27 01:54  global rt.  -0.7 (flow)   n/a       +15.0 (flow)  +113.7  51.7       0         n/a   n/a             r16: commit a009a1c, clean; bytes equal to Q6's; stopped in route
+Q8   2026-12-27 02:17  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r16: commit 28f28f0, empty folder; grid stacks fixed
+Q8   2026-12-27 02:28  clock tree  +5.1          n/a       +9.3          +127.7  n/a        n/a       n/a   n/a             r16: every instance placed as in Q6
+Q8   2026-12-27 02:35  global rt.  -0.7 (flow)   n/a       +15.0 (flow)  +113.7  51.7       0         n/a   n/a             r16: parasitics equal to Q6's
+Q8   2026-12-27 03:43  final       -2.3 (flow)   n/a       +4.0          +93.2   n/a        0         0     n/a             r16: netlist and SPEF equal to Q6's; 2 hold cells
+Q8   2026-12-27 04:13  sign-off    +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r16: SIGNOFF PASS wcb, 27 pass; own checks pass
+W4   2026-12-27 04:57  release     +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r16: wcb --release on Q8; PASS, 29 pass
+V4   2026-12-27 04:43  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r16: on Q8's base; equal to V1; then make stopped
+W5   2026-12-27 05:18  release     +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r16: wcb_eco1 --release on Q8; PASS, 30 pass
+V5   2026-12-27 05:28  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r16: c554373, make signoff-revisions; equal to V3
+G6   2026-12-27 06:04  sign-off    +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r16: SIGNOFF PASS wcb_eco2, 28 pass, recorded
+G5   2026-12-27 06:09  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r16: SIGNOFF PASS wcb_eco1, 28 pass, recorded
+W6   2026-12-27 06:15  release     n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r16: wcb_eco2 --release; FAIL, routing check crashed (exit -9)
+W7   2026-12-27 06:47  release     +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r16: wcb_eco2 --release again; PASS, 30 pass
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -10,45 +10,56 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the final layout of the clean run Q6, made by `flow/image.tcl`
-(`make flow-image`, cut to 400 pixels). The hazard matrix fills the north; the tag banks and the three line-macro
+The picture is the final layout of the clean run Q8, made by `flow/image.tcl`
+(the recipe of `make flow-image`, cut to 400 pixels). The hazard matrix fills the north; the tag banks and the three line-macro
 columns sit in the south (column 2 mirrored, back to back with column 1),
 with the transaction-layer pins on the west edge and AXI on the east.
 
-**Status: the base and both late-change revisions are signed off.** The clean run Q6, `make signoff
-FLOW_THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder at commit
-`3d17f76` (2026-12-26, 19:57 to 22:11), gave **SIGNOFF PASS on wcb**: 27
-checks pass and lock, frozen, antenna, rebuilt, levels, faults and record
-do not apply (record wrote the figures to `runs/signoff.csv`). Every own
-check beside it passed: scan-shift, xcheck, clock-tree (core_clk skew
-69.5 ps at SS and 62.0 ps at FF), vt-mix, idle-power and reset-bypass. The
-flow took 1 h 29 min to the GDS and the sign-off 35 min (runs/r15). The
-same run then stopped in the first late change: eco1's edit search left one
-register to a cone copy and reached 213 added cells, over the limit of 150.
-The late changes were then built on Q6's base by make in the same
-checkout: eco1 with the edit search's second pass (commit `e56fa0c`, `make
-signoff-revisions`, 22:14 to 22:51), and eco2, after a new flop missed hold
-by 0.1 ps on its route, with a buffer round added to the revision flow
-(commit `56c3154`, 23:08 to 23:40). Their recorded sign-offs gave **SIGNOFF
-PASS on wcb_eco1** and **SIGNOFF PASS on wcb_eco2** (28 checks each, frozen,
-equiv, rtl and goals among them), and every own check on each revision
-passed (runs/r15, section 6). The release runs of all three configurations
-passed too (runs W1 to W3, with the lock and the recorded figures compared).
+**Status: the base and both late-change revisions are signed off.** The
+clean run Q8, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from an
+empty build folder in a fresh clone of commit `28f28f0` (2026-12-27, 02:09
+to 04:44), built the base and gave **SIGNOFF PASS on wcb** (27 checks pass;
+lock, frozen, antenna, rebuilt, levels, faults and record do not apply),
+with every own check beside it passing: scan-shift, xcheck, clock-tree
+(core_clk skew 69.5 ps at SS and 62.0 ps at FF), vt-mix, idle-power and
+reset-bypass. The base's flow took 1 h 34 min to the GDS and its sign-off
+30 min (runs/r16). The same run built eco1 on the base and then stopped:
+in an empty build folder, make had no rule for eco1's final database, which
+eco2 starts from. Commit `c554373` declares it; the rest of the same target,
+`make signoff-revisions ECO_THREADS=8 SIGNOFF_ARGS=--record`, then ran in
+Q8's checkout (04:59 to 06:31): **SIGNOFF PASS on wcb_eco1** and **SIGNOFF PASS on
+wcb_eco2** (28 checks each, frozen, equiv, rtl and goals among them; lock,
+antenna, rebuilt, levels, faults and record do not apply), with recorded
+figures equal to those of the revisions built earlier on Q6's base, and
+every own check on each revision passed (skew 69.6 and 70.1 ps at SS). The release runs
+(`--release`, with the lock and the recorded figures compared) passed for all three on Q8's databases: wcb with 29 checks (W4), wcb_eco1
+with 30 (W5) and wcb_eco2 with 30 (W7; its first run, W6, failed on a
+crash of the routing check, `openroad exited with -9` in one tile, while
+the machine ran 19 jobs on 15 cores, and passed when run again).
+
+Commit `28f28f0` fixes a fault of the power grid that sign-off's DRC found
+only with other seeds than its own: on Q6's base, seeds 5, 12, 15, 16 and 20
+of `--only drc` failed on V7 spacing and an M7 jog at x = 90.3 um, where
+seven via stacks over the line columns landed 28 nm beside an M7 strap of
+their own net (runs/r16, section 2). The stacks now land on the strap, and
+the power-grid stage stops on any two overlapping via arrays of one net.
+Q8 placed, routed and repaired every cell and signal wire exactly as Q6 did;
+only the grid differs, and seeds 5, 12, 15, 16 and 20 pass on it.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure on the base (run Q6) and on the changed revision eco2, which holds
-both late changes (eco1 on Q6's base, then eco2 on eco1, each built by make
-and signed off in Q6's checkout). Runs are described in `runs/runs.rst`.
+figure on the base (run Q8) and on the changed revision eco2, which holds
+both late changes (eco1 on Q8's base, then eco2 on eco1, built and signed
+off by the same `make signoff` run). Runs are described in `runs/runs.rst`.
 
-| Target | Limit | Base, run Q6 | ECO'd (eco2) | Source | State |
+| Target | Limit | Base, run Q8 | ECO'd (eco2), run Q8 | Source | State |
 |---|---|---|---|---|---|
 | Ingress throughput | at least 0.99 beats per cycle | 1.0 | 1.0 | bench `test=workload` in sign-off | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | 1.0 | same | met |
 | Closed line to AXI, uncontended | at most 10 cycles | 6 | 6; with every slot taken, the oldest open line reaches AXI 7 cycles after the beat that took the last slot | bench `test=latency` in sign-off | met |
 | Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | 48,421 | sign-off `size` | met |
-| Placed setup slack at SS | within 50 ps of the period at placement | -26.2 ps | same placement | repair stage of Q6 | met |
+| Placed setup slack at SS | within 50 ps of the period at placement | -26.2 ps | same placement | repair stage of Q8 | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +13.9 ps | +13.4 ps | sign-off `slack` | met |
 | Hold at FF and TT, 8 ps uncertainty | no negative slack | +4.0 ps FF, +13.6 ps TT, both modes | +4.1 ps FF, +13.8 ps TT, both modes | sign-off `slack` | met |
 | Scan mode at 100 MHz | no negative slack | setup +775.6 ps, hold +4.0 ps | setup +762.5 ps, hold +4.1 ps | sign-off `slack` | met |
@@ -68,17 +79,18 @@ and signed off in Q6's checkout). Runs are described in `runs/runs.rst`.
 | RTL against netlist | equal | equal (7 of 7 items) | equal to the patched RTL and its synthesis | sign-off `rtl`, `equiv` | met |
 | Late change size | at most 150 cells added, 2% of placed cells moved | none | 30 cells added and 0 moved in eco2; 124 added and 45 moved in eco1 (limits 150 and 1,325) | sign-off `goals` of each revision | met |
 
-Sign-off Q6 is the `signoff run signoff/wcb.toml -j 6 --record` of 21:27
-to 22:02 on 2026-12-26 that the clean run's `make signoff` ran on its final
-database; its figures are in `runs/signoff.csv`. The own checks ran beside
-it on the same database, netlist and parasitics. The ECO'd column comes from
-the recorded sign-off of wcb_eco2 (23:40 to 00:16, `make signoff-run-eco2
-SIGNOFF_ARGS=--record`) and the own checks beside it, on eco2's final
-database, netlist and parasitics.
+Sign-off Q8 is the `signoff run signoff/wcb.toml -j 6 --record` of 03:43
+to 04:13 on 2026-12-27 that the clean run's `make signoff` ran on its final
+database; its figures are in `runs/signoff.csv`, and they equal those of
+the earlier clean run Q6 (commit `3d17f76`), whose cells and signal wiring
+Q8 reproduced. The own checks ran beside it on the same database, netlist
+and parasitics. The ECO'd column comes from the recorded sign-off of
+wcb_eco2 in Q8's checkout (05:29 to 06:04, within `make signoff-revisions`) and the own checks beside it, on
+eco2's final database, netlist and parasitics.
 
 ## What is closed and what is open
 
-The base is signed off: in sign-off Q6 these checks pass: design, size,
+The base is signed off: in sign-off Q8 these checks pass: design, size,
 structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions and goals (lock,
@@ -86,27 +98,55 @@ frozen, antenna, rebuilt, levels, faults and record do not apply), and
 signoff/pending has no row. Of the own checks beside it, scan-shift, xcheck,
 clock-tree, vt-mix, idle-power (2.4%) and reset-bypass pass.
 
-The revisions pass as well: sign-off of wcb_eco1 and of wcb_eco2 (28 checks
-each; lock, antenna, rebuilt, levels, faults and record do not apply), each
-with its own checks passing. No pending row is open for any of the three
-configurations.
+The revisions pass as well: sign-off of wcb_eco1 and of wcb_eco2 on Q8's
+base (28 checks each; lock, antenna, rebuilt, levels, faults and record do not apply), each with its own checks passing. No pending row is open
+for any of the three configurations.
 
 Release 1.0 is the three `signoff run signoff/NAME.toml --release` runs
-from this checkout, with the lock and the recorded figures compared: wcb
-passed with 29 checks (run W1), wcb_eco1 with 30 (W2) and wcb_eco2 with 30
-(W3), as listed in runs/r15, section 7. W1 started at commit `5812a20`,
-before the two fixes of the revision flow, which the base does not run, and
-W2 and W3 at `55df60b` and `61b3446`. Later commits change only records and
-documents, and the last of them is tagged `release-1.0`.
+from this checkout on Q8's databases, with the lock and the recorded
+figures compared: wcb passed with 29 checks (run W4, at
+`28f28f0`, 04:16 to 04:58), wcb_eco1 with 30 (W5, at `28f28f0`, 04:45 to
+05:18) and wcb_eco2 with 30 (W7, at `c554373`, 06:18 to 06:47; the first
+run, W6, failed on a crash of one tile of the routing check, exit -9, and
+passed its 29 other checks; runs/r16, section 6). `make signoff` and
+then `make handoff` and `make handoff HANDOFF_REV=eco
+FLOW_OUT=build/eco/eco2-flow` at commit `c554373` reproduce it, at 8 flow
+threads, 8 ECO threads (eco1 in Q8 at the default 4) and 6 sign-off
+threads: in Q8 the base's flow took 1 h 34 min to the GDS and its
+sign-off 30 min; eco1 took 59 min beside them at 4 ECO threads (03:44 to
+04:43), eco2 30 min (04:59 to 05:29), and the revisions' sign-offs 35 and
+40 min, side by side. Q8 ran `make signoff` at `28f28f0` as far as eco1 and
+the rest of that target, `make signoff-revisions`, at `c554373`. Later commits
+change only records and documents, and the last of them is tagged
+`release-1.0`. The tag first stood on
+commit `a009a1c` (runs W1 to W3 on Q6); it was moved, since that commit's
+power grid breaks the DRC deck at seven places that sign-off's own seed did
+not draw.
 
-CI (`bash .ci/run`) passes from a fresh clone of commit `e56fa0c` with an
-empty HOME: 4 passed, 0 failed, in 11 min 38 s at 4 threads (the sources
-checks with coverage and mutants, the flow to global placement, the early
-sign-off and the floorplan check). Later commits change the revision flow
-(`eco/eco.mk`, `flow/eco_fix.tcl`), records and documents, which CI does
+CI (`bash .ci/run`) passes from a fresh clone of commit `28f28f0` with an
+empty HOME: 4 passed, 0 failed, in 13 min 1 s at 4 threads (the sources
+checks with coverage and mutants, the flow to global placement with the new
+power-grid check, the early sign-off and the floorplan check). Later commits
+change the eco2 rule of `eco/eco.mk`, records and documents, which CI does
 not run.
 
-Closed in the clean run Q6 (runs/r15 unless named):
+Closed in the clean run Q8 (runs/r16):
+
+- Power grid: the line-column via stacks that met an M7 strap of their own
+  net 28 nm off its centre (seven VSS stacks at x = 90.3 um, found by
+  sign-off DRC with seeds 5, 12, 15, 16 and 20 on Q6's base) now land on the
+  strap, and `flow/pdn.tcl` stops on any two via arrays of one net that
+  overlap off centre; on the old stacks it stops on the seven pairs. On Q8's
+  GDS, `--only drc` passes with seeds 5, 12, 15, 16 and 20 as well as sign-off's own.
+- Hand-off views: `make handoff` now times each mode at SS, TT and FF in
+  OpenSTA from the shipped netlist, SPEF and resolved constraints alone, one
+  corner a session, and lists the worst slacks in the hand-off notes. On
+  Q8's base: setup +13.7 ps at SS, hold +4.0 ps at FF and +13.6 ps at TT in
+  the functional mode, the same as sign-off's; the clock-gating check of
+  `u_drain.u_icg` from `axi_bvalid`, which the flow's own timing reads at
+  -2.3 ps, has +17.5 ps at SS with the shipped constraints.
+
+Closed in the clean run Q6 and reproduced by Q8 (runs/r15 unless named):
 
 - Clock-pin slew at TT: the tree stage gives each slot-gate leaf over 44 um
   a BUFx8 for each group of flops of at most 30 um, cut at the widest gap of
@@ -176,6 +216,13 @@ Closed before Q6, each kept in the flow or documents of this commit
 
 Open or weak, as read in the runs named:
 
+- `make signoff` has not yet run from an empty build folder to the end in
+  one go: Q8 stopped after the base's sign-off and eco1 on a missing make
+  rule for eco1's final database, and its revisions were finished by `make
+  signoff-revisions` after the fix (`c554373`). In a fresh clone at that
+  commit, `make -n build/eco/eco2-flow/final.gds` now starts with eco1's
+  patched copy, where it stopped before with "No rule to make target"; a
+  whole clean run takes about four hours and was not started again.
 - The tree stage's balance still sees the leaf-group branches up to 60 ps
   early: the skew is met by the ECO stage's swaps on the routed database,
   not in the tree stage. A tree that kept the group buffers' parent nets
@@ -183,25 +230,25 @@ Open or weak, as read in the runs named:
 - The flow's own timing of the final database reports -2.3 ps of setup on
   the clock-gating check of `u_drain.u_icg` from the port `axi_bvalid`,
   whose input the flow's constraints launch at a clock network delay of
-  527.5 ps at SS. Sign-off's own port model passes that path (+138.1 ps at
-  TT, and it is not the worst path at SS). The hand-off SDC is written from
-  the flow's constraints, so chip timing with it may show the same figure
-  (runs/r15, sections 4 and 5).
-- The ECO route's first pass covers the whole die and can rewire untouched
-  nets; the edit search is greedy, and on Q6's base it needed its second
-  search for one point (runs/r15, section 6; runs/r13, section 8).
+  527.5 ps at SS. Sign-off's own port model passes that path, and the
+  shipped SDC, read with the hand-off netlist and SPEF in OpenSTA, gives it
+  +17.5 ps at SS (runs/r15, sections 4 and 5; runs/r16, section 7). The
+  flow's own figure stays as it is.
+- The ECO route's first pass covers the whole die and rewires nets that the
+  change does not touch: from Q8's base to eco1, 73 signal nets with no added, moved or swapped instance; from eco1 to
+  eco2, 16, among them the root net of the cfg_clk register tree and the synchronised configuration reset (`scripts/def_net_diff.py`, runs/r16, section 5). Sign-off
+  of each revision, frozen clock tree included, passes with them. The edit
+  search is greedy, and on this base it needs its second search for one
+  point (runs/r15, section 6; runs/r13, section 8).
 - Sign-off's DRC runs its deck on 47 of the die's 234 windows, drawn by a
-  seed; the base also passed with seeds 2 and 3 (`--only drc`), and no run
-  covered every window.
+  seed. It drew none of the seven faulty windows of the old grid; 20 seeds
+  on Q6's base found them (runs/r16, section 2), and no run covers every
+  window. The revisions were checked with sign-off's own seed only.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
 - The lock check is N/A in the patched copies of the late changes, where no
   lock folder lies beside them; it passes in the project's own checkout.
-- Since Q6's commit `3d17f76`, `flow/eco_fix.tcl` takes its pick sessions
-  and a cell-name prefix from the environment for the revisions; with the
-  base's settings it makes the same cells under the same names. The base
-  was not built again with it.
 
 ## Layout of the repository
 
@@ -236,7 +283,7 @@ only), patch (for `make eco-bench`), NumPy (for the ECO stage's proof) and the A
 | `make flow-final` | the whole flow to the final database, DEF, netlist and SPEF; its ECO stage on the routed database makes threshold swaps of the late clock branches for core_clk skew, a buffer round of hold cells with a detailed route of their nets (`ECO_FIX=0` leaves it out), and threshold swaps for setup and hold (runs/r15) |
 | `make flow-gds` | the GDS |
 | `make signoff` | every stage of the base, then its sign-off run and own checks beside the scripted changes eco1 and eco2, then the sign-off runs and own checks of both revisions (`SIGNOFF_ARGS=--record` records the figures) |
-| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and notes of a revision (`HANDOFF_REV`, default base) in build/handoff/REV |
+| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and notes of a revision (`HANDOFF_REV`, default base) in build/handoff/REV; the notes list each mode's worst setup and hold at SS, TT and FF as OpenSTA reads the shipped files |
 | `make check-floorplan`, `make check-floorplan-negative` | the floorplan and scan check on the placed database, and the same check on a database with known faults, where it must fail |
 | `make eco-bench` | the bench on patched copies of the base, eco1 and eco2 (`eco/eco.mk`) |
 | `make eco-flow-eco1`, `make eco-flow-eco2` | the scripted late changes on the routed base (`FLOW_OUT`, the project's flow folder by default), each proved against its patched RTL (runs/r13) |
