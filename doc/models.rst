@@ -319,8 +319,8 @@ Two more runs were made with the sources of run MC1 right after it (2026-12-26
 ============  ========================  ==========  ===========  =====  ======
 Run           Change from model-pipe    States      Rules fired  Time   Result
 ============  ========================  ==========  ===========  =====  ======
-MC1-beats3     BEATS 3                      272,949      596,297    6 s  pass
-MC1-no-after   No dependency on a        10,387,875   27,848,169  244 s  pass
+MC1-beats3    BEATS 3                      272,949      596,297  6 s    pass
+MC1-no-after  No dependency on a        10,387,875   27,848,169  244 s  pass
               closed slot of the line
 ============  ========================  ==========  ===========  =====  ======
 

@@ -24,22 +24,22 @@ eco2 (48,434 cells, 14:04). All times are on 2026-12-26.
 ``make eco-flow-REV`` now runs the steps below in the revision folder
 ``build/eco/REV-flow``.
 
-=====================  ==========================================================
-Step                   Content
-=====================  ==========================================================
-Synthesis              ``make flow-synth`` in the patched copy
-``flow/eco_edits.tcl`` Edit search (``eco_cones.py rectify``) on the start's own
-                       netlist, the edits, first places, buffers on widely read
-                       literals, clock leaves and chains of new flops, delay
-                       cells on changed register inputs short of hold, detailed
-                       placement of new and swapped cells only, the proof, and
-                       the incremental global route of the touched nets
-``flow/eco_droute.tcl`` Detailed route on those guides, with a retry that frees the
-                       nets of pins named by DRT-1231
-``flow/eco.tcl``       The flow's own threshold swaps, up to three rounds on
-                       extracted parasitics
-``flow/final.tcl``     Fill, extraction, hand-off views, then the stream out
-=====================  ==========================================================
+=========================  ==========================================================
+Step                       Content
+=========================  ==========================================================
+Synthesis                  ``make flow-synth`` in the patched copy
+``flow/eco_edits.tcl``     Edit search (``eco_cones.py rectify``) on the start's own
+                           netlist, the edits, first places, buffers on widely read
+                           literals, clock leaves and chains of new flops, delay
+                           cells on changed register inputs short of hold, detailed
+                           placement of new and swapped cells only, the proof, and
+                           the incremental global route of the touched nets
+``flow/eco_droute.tcl``    Detailed route on those guides, with a retry that frees the
+                           nets of pins named by DRT-1231
+``flow/eco.tcl``           The flow's own threshold swaps, up to three rounds on
+                           extracted parasitics
+``flow/final.tcl``         Fill, extraction, hand-off views, then the stream out
+=========================  ==========================================================
 
 The search of R11 section 7 is unchanged in its forms. Four additions came
 from the trials below.

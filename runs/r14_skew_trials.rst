@@ -85,8 +85,8 @@ T1     tree cells held during data repair, gates kept    506.9 to 547.9 ps,     
 T2     T1, with the second balance inside the tree       setup -2.4, hold -9.1  first round up to      stopped
        stage on a global route of its own                (1,929 s)              777.2 ps
 T3     T1 with groups of 30 um cut at gaps               504.9 to 547.0 ps,     537.2 to 574.4 ps      setup misses at u_drain.u_icg/ENA
-                                                         setup -2.1, hold +11.0 (600 pads), setup      and u_hazard.u_icg/ENA
-                                                                                -26.6, 52.4 ps, none
+                                                         setup -2.1, hold       (600 pads), setup      and u_hazard.u_icg/ENA
+                                                         +11.0                  -26.6, 52.4 ps, none
                                                                                 over 60
 T4     T3, leaf buffer removed and its groups hung on    crashed in             n/a                    signal 11 in repair_design after
        its parent net                                    repair_design                                 the buffers were destroyed

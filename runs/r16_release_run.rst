@@ -18,25 +18,25 @@ seed, of which seeds 1 to 3 had run on the base.
 ``signoff run signoff/wcb.toml --only drc --seed N -j 3`` on Q6's final
 GDS and database, one run a seed, about 10 minutes each:
 
-========  ==================================================================
-Seeds     Result
-========  ==================================================================
-1         PASS (sign-off Q6)
-2, 3      PASS (runs/r15, section 7)
-4, 6 to   PASS, 14 runs
+==========  ==================================================================
+Seeds       Result
+==========  ==================================================================
+1           PASS (sign-off Q6)
+2, 3        PASS (runs/r15, section 7)
+4, 6 to     PASS, 14 runs
 11, 13,
 14, 17 to
 19
-5         **FAIL**: ``rule/V7.S.1-2-3: 36 of 'Min. spacing between V7 : 45nm'
-          at (90.77, 48.89) ...`` and ``rule/M7.AUX.3: 1 of 'M7 may not bend'
-          at (90.83, 48.56)``
-12        **FAIL**: V7.S.1-2-3, 126 markers from (90.77, 81.76), and
-          M7.AUX.3 at (90.83, 80.96) and (90.83, 82.56)
-15, 16    **FAIL**: V7.S.1-2-3, 126 markers from (90.61, 92.56), and
-          M7.AUX.3 at (90.83, 91.76) and (90.83, 93.36)
-20        **FAIL**: V7.S.1-2-3, 126 markers from (90.77, 70.96), and
-          M7.AUX.3 at (90.83, 70.16) and (90.83, 71.76)
-========  ==================================================================
+5           **FAIL**: ``rule/V7.S.1-2-3: 36 of 'Min. spacing between V7 : 45nm'
+            at (90.77, 48.89) ...`` and ``rule/M7.AUX.3: 1 of 'M7 may not bend'
+            at (90.83, 48.56)``
+12          **FAIL**: V7.S.1-2-3, 126 markers from (90.77, 81.76), and
+            M7.AUX.3 at (90.83, 80.96) and (90.83, 82.56)
+15, 16      **FAIL**: V7.S.1-2-3, 126 markers from (90.61, 92.56), and
+            M7.AUX.3 at (90.83, 91.76) and (90.83, 93.36)
+20          **FAIL**: V7.S.1-2-3, 126 markers from (90.77, 70.96), and
+            M7.AUX.3 at (90.83, 70.16) and (90.83, 71.76)
+==========  ==================================================================
 
 Seeds 4 to 6 ran from 01:25 and 7 to 20 from 02:09 to 03:18 on 2026-12-27,
 two at a time beside run Q8's flow. Every failing seed failed only at
@@ -82,7 +82,7 @@ Stage script          Result
 fixed                 ``PDN VSS stacks over the line columns 171 (7 on an M7
                       strap of VSS), 7 left out beside VDD M7 straps``;
                       ``PDN via arrays overlapping off centre: 0``
-old stacks, new check ``PDN VSS via arrays above M7 overlap off centre at
+old stacks, check     ``PDN VSS via arrays above M7 overlap off centre at
                       (90.288, 16.160) and (90.316, 16.160)`` and six more;
                       ``Error: ... PDN 7 pairs of one net's via arrays overlap
                       off centre``
@@ -220,7 +220,7 @@ On Q8's final DEF files (after the revisions' buffer rounds and fill):
 
 =================  ===========  =====================  ==========  =====================
 Step               Instances    Nets with connections  Wiring      Of those, no touched
-                   added, moved changed or added       only        instance
+                   added/moved  changed or added       only        instance
 =================  ===========  =====================  ==========  =====================
 base to eco1       124, 63      421 + 124              74          73
 eco1 to eco2       30, 0        34 + 30                16          16

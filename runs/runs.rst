@@ -129,4 +129,11 @@ G6   2026-12-27 06:04  sign-off    +13.4         0         +4.1 (FF)     +92.9  
 G5   2026-12-27 06:09  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r16: SIGNOFF PASS wcb_eco1, 28 pass, recorded
 W6   2026-12-27 06:15  release     n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r16: wcb_eco2 --release; FAIL, routing check crashed (exit -9)
 W7   2026-12-27 06:47  release     +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r16: wcb_eco2 --release again; PASS, 30 pass
+Q9   2026-12-27 07:16  repair      -26.2         -179.6    n/a           +106.6  n/a        n/a       n/a   6,905 (synth)   r17: commit 4305075, empty folder, make signoff in one go
+Q9   2026-12-27 08:52  final       -2.3 (flow)   n/a       +4.0          +93.2   n/a        0         0     n/a             r17: every database equal to Q8's
+Q9   2026-12-27 09:30  sign-off    +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r17: SIGNOFF PASS wcb, 27 pass, recorded; own checks pass
+V6   2026-12-27 09:53  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r17: within Q9, 4 threads; equal to V4
+V7   2026-12-27 10:41  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r17: within Q9, 4 threads; equal to V5 (8 threads)
+G7   2026-12-27 11:18  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r17: SIGNOFF PASS wcb_eco1, 28 pass, recorded
+G8   2026-12-27 11:20  sign-off    +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r17: SIGNOFF PASS wcb_eco2, 28 pass, recorded
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

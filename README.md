@@ -10,32 +10,38 @@ macros and a 100 MHz register port.
 
 <img src="doc/images/layout.png" width="300" alt="wcb layout">
 
-The picture is the final layout of the clean run Q8, made by `flow/image.tcl`
+The picture is the final layout of the clean run Q8 (Q9 wrote the same
+database), made by `flow/image.tcl`
 (the recipe of `make flow-image`, cut to 400 pixels). The hazard matrix fills the north; the tag banks and the three line-macro
 columns sit in the south (column 2 mirrored, back to back with column 1),
 with the transaction-layer pins on the west edge and AXI on the east.
 
-**Status: the base and both late-change revisions are signed off.** The
-clean run Q8, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from an
-empty build folder in a fresh clone of commit `28f28f0` (2026-12-27, 02:09
-to 04:44), built the base and gave **SIGNOFF PASS on wcb** (27 checks pass;
-lock, frozen, antenna, rebuilt, levels, faults and record do not apply),
-with every own check beside it passing: scan-shift, xcheck, clock-tree
-(core_clk skew 69.5 ps at SS and 62.0 ps at FF), vt-mix, idle-power and
-reset-bypass. The base's flow took 1 h 34 min to the GDS and its sign-off
-30 min (runs/r16). The same run built eco1 on the base and then stopped:
-in an empty build folder, make had no rule for eco1's final database, which
-eco2 starts from. Commit `c554373` declares it; the rest of the same target,
-`make signoff-revisions ECO_THREADS=8 SIGNOFF_ARGS=--record`, then ran in
-Q8's checkout (04:59 to 06:31): **SIGNOFF PASS on wcb_eco1** and **SIGNOFF PASS on
-wcb_eco2** (28 checks each, frozen, equiv, rtl and goals among them; lock,
-antenna, rebuilt, levels, faults and record do not apply), with recorded
-figures equal to those of the revisions built earlier on Q6's base, and
-every own check on each revision passed (skew 69.6 and 70.1 ps at SS). The release runs
-(`--release`, with the lock and the recorded figures compared) passed for all three on Q8's databases: wcb with 29 checks (W4), wcb_eco1
-with 30 (W5) and wcb_eco2 with 30 (W7; its first run, W6, failed on a
-crash of the routing check, `openroad exited with -9` in one tile, while
-the machine ran 19 jobs on 15 cores, and passed when run again).
+**Status: the base and both late-change revisions are signed off, and one
+`make signoff` builds and signs off all three from an empty build folder.**
+The clean run Q9, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` in a
+fresh clone of commit `4305075` with an empty build folder (2026-12-27,
+07:07 to 11:50, unattended, every other setting at its default), built
+the base, signed it off, built eco1 and eco2 on it by their scripted stages
+and signed both off, and ended with `rc=0`: **SIGNOFF PASS on wcb** (27
+checks pass; lock, frozen, antenna, rebuilt, levels, faults and record do
+not apply), **SIGNOFF PASS on wcb_eco1** and **SIGNOFF PASS on wcb_eco2**
+(28 checks each, frozen, equiv, rtl and goals among them; lock, antenna,
+rebuilt, levels, faults and record do not apply), and every own check on
+each of the three passed: scan-shift, xcheck, clock-tree (core_clk skew
+69.5 ps at SS and 62.0 ps at FF on the base), vt-mix, idle-power and
+reset-bypass. The base's flow took 1 h 47 min to the GDS and its sign-off
+36 min; eco1 took 59 min and eco2 49 min at 4 threads, and the revisions'
+sign-offs 36 and 38 min side by side; the run took 4 h 43 min
+(runs/r17). Every database Q9 wrote
+has the same content as that of the earlier clean run Q8 (commit
+`28f28f0`, whose revisions were finished by `make signoff-revisions` after
+a make rule was added), and the figures Q9 recorded equal the committed
+ones. The release runs (`--release`, with the lock and the recorded figures
+compared) passed for all three on Q8's databases: wcb with 29 checks (W4),
+wcb_eco1 with 30 (W5) and wcb_eco2 with 30 (W7; its first run, W6, failed
+when the kernel ended one tile of its routing check for lack of memory,
+`openroad exited with -9`, while both revisions' sign-offs and the hand-off
+ran beside it, and passed when run again).
 
 Commit `28f28f0` fixes a fault of the power grid that sign-off's DRC found
 only with other seeds than its own: on Q6's base, seeds 5, 12, 15, 16 and 20
@@ -49,17 +55,18 @@ only the grid differs, and seeds 5, 12, 15, 16 and 20 pass on it.
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure on the base (run Q8) and on the changed revision eco2, which holds
-both late changes (eco1 on Q8's base, then eco2 on eco1, built and signed
-off by the same `make signoff` run). Runs are described in `runs/runs.rst`.
+figure on the base (run Q9) and on the changed revision eco2, which holds
+both late changes (eco1 on Q9's base, then eco2 on eco1, built and signed
+off by the same `make signoff` run). Q8's figures are the same, on
+databases of the same content. Runs are described in `runs/runs.rst`.
 
-| Target | Limit | Base, run Q8 | ECO'd (eco2), run Q8 | Source | State |
+| Target | Limit | Base, run Q9 | ECO'd (eco2), run Q9 | Source | State |
 |---|---|---|---|---|---|
 | Ingress throughput | at least 0.99 beats per cycle | 1.0 | 1.0 | bench `test=workload` in sign-off | met |
 | Drain throughput | at least 0.99 lines per cycle | 1.0 | 1.0 | same | met |
 | Closed line to AXI, uncontended | at most 10 cycles | 6 | 6; with every slot taken, the oldest open line reaches AXI 7 cycles after the beat that took the last slot | bench `test=latency` in sign-off | met |
 | Synthesized cells | about 48,000 (56 slots chosen from 48 to 64) | 48,114 | 48,421 | sign-off `size` | met |
-| Placed setup slack at SS | within 50 ps of the period at placement | -26.2 ps | same placement | repair stage of Q8 | met |
+| Placed setup slack at SS | within 50 ps of the period at placement | -26.2 ps | same placement | repair stage of Q9 | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +13.9 ps | +13.4 ps | sign-off `slack` | met |
 | Hold at FF and TT, 8 ps uncertainty | no negative slack | +4.0 ps FF, +13.6 ps TT, both modes | +4.1 ps FF, +13.8 ps TT, both modes | sign-off `slack` | met |
 | Scan mode at 100 MHz | no negative slack | setup +775.6 ps, hold +4.0 ps | setup +762.5 ps, hold +4.1 ps | sign-off `slack` | met |
@@ -79,18 +86,19 @@ off by the same `make signoff` run). Runs are described in `runs/runs.rst`.
 | RTL against netlist | equal | equal (7 of 7 items) | equal to the patched RTL and its synthesis | sign-off `rtl`, `equiv` | met |
 | Late change size | at most 150 cells added, 2% of placed cells moved | none | 30 cells added and 0 moved in eco2; 124 added and 45 moved in eco1 (limits 150 and 1,325) | sign-off `goals` of each revision | met |
 
-Sign-off Q8 is the `signoff run signoff/wcb.toml -j 6 --record` of 03:43
-to 04:13 on 2026-12-27 that the clean run's `make signoff` ran on its final
-database; its figures are in `runs/signoff.csv`, and they equal those of
-the earlier clean run Q6 (commit `3d17f76`), whose cells and signal wiring
-Q8 reproduced. The own checks ran beside it on the same database, netlist
-and parasitics. The ECO'd column comes from the recorded sign-off of
-wcb_eco2 in Q8's checkout (05:29 to 06:04, within `make signoff-revisions`) and the own checks beside it, on
-eco2's final database, netlist and parasitics.
+Sign-off Q9 is the `signoff run signoff/wcb.toml -j 6 --record` of 08:54
+to 09:30 on 2026-12-27 that the clean run's `make signoff` ran on its final
+database; its figures are in `runs/signoff.csv`, which it wrote with the
+same content as the committed file (recorded first by Q8 and, before it,
+by Q6, whose cells and signal wiring Q8 reproduced). The own checks ran
+beside it on the same database, netlist and parasitics. The ECO'd column
+comes from the recorded sign-off of wcb_eco2 in the same run (10:42 to
+11:20) and the own checks beside it, on eco2's final database, netlist and
+parasitics.
 
 ## What is closed and what is open
 
-The base is signed off: in sign-off Q8 these checks pass: design, size,
+The base is signed off: in sign-off Q9 these checks pass: design, size,
 structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions and goals (lock,
@@ -98,27 +106,25 @@ frozen, antenna, rebuilt, levels, faults and record do not apply), and
 signoff/pending has no row. Of the own checks beside it, scan-shift, xcheck,
 clock-tree, vt-mix, idle-power (2.4%) and reset-bypass pass.
 
-The revisions pass as well: sign-off of wcb_eco1 and of wcb_eco2 on Q8's
-base (28 checks each; lock, antenna, rebuilt, levels, faults and record do not apply), each with its own checks passing. No pending row is open
+The revisions pass as well: sign-off of wcb_eco1 and of wcb_eco2 on Q9's
+base, in the same `make signoff` run (28 checks each; lock, antenna, rebuilt, levels, faults and record do not apply), each with its own checks passing. No pending row is open
 for any of the three configurations.
 
 Release 1.0 is the three `signoff run signoff/NAME.toml --release` runs
 from this checkout on Q8's databases, with the lock and the recorded
-figures compared: wcb passed with 29 checks (run W4, at
-`28f28f0`, 04:16 to 04:58), wcb_eco1 with 30 (W5, at `28f28f0`, 04:45 to
-05:18) and wcb_eco2 with 30 (W7, at `c554373`, 06:18 to 06:47; the first
-run, W6, failed on a crash of one tile of the routing check, exit -9, and
-passed its 29 other checks; runs/r16, section 6). `make signoff` and
-then `make handoff` and `make handoff HANDOFF_REV=eco
-FLOW_OUT=build/eco/eco2-flow` at commit `c554373` reproduce it, at 8 flow
-threads, 8 ECO threads (eco1 in Q8 at the default 4) and 6 sign-off
-threads: in Q8 the base's flow took 1 h 34 min to the GDS and its
-sign-off 30 min; eco1 took 59 min beside them at 4 ECO threads (03:44 to
-04:43), eco2 30 min (04:59 to 05:29), and the revisions' sign-offs 35 and
-40 min, side by side. Q8 ran `make signoff` at `28f28f0` as far as eco1 and
-the rest of that target, `make signoff-revisions`, at `c554373`. Later commits
-change only records and documents, and the last of them is tagged
-`release-1.0`. The tag first stood on
+figures compared: wcb passed with 29 checks (run W4, at `28f28f0`, 04:16
+to 04:58), wcb_eco1 with 30 (W5, at `28f28f0`, 04:45 to 05:18) and
+wcb_eco2 with 30 (W7, at `c554373`, 06:18 to 06:47; the first run, W6,
+failed when the kernel ended one tile of the routing check for lack of
+memory, and passed its 29 other checks; runs/r16, section 6, and runs/r17,
+section 5). `make signoff FLOW_THREADS=8` at commit `4305075` reproduces
+it in one go: run Q9, with the default 4 ECO threads and 6 sign-off
+threads, wrote databases of the same content as Q8's in 4 h 43 min (07:07 to
+11:50). `make handoff` and `make handoff HANDOFF_REV=eco
+FLOW_OUT=build/eco/eco2-flow`, run after it in Q9's checkout, wrote the
+same views as those from Q8's databases (LEF, Liberty and netlist the same
+bytes; runs/r17, section 6). Later commits change only records and documents,
+and the last of them is tagged `release-1.0`. The tag first stood on
 commit `a009a1c` (runs W1 to W3 on Q6); it was moved, since that commit's
 power grid breaks the DRC deck at seven places that sign-off's own seed did
 not draw.
@@ -129,6 +135,17 @@ checks with coverage and mutants, the flow to global placement with the new
 power-grid check, the early sign-off and the floorplan check). Later commits
 change the eco2 rule of `eco/eco.mk`, records and documents, which CI does
 not run.
+
+Closed in the clean run Q9 (runs/r17):
+
+- One `make signoff` from an empty build folder builds and signs off the
+  base and both revisions: Q9 at commit `4305075` ran to the end with
+  `rc=0` and SIGNOFF PASS on all three, their own checks passing. Q8 had
+  stopped after eco1 on a missing make rule for eco1's final database
+  (fixed in `c554373`). Q9's databases, parasitics and recorded figures
+  equal Q8's (the GDS files differ only in their time stamps).
+- DRC seeds: on Q8's databases, seeds 2 to 20 pass on the base and seeds
+  2 to 5 and 12 on each revision, besides sign-off's own seed 1.
 
 Closed in the clean run Q8 (runs/r16):
 
@@ -216,13 +233,6 @@ Closed before Q6, each kept in the flow or documents of this commit
 
 Open or weak, as read in the runs named:
 
-- `make signoff` has not yet run from an empty build folder to the end in
-  one go: Q8 stopped after the base's sign-off and eco1 on a missing make
-  rule for eco1's final database, and its revisions were finished by `make
-  signoff-revisions` after the fix (`c554373`). In a fresh clone at that
-  commit, `make -n build/eco/eco2-flow/final.gds` now starts with eco1's
-  patched copy, where it stopped before with "No rule to make target"; a
-  whole clean run takes about four hours and was not started again.
 - The tree stage's balance still sees the leaf-group branches up to 60 ps
   early: the skew is met by the ECO stage's swaps on the routed database,
   not in the tree stage. A tree that kept the group buffers' parent nets
@@ -235,15 +245,17 @@ Open or weak, as read in the runs named:
   +17.5 ps at SS (runs/r15, sections 4 and 5; runs/r16, section 7). The
   flow's own figure stays as it is.
 - The ECO route's first pass covers the whole die and rewires nets that the
-  change does not touch: from Q8's base to eco1, 73 signal nets with no added, moved or swapped instance; from eco1 to
+  change does not touch: from Q8's (and Q9's) base to eco1, 73 signal nets with no added, moved or swapped instance; from eco1 to
   eco2, 16, among them the root net of the cfg_clk register tree and the synchronised configuration reset (`scripts/def_net_diff.py`, runs/r16, section 5). Sign-off
   of each revision, frozen clock tree included, passes with them. The edit
   search is greedy, and on this base it needs its second search for one
   point (runs/r15, section 6; runs/r13, section 8).
 - Sign-off's DRC runs its deck on 47 of the die's 234 windows, drawn by a
   seed. It drew none of the seven faulty windows of the old grid; 20 seeds
-  on Q6's base found them (runs/r16, section 2), and no run covers every
-  window. The revisions were checked with sign-off's own seed only.
+  on Q6's base found them (runs/r16, section 2). On Q8's databases (the
+  same as Q9's), seeds 1 to 20 pass on the base and seeds 1 to 5 and 12 on
+  each revision (runs/r17, section 4); how many of the 234 windows these
+  seeds drew together was not counted, and no run covers every window.
 - The short core resets of test=resets (4 to 5 ns, below the 40 ns minimum)
   rest on the rule that a core reset of any length leaves the configuration
   handshake able to restart (specification, section 12.3).
