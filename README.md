@@ -129,12 +129,12 @@ commit `a009a1c` (runs W1 to W3 on Q6); it was moved, since that commit's
 power grid breaks the DRC deck at seven places that sign-off's own seed did
 not draw.
 
-CI (`bash .ci/run`) passes from a fresh clone of commit `28f28f0` with an
-empty HOME: 4 passed, 0 failed, in 13 min 1 s at 4 threads (the sources
-checks with coverage and mutants, the flow to global placement with the new
-power-grid check, the early sign-off and the floorplan check). Later commits
-change the eco2 rule of `eco/eco.mk`, records and documents, which CI does
-not run.
+CI (`bash .ci/run`) passes from a fresh clone of commit `74f981a` with an
+empty HOME and an empty environment but for PATH: 4 passed, 0 failed, in
+14 min 26 s at 4 threads (the sources checks with coverage and mutants, the
+flow to global placement with the power-grid check, the early sign-off and
+the floorplan check), run on 2026-12-27 from 12:10. The commit after it
+changes only this paragraph.
 
 Closed in the clean run Q9 (runs/r17):
 
