@@ -58,7 +58,7 @@ eco-bench-base eco-bench-eco1 eco-bench-eco2: eco-bench-%: eco-tree-%
 
 # Each revision folder build/eco/REV-flow holds the file set of the base flow:
 # synth.v of the patched RTL, 9_eco_groute.odb from flow/eco_edits.tcl,
-# 9_eco.odb from flow/eco_droute.tcl, and final.odb, final.def, final.v,
+# 9_eco.odb from flow/eco_lroute.tcl, and final.odb, final.def, final.v,
 # final.spef and final.gds from the flow's own final stage and stream out.
 # Each change starts from the final database of the revision before it, and
 # its chain report.
@@ -66,8 +66,17 @@ ECO_START_eco1  := $(FLOW_OUT)/final.odb
 ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
 ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
 ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
-ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/eco_fix_pick.tcl flow/eco_fix.tcl \
-                   flow/eco.tcl flow/final.tcl $(FLOW_SETUP)
+ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_access.tcl flow/eco_lroute.tcl flow/eco_route.sh flow/eco_hold.tcl \
+                   flow/eco_fix_pick.tcl \
+                   flow/eco_fix.tcl flow/eco.tcl flow/final.tcl scripts/def_net_diff.py $(FLOW_SETUP)
+
+# The start's DEF, against which the result's clock wiring is judged, and
+# the LEF files that give the cells' outlines for the distances of the
+# rewired-net report
+ECO_START_DEF_eco1 := $(FLOW_OUT)/final.def
+ECO_START_DEF_eco2 := $(ECO_ROOT)/eco1-flow/final.def
+ECO_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+              fakeregfile_64x64 fakeregfile_32x46,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
 
 eco-flow: eco-flow-eco2
 
@@ -93,9 +102,18 @@ $(ECO_ROOT)/eco1-flow/final.odb: $(ECO_ROOT)/eco1-flow/final.gds ;
 # Q6's base a new flop read -0.1 ps at FF there, after 10 ps or more on
 # placement parasitics), with no clock pick, since the tree is frozen; and
 # the threshold swaps repair what is still missing, leaving every wire.
+# Both detailed routes run after a pin-access session of their own
+# (flow/eco_access.tcl) and hold the clock tree's wiring and every signal
+# net away from the change's pins (flow/eco_lroute.tcl);
+# before the stream out, scripts/def_net_diff.py lists every net whose wiring
+# changed with its distance from the nearest changed cell
+# (reports/eco_rewired.txt) and stops the recipe if a clock net that the
+# change did not connect was rewired without a release of the route.
 $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	$(MAKE) eco-tree-$*
 	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
+	rm -f $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt $(ECO_ROOT)/$*-flow/reports/9_eco*_held.txt \
+	  $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt $(ECO_ROOT)/$*-flow/9_eco*_attempt.odb
 	$(MAKE) -C $(ECO_ROOT)/$* flow-synth FLOW_OUT=$(abspath $(ECO_ROOT))/$*-flow
 	python3 -c 'import json, sys; root = sys.argv[2]; d = json.load(open(root + "/design.json")); \
 	  fix = lambda p: root + "/" + p; d["files"] = [fix(p) for p in d["files"]]; d["inc"] = [fix(p) for p in d["inc"]]; \
@@ -107,16 +125,11 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_edits.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/9_eco_edits.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_edits.log; exit 1)
 	rm -f $(ECO_ROOT)/$*-flow/eco_access.txt
-	for attempt in 1 2 3 4; do \
-	  if [ $$attempt -eq 4 ]; then echo "ECO route: DRT-1231 after three attempts"; exit 1; fi; \
-	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_ACCESS=$(ECO_ROOT)/$*-flow/eco_access.txt \
-	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_droute.tcl \
-	    > $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log 2>&1 && break; \
-	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log \
-	    > $(ECO_ROOT)/$*-flow/eco_access.new; \
-	  if [ ! -s $(ECO_ROOT)/$*-flow/eco_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log; exit 1; fi; \
-	  cat $(ECO_ROOT)/$*-flow/eco_access.new >> $(ECO_ROOT)/$*-flow/eco_access.txt; \
-	done
+	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
+	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_access.tcl \
+	  > $(ECO_ROOT)/$*-flow/logs/9_eco_access.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_access.log; exit 1)
+	flow/eco_route.sh $(ECO_ROOT)/$*-flow $(ECO_ROOT)/$*-flow/lib $* $(ECO_THREADS) 9_eco_groute.odb 9_eco.odb \
+	  $(ECO_ROOT)/$*-flow/logs/9_eco_route $(ECO_ROOT)/$*-flow/eco_access.txt
 	cp $(ECO_ROOT)/$*-flow/9_eco.odb $(ECO_ROOT)/$*-flow/9_eco_work.odb
 	for session in $(ECO_FIX_SESSIONS); do \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} \
@@ -128,17 +141,11 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_fix.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/9_eco_fix.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix.log; exit 1; }
 	if [ -s $(ECO_ROOT)/$*-flow/9_eco_fix_groute.odb ]; then \
-	  for attempt in 1 2 3 4; do \
-	    if [ $$attempt -eq 4 ]; then echo "ECO fix route: DRT-1231 after three attempts"; exit 1; fi; \
-	    FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_ROUTE_IN=9_eco_fix_groute.odb \
-	      ECO_ROUTE_OUT=9_eco_work.odb ECO_ACCESS=$(ECO_ROOT)/$*-flow/eco_fix_access.txt \
-	      openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_droute.tcl \
-	      > $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log 2>&1 && break; \
-	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log \
-	      > $(ECO_ROOT)/$*-flow/eco_fix_access.new; \
-	    if [ ! -s $(ECO_ROOT)/$*-flow/eco_fix_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log; exit 1; fi; \
-	    cat $(ECO_ROOT)/$*-flow/eco_fix_access.new >> $(ECO_ROOT)/$*-flow/eco_fix_access.txt; \
-	  done; \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_ROUTE_IN=9_eco_fix_groute.odb \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_access.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_fix_access.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix_access.log; exit 1; }; \
+	  flow/eco_route.sh $(ECO_ROOT)/$*-flow $(ECO_ROOT)/$*-flow/lib $* $(ECO_THREADS) 9_eco_fix_groute.odb 9_eco_work.odb \
+	    $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route $(ECO_ROOT)/$*-flow/eco_fix_access.txt || exit 1; \
 	fi
 	for round in 1 2 3; do \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_STEP=pick ECO_ROUND=$$round \
@@ -153,6 +160,11 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/final.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/10_final.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/10_final.log; exit 1)
+	cat $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt
+	python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
+	  --clock-held $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt \
+	  || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }
+	tail -1 $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt
 	rm -f $@
 	$(MAKE) flow-gds FLOW_OUT=$(ECO_ROOT)/$*-flow -o $(ECO_ROOT)/$*-flow/final.odb
 

@@ -4,25 +4,30 @@
 # ==============================================================================
 #
 # Usage: python3 scripts/def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...]
-#                                        [--clock-held RELEASES]
+#                                        [--clock-held RELEASES] [--list FILE]
 #
 # Reads the COMPONENTS and NETS sections of two routed DEF files of the same
 # block (a revision's start and its result) and counts:
 #   - nets whose connections changed, added or removed (the change's own nets),
-#   - nets whose connections are the same but whose wiring changed, and of
+#   - nets whose connections are the same but whose wiring changed (the same
+#     wiring statements in another order count as the same), and of
 #     those the ones with no instance that was added, moved or swapped
 #     (wiring that the route changed on a net the change did not touch).
 # Each such untouched net is listed as a clock net (USE CLOCK) or a signal
 # net, with the distance from its changed wiring (the wiring statements that
 # are in one file and not in the other) to the nearest changed instance
-# (added, removed, moved or swapped), in um. With --lef, an instance is its
-# outline from the LEF's SIZE; without, its placement point alone.
+# (added, removed, moved or swapped), in um, and the distance from it to the
+# nearest changed wiring of the change's own nets (those whose connections
+# changed or that were added). With --lef, an instance is its outline from
+# the LEF's SIZE; without, its placement point alone.
 # Without --clock-held it is a report: it judges nothing and exits 0 when
 # both files were read. With --clock-held it also judges the hold of the clock
 # tree during a late change's route (flow/eco_lroute.tcl): it prints FAIL and
 # exits 1 when the wiring of a clock net that the change did not connect
 # changed, unless the route released that net (a line 'release NAME: ...' in
 # the file RELEASES, which flow/eco_lroute.tcl writes), and PASS otherwise.
+# --list writes the name of every net of AFTER whose wiring or connections
+# differ from BEFORE's, one a line (for scripts/drc_windows.py need).
 # A file without a COMPONENTS or NETS section, an unread entry or an instance
 # whose master no LEF names stops it with an error (exit 2).
 
@@ -152,20 +157,27 @@ def main():
     args = sys.argv[1:]
     lefs = []
     releases = None
+    listing = None
+    if '--list' in args:
+        i = args.index('--list')
+        if i + 1 >= len(args):
+            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
+        listing = args[i + 1]
+        del args[i:i + 2]
     if '--clock-held' in args:
         i = args.index('--clock-held')
         if i + 1 >= len(args):
-            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES]')
+            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
         releases = args[i + 1]
         del args[i:i + 2]
     while '--lef' in args:
         i = args.index('--lef')
         if i + 1 >= len(args):
-            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES]')
+            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
         lefs.append(args[i + 1])
         del args[i:i + 2]
     if len(args) != 2:
-        stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES]')
+        stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
     comps_a, nets_a, units_a = sections(args[0])
     comps_b, nets_b, units = sections(args[1])
     if units_a != units:
@@ -184,6 +196,9 @@ def main():
             same += 1
         elif nets_a[name][0] != nets_b[name][0]:
             conn += 1
+        elif statements(nets_a[name][1]) == statements(nets_b[name][1]):
+            # The same wiring statements in another order
+            same += 1
         else:
             wiring.append(name)
     untouched = []
@@ -197,6 +212,13 @@ def main():
     print(f'nets: {len(nets_a)} -> {len(nets_b)}; same {same}, connections changed {conn}, '
           f'added {len(nets_b.keys() - nets_a.keys())}, removed {len(nets_a.keys() - nets_b.keys())}, '
           f'wiring only {len(wiring)}')
+    if listing is not None:
+        # Every net of the result whose wiring or connections differ
+        with open(listing, 'w') as f:
+            for name in sorted(n for n in nets_b if n not in nets_a or nets_a[n][0] != nets_b[n][0]
+                               or statements(nets_a[n][1]) != statements(nets_b[n][1])):
+                f.write(name + '\n')
+
     boxes = [(n, outline(comps_b[n] if n in comps_b else comps_a[n], sizes, units)) for n in sorted(touched_insts)]
     rows = []
     for name in untouched:
@@ -210,6 +232,28 @@ def main():
                     if best is None or d < best:
                         best, near = d, inst
         rows.append((kind, best, name, near))
+    # Wiring of the change's own nets (connections changed or added), as the
+    # boxes of its statements, for the second distance
+    own = []
+    for name in nets_b.keys():
+        if name in nets_a and nets_a[name][0] == nets_b[name][0]:
+            continue
+        before = statements(nets_a[name][1]) if name in nets_a else set()
+        for statement in statements(nets_b[name][1]) ^ before:
+            pts = points(statement, units)
+            own.append((name, (min(p[0] for p in pts), min(p[1] for p in pts),
+                               max(p[0] for p in pts), max(p[1] for p in pts))))
+    wired = {}
+    for kind, best, name, near in rows:
+        changed = statements(nets_a[name][1]) ^ statements(nets_b[name][1])
+        best_w, near_w = None, '-'
+        for statement in changed:
+            for point in points(statement, units):
+                for other, box in own:
+                    d = distance(point, box)
+                    if best_w is None or d < best_w:
+                        best_w, near_w = d, other
+        wired[name] = (best_w, near_w)
     clocks = [r for r in rows if r[0] == 'clock']
     far = [r for r in rows if r[1] is None or r[1] > 20.0]
     print(f'wiring only, on nets with no added, moved or swapped instance: {len(untouched)} '
@@ -218,14 +262,16 @@ def main():
     print(f'distances from {"outlines" if sizes else "placement points"} of {len(boxes)} changed instances')
     for kind, best, name, near in sorted(rows, key=lambda r: (r[0], r[1] if r[1] is not None else 1e9, r[2])):
         where = 'no changed instance' if best is None else f'{best:8.2f} um from {near}'
-        print(f'  {kind:6s} {name}  {where}')
+        best_w, near_w = wired[name]
+        wire = 'no changed net' if best_w is None else f'{best_w:.2f} um from the wiring of {near_w}'
+        print(f'  {kind:6s} {name}  {where}; {wire}')
 
     if releases is not None:
         released = set()
         with open(releases) as f:
             for line in f:
                 if line.startswith('release '):
-                    released.add(line.split()[1].rstrip(':'))
+                    released.add(line.split()[1].rstrip(':').replace('\\', ''))
         plain = lambda n: n.replace('\\', '')
         rewired = sorted(r[2] for r in clocks if plain(r[2]) not in released)
         listed = sorted(r[2] for r in clocks if plain(r[2]) in released)
