@@ -316,8 +316,13 @@ Layout of the edits        ``flow/eco_edits.tcl``: new cells at the mean of
 New flops                  On the leaf net of the nearest flop that shares
                            their clock net, with its scan enable, just ahead of
                            it in its chain. The chain report is written again.
-Route                      Incremental global route and detailed route of the
-                           touched nets (``flow/eco_droute.tcl``)
+Route                      Incremental global route of the touched nets and
+                           detailed route (``flow/eco_droute.tcl``, whose
+                           first passes visit the whole die;
+                           ``ECO_ROUTE=whole``, the default). ``ECO_ROUTE=hold``
+                           holds every other routed net as fixed special
+                           wiring (``flow/eco_lroute.tcl``); it is not used
+                           for the revisions (record R19, section 3)
 Timing                     The flow's threshold swaps (``flow/eco.tcl``)
 Final                      ``flow/final.tcl`` and the stream out
 =========================  =====================================================
@@ -375,6 +380,11 @@ cells (63 for eco1).
 * The edit search is greedy: on this base it needs its second search for
   one point, and it copies a cone where no single edit serves.
 * The route's first pass covers the whole die and rewires nets that no edit
-  touched (runs/r13, section 8): 73 signal nets in eco1 and 16 in eco2, one
-  of them the root net of the cfg_clk register tree (record R16, section 5,
-  ``scripts/def_net_diff.py``). Sign-off times the new wiring and passes.
+  touched: 73 signal nets in eco1 (all within 11.4 um of a changed cell)
+  and 15 signal nets and one clock net in eco2, the root net of the cfg_clk
+  register tree, ``clknet_0_cfg_clk_regs`` (record R19, section 2;
+  ``reports/eco_rewired.txt`` of each revision). The route that holds the
+  clock tree (``ECO_ROUTE=hold``) routed eco2 with no clock net rewired in
+  a trial, but on eco1 its releases, most of them for corner spacing that
+  the router does not judge against held wires, reached 315 nets and 12
+  clock nets (record R19, section 3).

@@ -58,7 +58,7 @@ eco-bench-base eco-bench-eco1 eco-bench-eco2: eco-bench-%: eco-tree-%
 
 # Each revision folder build/eco/REV-flow holds the file set of the base flow:
 # synth.v of the patched RTL, 9_eco_groute.odb from flow/eco_edits.tcl,
-# 9_eco.odb from flow/eco_lroute.tcl, and final.odb, final.def, final.v,
+# 9_eco.odb from the detailed route (ECO_ROUTE below), and final.odb, final.def, final.v,
 # final.spef and final.gds from the flow's own final stage and stream out.
 # Each change starts from the final database of the revision before it, and
 # its chain report.
@@ -66,9 +66,20 @@ ECO_START_eco1  := $(FLOW_OUT)/final.odb
 ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
 ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
 ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
-ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_access.tcl flow/eco_lroute.tcl flow/eco_route.sh flow/eco_hold.tcl \
-                   flow/eco_fix_pick.tcl \
-                   flow/eco_fix.tcl flow/eco.tcl flow/final.tcl scripts/def_net_diff.py $(FLOW_SETUP)
+ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/eco_access.tcl flow/eco_lroute.tcl \
+                   flow/eco_route.sh flow/eco_hold.tcl flow/eco_fix_pick.tcl flow/eco_fix.tcl flow/eco.tcl flow/final.tcl \
+                   scripts/def_net_diff.py $(FLOW_SETUP)
+
+# The detailed route of a change. ECO_ROUTE=whole (release 1.0's, the
+# default) is flow/eco_droute.tcl, whose first passes rip up and route every
+# net of the die. ECO_ROUTE=hold runs flow/eco_access.tcl and then
+# flow/eco_route.sh, which holds every routed net of the start, clock tree
+# included, as fixed special wiring and releases the held nets that markers
+# name; its result is judged by the clock hold below. The hold route is not
+# the default: on eco1 its releases, most of them for corner spacing that the
+# router does not judge against held wires, reached more nets and clock nets
+# than the whole route rewires (runs/r19, section 3).
+ECO_ROUTE ?= whole
 
 # The start's DEF, against which the result's clock wiring is judged, and
 # the LEF files that give the cells' outlines for the distances of the
@@ -102,13 +113,11 @@ $(ECO_ROOT)/eco1-flow/final.odb: $(ECO_ROOT)/eco1-flow/final.gds ;
 # Q6's base a new flop read -0.1 ps at FF there, after 10 ps or more on
 # placement parasitics), with no clock pick, since the tree is frozen; and
 # the threshold swaps repair what is still missing, leaving every wire.
-# Both detailed routes run after a pin-access session of their own
-# (flow/eco_access.tcl) and hold the clock tree's wiring and every signal
-# net away from the change's pins (flow/eco_lroute.tcl);
-# before the stream out, scripts/def_net_diff.py lists every net whose wiring
-# changed with its distance from the nearest changed cell
-# (reports/eco_rewired.txt) and stops the recipe if a clock net that the
-# change did not connect was rewired without a release of the route.
+# Before the stream out, scripts/def_net_diff.py lists every net whose wiring
+# changed against the start, with its distance from the nearest changed cell
+# (reports/eco_rewired.txt); with ECO_ROUTE=hold it also stops the recipe if
+# a clock net that the change did not connect was rewired without a release
+# of the route.
 $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	$(MAKE) eco-tree-$*
 	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
@@ -125,11 +134,24 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_edits.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/9_eco_edits.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_edits.log; exit 1)
 	rm -f $(ECO_ROOT)/$*-flow/eco_access.txt
-	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
-	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_access.tcl \
-	  > $(ECO_ROOT)/$*-flow/logs/9_eco_access.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_access.log; exit 1)
-	flow/eco_route.sh $(ECO_ROOT)/$*-flow $(ECO_ROOT)/$*-flow/lib $* $(ECO_THREADS) 9_eco_groute.odb 9_eco.odb \
-	  $(ECO_ROOT)/$*-flow/logs/9_eco_route $(ECO_ROOT)/$*-flow/eco_access.txt
+	if [ "$(ECO_ROUTE)" = hold ]; then \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_access.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_access.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_access.log; exit 1; }; \
+	  flow/eco_route.sh $(ECO_ROOT)/$*-flow $(ECO_ROOT)/$*-flow/lib $* $(ECO_THREADS) 9_eco_groute.odb 9_eco.odb \
+	    $(ECO_ROOT)/$*-flow/logs/9_eco_route $(ECO_ROOT)/$*-flow/eco_access.txt || exit 1; \
+	else \
+	  for attempt in 1 2 3 4; do \
+	    if [ $$attempt -eq 4 ]; then echo "ECO route: DRT-1231 after three attempts"; exit 1; fi; \
+	    FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_ACCESS=$(ECO_ROOT)/$*-flow/eco_access.txt \
+	      openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_droute.tcl \
+	      > $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log 2>&1 && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log \
+	      > $(ECO_ROOT)/$*-flow/eco_access.new; \
+	    if [ ! -s $(ECO_ROOT)/$*-flow/eco_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_route_$$attempt.log; exit 1; fi; \
+	    cat $(ECO_ROOT)/$*-flow/eco_access.new >> $(ECO_ROOT)/$*-flow/eco_access.txt; \
+	  done; \
+	fi
 	cp $(ECO_ROOT)/$*-flow/9_eco.odb $(ECO_ROOT)/$*-flow/9_eco_work.odb
 	for session in $(ECO_FIX_SESSIONS); do \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_CORNER=$${session%_*} ECO_MODE=$${session#*_} \
@@ -140,12 +162,24 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_FIX_SESSIONS="$(ECO_FIX_SESSIONS)" \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_fix.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/9_eco_fix.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix.log; exit 1; }
-	if [ -s $(ECO_ROOT)/$*-flow/9_eco_fix_groute.odb ]; then \
+	if [ -s $(ECO_ROOT)/$*-flow/9_eco_fix_groute.odb ] && [ "$(ECO_ROUTE)" = hold ]; then \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_ROUTE_IN=9_eco_fix_groute.odb \
 	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_access.tcl \
 	    > $(ECO_ROOT)/$*-flow/logs/9_eco_fix_access.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix_access.log; exit 1; }; \
 	  flow/eco_route.sh $(ECO_ROOT)/$*-flow $(ECO_ROOT)/$*-flow/lib $* $(ECO_THREADS) 9_eco_fix_groute.odb 9_eco_work.odb \
 	    $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route $(ECO_ROOT)/$*-flow/eco_fix_access.txt || exit 1; \
+	elif [ -s $(ECO_ROOT)/$*-flow/9_eco_fix_groute.odb ]; then \
+	  for attempt in 1 2 3 4; do \
+	    if [ $$attempt -eq 4 ]; then echo "ECO fix route: DRT-1231 after three attempts"; exit 1; fi; \
+	    FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_ROUTE_IN=9_eco_fix_groute.odb \
+	      ECO_ROUTE_OUT=9_eco_work.odb ECO_ACCESS=$(ECO_ROOT)/$*-flow/eco_fix_access.txt \
+	      openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_droute.tcl \
+	      > $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log 2>&1 && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log \
+	      > $(ECO_ROOT)/$*-flow/eco_fix_access.new; \
+	    if [ ! -s $(ECO_ROOT)/$*-flow/eco_fix_access.new ]; then tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_fix_route_$$attempt.log; exit 1; fi; \
+	    cat $(ECO_ROOT)/$*-flow/eco_fix_access.new >> $(ECO_ROOT)/$*-flow/eco_fix_access.txt; \
+	  done; \
 	fi
 	for round in 1 2 3; do \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_STEP=pick ECO_ROUND=$$round \
@@ -160,11 +194,17 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/final.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/10_final.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/10_final.log; exit 1)
-	cat $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt
-	python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
-	  --clock-held $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt \
-	  || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }
-	tail -1 $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt
+	if [ "$(ECO_ROUTE)" = hold ]; then \
+	  cat $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt && \
+	  python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
+	    --clock-held $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt \
+	    || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }; \
+	  tail -1 $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; \
+	else \
+	  python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
+	    > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }; \
+	  sed -n 3p $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; \
+	fi
 	rm -f $@
 	$(MAKE) flow-gds FLOW_OUT=$(ECO_ROOT)/$*-flow -o $(ECO_ROOT)/$*-flow/final.odb
 

@@ -2,16 +2,15 @@
 # eco_access.tcl  Pin access of a late change's database, ahead of its route
 # ==============================================================================
 
-# The router's pin access chooses each cell's access points together, so that
-# the vias of neighbouring pins agree. Run inside the route of
-# flow/eco_lroute.tcl, it would skip the clock pins of the held (special)
-# clock nets, and choose the data, scan and enable pins' points without
-# the held clock vias beside them: in trial H1 (runs/r19) the first pass left
-# 2,799 markers, 2,219 of them end-of-line keep-outs against held clock
-# wiring, and the third pass 2,558, with DRT-1231 on scan pins. So the pin
-# access runs here, in a session of its own on the unheld database, and is
-# written into it; the route then reads those points (-no_pin_access).
-# ECO_ROUTE_IN is read and written in place.
+# Pin access run by the router with held (special) nets covers only the
+# routed nets' pins and then crashed while writing access points back
+# (signal 11 in odb::dbITerm::setAccessPoint, runs/r09, trial ET5). So the
+# pin access of a late change runs here, in a session of its own on the
+# unheld database, and is written into it; the held route of
+# flow/eco_lroute.tcl then reads those points (-no_pin_access). On eco2 the
+# held route's markers were the same with this access as with the router's
+# own (trials CH1 and CH5, runs/r19). ECO_ROUTE_IN is read and written in
+# place.
 source flow/setup.tcl
 set route_in [expr {[info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : "9_eco_groute.odb"}]
 read_db $out/$route_in

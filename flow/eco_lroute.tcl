@@ -2,10 +2,13 @@
 # eco_lroute.tcl  Detailed route of a late change with the clock tree held
 # ==============================================================================
 
-# A late change routes 9_eco_groute.odb into 9_eco.odb; its buffer round
-# names its files in ECO_ROUTE_IN and ECO_ROUTE_OUT. Routed nets are held as
-# fixed special wiring (flow/eco_hold.tcl): every clock-tree net, and (by
-# default) every signal net but those next to the change's pins. The leaf
+# Run by flow/eco_route.sh when eco/eco.mk is given ECO_ROUTE=hold; the
+# revisions use the whole-die route of flow/eco_droute.tcl, since this one
+# did not converge on eco1 (run CR1, runs/r19, section 3). A late change
+# routes 9_eco_groute.odb into 9_eco.odb; its buffer round names its files
+# in ECO_ROUTE_IN and ECO_ROUTE_OUT. Routed nets are held as
+# fixed special wiring (flow/eco_hold.tcl): every clock-tree net and, with
+# ECO_HOLD=all (the default), every routed signal net. The leaf
 # nets that the change's new flops join lost their wires in the edit stage
 # and are routed with the change's other nets.
 #
@@ -33,9 +36,10 @@ set route_in  [expr {[info exists ::env(ECO_ROUTE_IN)]  ? $::env(ECO_ROUTE_IN)  
 set route_out [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "9_eco.odb"}]
 set tag       [file rootname $route_out]
 set attempt   [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set checking  [expr {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK)}]
 set held_list $reports/${tag}_held.txt
 set releases  $reports/${tag}_clock_release.txt
-if {$attempt == 1} {
+if {$attempt == 1 && !$checking} {
   read_db $out/$route_in
 } else {
   read_db $out/${tag}_attempt.odb
@@ -47,7 +51,7 @@ set block    [ord::get_db_block]
 # Pins left without an access point in an earlier attempt (DRT-1231) lose
 # their nets' wires as well, so the router can reach them from new wiring.
 set released 0
-if {$attempt == 1 && [info exists ::env(ECO_ACCESS)] && [file exists $::env(ECO_ACCESS)]} {
+if {$attempt == 1 && !$checking && [info exists ::env(ECO_ACCESS)] && [file exists $::env(ECO_ACCESS)]} {
   set channel [open $::env(ECO_ACCESS)]
   foreach name [lsort -unique [split [string trim [read $channel]] "\n"]] {
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} { error "ECO route: unparsed pin $name" }
@@ -70,16 +74,16 @@ puts "ECO route: $released nets released for pins without access"
 # holds every routed net, clock and signal: with the clock nets alone held,
 # the router's first pass rerouted the signal nets of the whole die against
 # the fixed clock wiring and left 2,799 markers, 2,357 of them against clock
-# wires, still 2,558 after the third pass (trials H1 and H5, runs/r19).
+# wires, still 2,558 after the third pass (trials CH1 and CH5, runs/r19).
 # ECO_NEARBY=1 also routes the signal nets next to the change's pins
-# (eco_release_nearby; 260 nets for eco2 in trial H8, of which 225 came out
+# (eco_release_nearby; 260 nets for eco2 in trial CH8, of which 225 came out
 # rewired).
 set scope [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : "all"}]
 if {$scope ni {all clock}} { error "ECO route: ECO_HOLD must be all or clock, not $scope" }
 set clock_nets [eco_clock_nets {core_clk cfg_clk}]
 set block [ord::get_db_block]
 
-if {$attempt == 1} {
+if {$attempt == 1 && !$checking} {
   # The nets to hold are chosen once, from the wires of the route's start, and
   # kept in a file: a later attempt holds the same nets but the released ones,
   # and leaves the change's nets, which then have wires, routable.
@@ -135,13 +139,118 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# Time and peak memory of the session (resident high-water mark, Linux)
+proc eco_session_figures {} {
+  set peak ""
+  set channel [open /proc/self/status]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^VmHWM:\s+(\d+) kB} $line -> kb]} { set peak [format "%.1f GB" [expr {$kb / 1048576.0}]] }
+  }
+  close $channel
+  if {$peak eq ""} { error "ECO route: no VmHWM line in /proc/self/status" }
+  return [list [expr {[clock seconds] - $::started}] $peak]
+}
+
+# ------------------------------------------------------------------------------
+# Check of an attempt that the router ended clean
+# ------------------------------------------------------------------------------
+
+# The router judges no corner spacing against held wires: on eco1 of run CR1,
+# sign-off's DRC (seed 2) found 10 M2.S.6 and 22 M3.S.6 corner-to-corner
+# markers between routed and held wires after a route of 0 violations
+# (runs/r19). The router's own checker finds them once the hold is lifted
+# (drt::check_drc, in a session of its own on the written database). It runs
+# on every window of the die (13 columns by 18 rows, as sign-off's DRC
+# windows, widened by 1 um) that holds a wire of a routed net; a marker that
+# names a routed net and a held one releases the held one, and the next
+# attempt routes it. Markers between held nets alone are the start's own;
+# those between routed nets alone, which the router itself judged clean,
+# are listed ('left') for the sign-off DRC of their windows.
+if {$checking} {
+  set routed [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $hold_nets [$net getName]]} continue
+    dict set routed [$net getName] $net
+  }
+  set die [$block getDieArea]
+  set pitch_x [expr {[$die dx] / 13.0}]
+  set pitch_y [expr {[$die dy] / 18.0}]
+  set windows [dict create]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  dict for {name net} $routed {
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        for {set c [expr {int([$shape xMin] / $pitch_x)}]} {$c <= min(12, int([$shape xMax] / $pitch_x))} {incr c} {
+          for {set r [expr {int([$shape yMin] / $pitch_y)}]} {$r <= min(17, int([$shape yMax] / $pitch_y))} {incr r} {
+            dict set windows $c,$r 1
+          }
+        }
+      }
+    }
+  }
+  puts "ECO route: check of attempt $attempt, [dict size $routed] routed nets in [dict size $windows] windows"
+  set release [dict create]
+  set between_routed 0
+  set listing [open $releases a]
+  foreach key [lsort [dict keys $windows]] {
+    lassign [split $key ,] c r
+    set file $reports/${tag}_check.rpt
+    drt::check_drc -output_file $file -box [list [expr {int($c * $pitch_x) - 1000}] [expr {int($r * $pitch_y) - 1000}] \
+      [expr {int(($c + 1) * $pitch_x) + 1000}] [expr {int(($r + 1) * $pitch_y) + 1000}]]
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+      set names [regexp -all -inline {net:(\S+)} [lindex $lines $i]]
+      if {[llength $names] == 0} continue
+      set mine {}
+      set held {}
+      foreach {- name} $names {
+        if {[dict exists $routed $name]} { lappend mine $name }
+        if {[dict exists $hold_nets $name]} { lappend held $name }
+      }
+      if {[llength $mine] == 0} continue
+      if {[llength $held] == 0} {
+        # Between routed nets, which the router judges itself: listed, and
+        # left to the sign-off DRC of the windows of every routed wire
+        puts $listing "left $mine: check of attempt $attempt, [string trim [lindex $lines [expr {$i - 1}]]], [string trim [lindex $lines [expr {$i + 1}]]]"
+        incr between_routed
+        continue
+      }
+      foreach name $held {
+        set kind [expr {[dict exists $clock_nets $name] ? "clock" : "signal"}]
+        puts $listing "release $name: check of attempt $attempt, $kind, [string trim [lindex $lines [expr {$i - 1}]]], [string trim [lindex $lines $i]], [string trim [lindex $lines [expr {$i + 1}]]]"
+        dict set release $name 1
+      }
+    }
+  }
+  close $listing
+  file delete -force $reports/${tag}_check.rpt
+  puts "ECO route: check of attempt $attempt: [dict size $release] held nets named with routed ones, $between_routed markers between routed nets alone"
+  lassign [eco_session_figures] elapsed peak
+  if {[dict size $release] > 0} {
+    if {$attempt >= 12} { error "ECO $revision: the check of attempt $attempt still names [dict size $release] held nets" }
+    puts "ECO route: released [dict size $release] held nets: [dict keys $release]"
+    puts "ECO route: check took $elapsed s, peak memory $peak; again"
+    exit 3
+  }
+  file rename -force $out/${tag}_attempt.odb $out/$route_out
+  puts "ECO route: $revision done, check clean in $elapsed s, peak memory $peak"
+  flow_record route "$revision: 0 router violations and a clean check in attempt $attempt, [llength $free] held nets released, $released released for pin access, peak memory $peak"
+  exit 0
+}
+
 # ------------------------------------------------------------------------------
 # Route one attempt
 # ------------------------------------------------------------------------------
 
-# Up to five attempts, each in a session of its own (a third detailed_route
-# in one session stopped with DRT-0053, trial H13), of 16 passes, the fifth of 64:
-# a marker against a held wire stays (in trial H10, 3 of 121 markers from the
+# Up to twelve attempts, each in a session of its own (a third detailed_route
+# in one session stopped with DRT-0053, trial CH13), of 16 passes, the twelfth of 64:
+# a marker against a held wire stays (in trial CH10, 3 of 121 markers from the
 # seventh pass to the seventeenth).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set report $reports/${tag}_route_drc.rpt
@@ -153,7 +262,7 @@ foreach old [glob -nocomplain $report-*.rpt] { file delete $old }
 detailed_route \
   -output_drc           $report \
   -drc_report_iter_step 1 \
-  -droute_end_iter      [expr {$attempt < 5 ? 16 : 64}] \
+  -droute_end_iter      [expr {$attempt < 12 ? 16 : 64}] \
   -no_pin_access \
   -verbose              1
 set violations [detailed_route_num_drvs]
@@ -161,9 +270,9 @@ eco_unhold $hold
 puts "ECO route: attempt $attempt ended with $violations router violations, held wires unchanged"
 
 if {$violations != 0} {
-  if {$attempt >= 5} {
+  if {$attempt >= 12} {
     write_db $out/9_eco_markers.odb
-    error "ECO $revision: $violations router violations left after five attempts"
+    error "ECO $revision: $violations router violations left after twelve attempts"
   }
   # Held nets named by the markers: a clock net when the report after the
   # third pass names it, a signal net when that report or the last one does
@@ -195,7 +304,7 @@ if {$violations != 0} {
     set shown 0
     for {set i 0} {$i < [llength $markers]} {incr i} {
       if {[string first "net:$name " "[lindex $markers $i] "] < 0} continue
-      puts $listing "release $name: attempt $attempt, $kind, [string trim [lindex $markers [expr {$i - 1}]]], [string trim [lindex $markers [expr {$i + 1}]]]"
+      puts $listing "release $name: attempt $attempt, $kind, [string trim [lindex $markers [expr {$i - 1}]]], [string trim [lindex $markers $i]], [string trim [lindex $markers [expr {$i + 1}]]]"
       incr shown
     }
     if {$shown == 0} { error "ECO route: no marker line names $name" }
@@ -203,21 +312,12 @@ if {$violations != 0} {
   close $listing
   write_db $out/${tag}_attempt.odb
   puts "ECO route: released [llength $release] held nets named by the markers: $release"
-  puts "ECO route: again"
+  lassign [eco_session_figures] elapsed peak
+  puts "ECO route: attempt $attempt took $elapsed s, peak memory $peak; again"
   exit 3
 }
 
-write_db $out/$route_out
-file delete -force $out/${tag}_attempt.odb
-
-# Time and peak memory of the session (resident high-water mark, Linux)
-set peak "unknown"
-set channel [open /proc/self/status]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^VmHWM:\s+(\d+) kB} $line -> kb]} { set peak [format "%.1f GB" [expr {$kb / 1048576.0}]] }
-}
-close $channel
-if {$peak eq "unknown"} { error "ECO route: no VmHWM line in /proc/self/status" }
-set elapsed [expr {[clock seconds] - $started}]
-puts "ECO route: $revision done in $elapsed s, peak memory $peak"
-flow_record route "$revision: 0 router violations in attempt $attempt, [llength $hold] nets held ($held_clock clock), [llength $free] released, $released released for pin access, peak memory $peak"
+write_db $out/${tag}_attempt.odb
+lassign [eco_session_figures] elapsed peak
+puts "ECO route: attempt $attempt took $elapsed s, peak memory $peak; 0 router violations, check next"
+exit 4

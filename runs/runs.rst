@@ -136,4 +136,6 @@ V6   2026-12-27 09:53  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9  
 V7   2026-12-27 10:41  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r17: within Q9, 4 threads; equal to V5 (8 threads)
 G7   2026-12-27 11:18  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r17: SIGNOFF PASS wcb_eco1, 28 pass, recorded
 G8   2026-12-27 11:20  sign-off    +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r17: SIGNOFF PASS wcb_eco2, 28 pass, recorded
+CR1  2026-12-27 20:26  eco1 final  -1.4 (flow)   n/a       +4.1          +92.8   n/a        n/a       32    n/a             r19: hold route, 3 attempts; DRC seed 2 FAIL, corner spacing
+CR1  2026-12-27 22:05  eco1 route  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r19: checks added; stopped after 10 attempts, 336 released
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
