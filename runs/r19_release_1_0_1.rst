@@ -52,7 +52,8 @@ section.
 3.1 Trials
 ----------
 
-Each trial ran a route stage on a copy of a revision's edit-stage database
+Commit ``2bef011``'s message calls trials CH1, CH14 and CH15 H1, H14 and
+H15. Each trial ran a route stage on a copy of a revision's edit-stage database
 (``9_eco_groute.odb`` of Q8's eco1 or eco2) at 4 threads; times and peak
 resident memory from ``/usr/bin/time -v`` or the stage's own line (GB of
 2^30 bytes). Markers are the
