@@ -233,7 +233,13 @@ route as the default (``ECO_ROUTE=whole``), and ``ECO_ROUTE=hold`` selects
 the held one. In the default, the recipe's commands are those of release
 1.0 with the rewired-net report (without ``--clock-held``) added after the
 final stage; the revisions of release 1.0 stand, and this record lists the
-attempt. The default recipe was not run again in this record.
+attempt. Run V8 ran the default recipe, ``make eco-flow-eco2`` at commit
+``ee8469f`` in a fresh clone, on a copy of Q9's base flow folder, at 4
+threads, from 22:44: its eco1 (finished 23:29) has the same database,
+DEF and netlist bytes as Q9's eco1, the same SPEF but for the date line
+and the same GDS records but for the time stamps, and its rewired-net
+report gives the 73 signal nets and no clock net of section 2. Its eco2
+was still being built when this was written.
 
 Time and peak memory of each route (peaks are the router's own figures,
 at 4 threads):
