@@ -239,7 +239,9 @@ threads, from 22:44: its eco1 (finished 23:29) has the same database,
 DEF and netlist bytes as Q9's eco1, the same SPEF but for the date line
 and the same GDS records but for the time stamps, and its rewired-net
 report gives the 73 signal nets and no clock net of section 2. Its eco2
-was still being built when this was written.
+(finished at 00:09 on 2026-12-28, ``rc=0``) is equal to Q9's eco2 in the
+same way, and its report gives the 15 signal nets and
+``clknet_0_cfg_clk_regs``.
 
 Time and peak memory of each route (peaks are the router's own figures,
 at 4 threads):

@@ -139,4 +139,5 @@ G8   2026-12-27 11:20  sign-off    +13.4         0         +4.1 (FF)     +92.9  
 CR1  2026-12-27 20:26  eco1 final  -1.4 (flow)   n/a       +4.1          +92.8   n/a        n/a       32    n/a             r19: hold route, 3 attempts; DRC seed 2 FAIL, corner spacing
 CR1  2026-12-27 22:05  eco1 route  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r19: checks added; stopped after 10 attempts, 336 released
 V8   2026-12-27 23:29  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r19: default recipe at ee8469f; equal to V6
+V8   2026-12-28 00:09  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r19: default recipe at ee8469f; equal to V7
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
