@@ -67,18 +67,23 @@ ECO_CHAINS_eco1 := $(FLOW_OUT)/reports/scan_chains.txt
 ECO_START_eco2  := $(ECO_ROOT)/eco1-flow/final.odb
 ECO_CHAINS_eco2 := $(ECO_ROOT)/eco1-flow/reports/scan_chains.txt
 ECO_INPUTS      := flow/eco_edits.tcl flow/eco_cones.py flow/eco_droute.tcl flow/eco_access.tcl flow/eco_lroute.tcl \
-                   flow/eco_route.sh flow/eco_hold.tcl flow/eco_fix_pick.tcl flow/eco_fix.tcl flow/eco.tcl flow/final.tcl \
-                   scripts/def_net_diff.py $(FLOW_SETUP)
+                   flow/eco_route.sh flow/eco_hold.tcl flow/eco_restore.tcl flow/eco_wire.tcl flow/eco_fix_pick.tcl \
+                   flow/eco_fix.tcl flow/eco.tcl flow/final.tcl scripts/def_net_diff.py $(FLOW_SETUP)
 
-# The detailed route of a change. ECO_ROUTE=whole (release 1.0's, the
-# default) is flow/eco_droute.tcl, whose first passes rip up and route every
-# net of the die. ECO_ROUTE=hold runs flow/eco_access.tcl and then
-# flow/eco_route.sh, which holds every routed net of the start, clock tree
-# included, as fixed special wiring and releases the held nets that markers
-# name; its result is judged by the clock hold below. The hold route is not
-# the default: on eco1 its releases, most of them for corner spacing that the
-# router does not judge against held wires, reached more nets and clock nets
-# than the whole route rewires (runs/r19, section 3).
+# The detailed route of a change. ECO_ROUTE=whole (the default) is
+# flow/eco_droute.tcl, whose first passes rip up and route every net of the
+# die, followed after the change's last route by flow/eco_restore.tcl: each
+# clock net that the route rewired gets the start's wiring back, the nets
+# that the router's checker then names against it lose their wires, and
+# flow/eco_route.sh routes those with every other routed net held
+# (runs/r20). ECO_ROUTE=hold runs flow/eco_access.tcl and then
+# flow/eco_route.sh on the change's whole route, holding every routed net of
+# the start, clock tree included, as fixed special wiring and releasing the
+# held nets that markers name; it is not the default, since on eco1 its
+# releases, most of them for corner spacing that the router does not judge
+# against held wires, reached more nets and clock nets than the whole route
+# rewires (runs/r19, section 3). Either way the result is judged by the
+# clock hold below.
 ECO_ROUTE ?= whole
 
 # The start's DEF, against which the result's clock wiring is judged, and
@@ -113,16 +118,20 @@ $(ECO_ROOT)/eco1-flow/final.odb: $(ECO_ROOT)/eco1-flow/final.gds ;
 # Q6's base a new flop read -0.1 ps at FF there, after 10 ps or more on
 # placement parasitics), with no clock pick, since the tree is frozen; and
 # the threshold swaps repair what is still missing, leaving every wire.
+# After the last route, flow/eco_restore.tcl puts back the start's wiring
+# on each clock net that the whole route rewired, and the held route routes
+# the nets that the router's checker names against it (ECO_ROUTE above).
 # Before the stream out, scripts/def_net_diff.py lists every net whose wiring
 # changed against the start, with its distance from the nearest changed cell
-# (reports/eco_rewired.txt); with ECO_ROUTE=hold it also stops the recipe if
-# a clock net that the change did not connect was rewired without a release
-# of the route.
+# (reports/eco_rewired.txt), and stops the recipe if a clock net that the
+# change did not connect was rewired without a listed release (the restore's
+# and the held route's lists, reports/eco_clock_release.txt).
 $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	$(MAKE) eco-tree-$*
 	@mkdir -p $(ECO_ROOT)/$*-flow/logs $(ECO_ROOT)/$*-flow/reports
 	rm -f $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt $(ECO_ROOT)/$*-flow/reports/9_eco*_held.txt \
-	  $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt $(ECO_ROOT)/$*-flow/9_eco*_attempt.odb
+	  $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt $(ECO_ROOT)/$*-flow/9_eco*_attempt.odb \
+	  $(ECO_ROOT)/$*-flow/9_eco_restore.odb $(ECO_ROOT)/$*-flow/9_eco_restored.odb $(ECO_ROOT)/$*-flow/eco_restore_access.txt
 	$(MAKE) -C $(ECO_ROOT)/$* flow-synth FLOW_OUT=$(abspath $(ECO_ROOT))/$*-flow
 	python3 -c 'import json, sys; root = sys.argv[2]; d = json.load(open(root + "/design.json")); \
 	  fix = lambda p: root + "/" + p; d["files"] = [fix(p) for p in d["files"]]; d["inc"] = [fix(p) for p in d["inc"]]; \
@@ -181,6 +190,19 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	    cat $(ECO_ROOT)/$*-flow/eco_fix_access.new >> $(ECO_ROOT)/$*-flow/eco_fix_access.txt; \
 	  done; \
 	fi
+	if [ "$(ECO_ROUTE)" = whole ]; then \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_REVISION=$* ECO_START_DEF=$(ECO_START_DEF_$*) \
+	    ECO_ROUTE_IN=9_eco_work.odb openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_restore.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_restore.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_restore.log; exit 1; }; \
+	fi
+	if [ -s $(ECO_ROOT)/$*-flow/9_eco_restore.odb ]; then \
+	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_ROUTE_IN=9_eco_restore.odb \
+	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco_access.tcl \
+	    > $(ECO_ROOT)/$*-flow/logs/9_eco_restore_access.log 2>&1 || { tail -30 $(ECO_ROOT)/$*-flow/logs/9_eco_restore_access.log; exit 1; }; \
+	  flow/eco_route.sh $(ECO_ROOT)/$*-flow $(ECO_ROOT)/$*-flow/lib $* $(ECO_THREADS) 9_eco_restore.odb 9_eco_restored.odb \
+	    $(ECO_ROOT)/$*-flow/logs/9_eco_restore_route $(ECO_ROOT)/$*-flow/eco_restore_access.txt || exit 1; \
+	  mv $(ECO_ROOT)/$*-flow/9_eco_restored.odb $(ECO_ROOT)/$*-flow/9_eco_work.odb; \
+	fi
 	for round in 1 2 3; do \
 	  FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib ECO_STEP=pick ECO_ROUND=$$round \
 	    openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/eco.tcl \
@@ -194,17 +216,12 @@ $(ECO_ROOT)/%-flow/final.gds: $(ECO_INPUTS) eco/%.patch
 	FLOW_OUT=$(ECO_ROOT)/$*-flow FLOW_LIB=$(ECO_ROOT)/$*-flow/lib \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -exit flow/final.tcl \
 	  > $(ECO_ROOT)/$*-flow/logs/10_final.log 2>&1 || (tail -30 $(ECO_ROOT)/$*-flow/logs/10_final.log; exit 1)
-	if [ "$(ECO_ROUTE)" = hold ]; then \
-	  cat $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt && \
-	  python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
-	    --clock-held $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt \
-	    || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }; \
-	  tail -1 $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; \
-	else \
-	  python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
-	    > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }; \
-	  sed -n 3p $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; \
-	fi
+	cat $(ECO_ROOT)/$*-flow/reports/9_eco*_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt
+	python3 scripts/def_net_diff.py $(ECO_START_DEF_$*) $(ECO_ROOT)/$*-flow/final.def $(ECO_LEFS) \
+	  --clock-held $(ECO_ROOT)/$*-flow/reports/eco_clock_release.txt > $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt \
+	  || { cat $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt; exit 1; }
+	sed -n 3p $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt
+	tail -1 $(ECO_ROOT)/$*-flow/reports/eco_rewired.txt
 	rm -f $@
 	$(MAKE) flow-gds FLOW_OUT=$(ECO_ROOT)/$*-flow -o $(ECO_ROOT)/$*-flow/final.odb
 

@@ -2,11 +2,13 @@
 # eco_lroute.tcl  Detailed route of a late change with the clock tree held
 # ==============================================================================
 
-# Run by flow/eco_route.sh when eco/eco.mk is given ECO_ROUTE=hold; the
-# revisions use the whole-die route of flow/eco_droute.tcl, since this one
+# Run by flow/eco_route.sh. The revisions use the whole-die route of
+# flow/eco_droute.tcl and then this one on the nets that lost their wires
+# where flow/eco_restore.tcl put back a clock net's start wiring (runs/r20);
+# with eco/eco.mk given ECO_ROUTE=hold it routes the change itself, which
 # did not converge on eco1 (run CR1, runs/r19, section 3). A late change
-# routes 9_eco_groute.odb into 9_eco.odb; its buffer round names its files
-# in ECO_ROUTE_IN and ECO_ROUTE_OUT. Routed nets are held as
+# then routes 9_eco_groute.odb into 9_eco.odb; the other routes name their
+# files in ECO_ROUTE_IN and ECO_ROUTE_OUT. Routed nets are held as
 # fixed special wiring (flow/eco_hold.tcl): every clock-tree net and, with
 # ECO_HOLD=all (the default), every routed signal net. The leaf
 # nets that the change's new flops join lost their wires in the edit stage

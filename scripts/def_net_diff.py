@@ -5,6 +5,7 @@
 #
 # Usage: python3 scripts/def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...]
 #                                        [--clock-held RELEASES] [--list FILE]
+#                                        [--rewired-clock FILE]
 #
 # Reads the COMPONENTS and NETS sections of two routed DEF files of the same
 # block (a revision's start and its result) and counts:
@@ -28,6 +29,9 @@
 # the file RELEASES, which flow/eco_lroute.tcl writes), and PASS otherwise.
 # --list writes the name of every net of AFTER whose wiring or connections
 # differ from BEFORE's, one a line (for scripts/drc_windows.py need).
+# --rewired-clock writes the name of every clock net that the change did not
+# connect and whose wiring changed, one a line, as in the DEF (for
+# flow/eco_restore.tcl, which puts back their start wiring).
 # A file without a COMPONENTS or NETS section, an unread entry or an instance
 # whose master no LEF names stops it with an error (exit 2).
 
@@ -153,31 +157,42 @@ def distance(point, box):
     return (dx * dx + dy * dy) ** 0.5
 
 
+USAGE = ('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE] '
+         '[--rewired-clock FILE]')
+
+
 def main():
     args = sys.argv[1:]
     lefs = []
     releases = None
     listing = None
+    clock_listing = None
+    if '--rewired-clock' in args:
+        i = args.index('--rewired-clock')
+        if i + 1 >= len(args):
+            stop(USAGE)
+        clock_listing = args[i + 1]
+        del args[i:i + 2]
     if '--list' in args:
         i = args.index('--list')
         if i + 1 >= len(args):
-            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
+            stop(USAGE)
         listing = args[i + 1]
         del args[i:i + 2]
     if '--clock-held' in args:
         i = args.index('--clock-held')
         if i + 1 >= len(args):
-            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
+            stop(USAGE)
         releases = args[i + 1]
         del args[i:i + 2]
     while '--lef' in args:
         i = args.index('--lef')
         if i + 1 >= len(args):
-            stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
+            stop(USAGE)
         lefs.append(args[i + 1])
         del args[i:i + 2]
     if len(args) != 2:
-        stop('usage: def_net_diff.py BEFORE.def AFTER.def [--lef FILE ...] [--clock-held RELEASES] [--list FILE]')
+        stop(USAGE)
     comps_a, nets_a, units_a = sections(args[0])
     comps_b, nets_b, units = sections(args[1])
     if units_a != units:
@@ -255,6 +270,10 @@ def main():
                         best_w, near_w = d, other
         wired[name] = (best_w, near_w)
     clocks = [r for r in rows if r[0] == 'clock']
+    if clock_listing is not None:
+        with open(clock_listing, 'w') as f:
+            for r in sorted(clocks, key=lambda r: r[2]):
+                f.write(r[2] + '\n')
     far = [r for r in rows if r[1] is None or r[1] > 20.0]
     print(f'wiring only, on nets with no added, moved or swapped instance: {len(untouched)} '
           f'({len(clocks)} clock, {len(untouched) - len(clocks)} signal; {len(far)} farther than 20 um '
