@@ -323,6 +323,17 @@ Route                      Incremental global route of the touched nets and
                            holds every other routed net as fixed special
                            wiring (``flow/eco_lroute.tcl``); it is not used
                            for the revisions (record R19, section 3)
+Clock restore              After the last route, each clock net that the
+                           route rewired gets the start's wiring back
+                           (``flow/eco_restore.tcl``); the nets that the
+                           router's checker names against it are routed
+                           again with every other routed net held, and a
+                           held net named by the checker or by the router
+                           after its third pass is released and listed
+                           with its marker (record R20, section 2)
+Clock hold                 ``scripts/def_net_diff.py --clock-held`` stops the
+                           recipe if a clock net that the change did not
+                           connect is rewired without a listed release
 Timing                     The flow's threshold swaps (``flow/eco.tcl``)
 Final                      ``flow/final.tcl`` and the stream out
 =========================  =====================================================
