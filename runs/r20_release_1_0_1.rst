@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 r20: clock wiring put back after a late change's route; release 1.0.1
-====================================================================
+=====================================================================
 
 1 Starting point
 ================
@@ -48,11 +48,12 @@ fails the recipe when a clock net that the change did not connect was
 rewired and neither list names its release. With no rewired clock net the
 stage writes nothing, and the revision is the same as without it.
 
-2.2 Trials CR2 and CR3
-----------------------
+2.2 Trials CR2 to CR4
+---------------------
 
 On copies of run V8's eco2 (the same databases as release 1.0's, runs/r19,
-section 3.4), at 4 threads, times from ``/usr/bin/time -v``:
+section 3.4), at 4 threads unless the row says otherwise, times from
+``/usr/bin/time -v``:
 
 =====  =====  ==========================================  ============================================
 Trial  Start  What                                        Result
@@ -72,17 +73,24 @@ CR2    00:32  pin access and held route of that net       attempt 1 (46 s, 4.0 G
                                                           violations) and its check is clean; 2 min
                                                           12 s and 4.2 GB after 7 min 40 s of pin
                                                           access
+CR4    02:24  as CR2, on V9's eco2 (section 3) at 3       the same: attempt 1 clean, its check names
+              threads, with the pin access run while      the same Short and releases the clock net,
+              the restored clock net alone was held as    attempt 2 and its check clean; pin access
+              special wiring, so that the access points   10 min 9 s at 0.98 GB, route 2 min 21 s
+              would avoid it
 =====  =====  ==========================================  ============================================
 
-The marker lies where ``net7922``, a net of the change, reaches a pin of
-the new flop ``u_csr.status_q[74]`` on the M2 track at y = 7.875 um, the
+The marker lies where ``net7922``, the scan-enable net that the new flop
+``u_csr.status_q[74]`` joins, reaches the flop's SE pin on the M2 track at
+y = 7.875 um, the
 track on which the start's clock wiring runs from its M3 via at x = 56.349
 um to x = 56.943 um. The router reports 0 violations for that route with the
 clock wire held: it does not judge the held wire against the access via of
 the pin, as it judges no corner spacing against held wires (runs/r19,
-section 3.3); its checker does. The clock net is therefore released by the
-check, with that marker, not by the router's report after its third pass,
-which never names it.
+section 3.3); its checker does. Pin access that sees the held clock wire
+(CR4) finds the pin no other access. The clock net is therefore released
+by the check, with that marker, not by the router's report after its third
+pass, which never names it.
 
 3 Dev run V9: the revisions with the restore
 ============================================

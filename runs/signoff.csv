@@ -59,11 +59,11 @@ wcb_eco2,core_area_um2,20727.6
 wcb_eco2,die_area_um2,22211.9
 wcb_eco2,excepted_endpoints,392
 wcb_eco2,exceptions,15
-wcb_eco2,hold_slack_ns,0.004095
+wcb_eco2,hold_slack_ns,0.004094
 wcb_eco2,max_delays_ns,1
 wcb_eco2,period_ns,1
 wcb_eco2,power_mw,143.533
 wcb_eco2,setup_slack_ns,0.013396
 wcb_eco2,synth_cells,48421
 wcb_eco2,timed_endpoints,54773
-wcb_eco2,wire_length_um,538309
+wcb_eco2,wire_length_um,538311
