@@ -392,10 +392,17 @@ cells (63 for eco1).
   one point, and it copies a cone where no single edit serves.
 * The route's first pass covers the whole die and rewires nets that no edit
   touched: 73 signal nets in eco1 (all within 11.4 um of a changed cell)
-  and 15 signal nets and one clock net in eco2, the root net of the cfg_clk
-  register tree, ``clknet_0_cfg_clk_regs`` (record R19, section 2;
-  ``reports/eco_rewired.txt`` of each revision). The route that holds the
-  clock tree (``ECO_ROUTE=hold``) routed eco2 with no clock net rewired in
-  a trial, but on eco1 its releases, most of them for corner spacing that
-  the router does not judge against held wires, reached 315 nets and 12
-  clock nets (record R19, section 3).
+  and 15 signal nets in eco2 (all within 1.4 um) (record R19, section 2;
+  ``reports/eco_rewired.txt`` of each revision). The clock restore puts
+  back every clock net that it rewires; on eco2 the root net of the cfg_clk
+  register tree, ``clknet_0_cfg_clk_regs``, is released again and stays
+  rewired, since the new flop ``u_csr.status_q[74]`` has its SE pin under
+  the net's M2 wire; the release is listed with the router checker's
+  Short (``reports/eco_clock_release.txt``; record R20, section 2). The
+  router itself reports no marker against held wiring there, so the
+  release comes from its checker and not from the router's report after
+  its third pass. The route that holds the whole clock tree
+  (``ECO_ROUTE=hold``) did not converge on eco1: its releases, most of
+  them for corner spacing that the router does not judge against held
+  wires, reached 336 nets and 18 clock nets in ten attempts (record R19,
+  section 3).

@@ -130,3 +130,154 @@ the start ran on M2 and M3 through the flop's pin track. The restore
 therefore does not keep that net's wiring; it finds why the route moved it
 (the change's new flop has a pin under it) and lists the release with its
 marker, which release 1.0 did not.
+
+Excerpts of Q11's eco2 reports (the same as V9's). ``reports/eco_clock_release.txt``
+(long lines wrapped here):
+
+::
+
+    # eco2: clock nets that the route rewired, put back with the start's wiring
+        (build/eco/eco1-flow/final.def)
+    restore clknet_0_cfg_clk_regs
+    release net7922: restore check, signal, violation type: Short, srcs: net:net7922
+        net:clknet_0_cfg_clk_regs, bbox = (56.3350, 7.8660) - (56.5250, 7.8840) on Layer M2
+    # eco2: nets held during the route (all), 1 routed; releases from the hold with the markers that
+        named them
+    release clknet_0_cfg_clk_regs: check of attempt 1, clock, violation type: Short, srcs:
+        net:net7922 net:clknet_0_cfg_clk_regs, bbox = (56.3350, 7.8660) - (56.5250, 7.8840) on Layer
+        M2
+
+``reports/eco_rewired.txt``, first three lines and the judgement:
+
+::
+
+    instances without fill, decap and tap cells: 62450 -> 62480; added 30, removed 0, moved or
+        swapped 0
+    nets: 63464 -> 63494; same 63414, connections changed 34, added 30, removed 0, wiring only 16
+    wiring only, on nets with no added, moved or swapped instance: 16 (1 clock, 15 signal; 0 farther
+        than 20 um from a changed instance)
+    PASS  clock hold: no clock net that the change did not connect was rewired (1 released and
+        rewired: clknet_0_cfg_clk_regs)
+
+4 Release run Q11
+=================
+
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from an empty build
+folder in a fresh clone of commit ``01e29a8``, with the default 4 ECO
+threads and 6 sign-off threads, from 00:44:49 to 04:27:06 (3 h 42 min,
+``rc=0``). A first run of the same command at ``a16f09f`` (Q10, from
+00:28) was stopped at 00:44 in the base's global route, since that commit
+lacks the restore; nothing of it is used.
+
+==========================  ==================  ==========================================
+Part                        Time                Result
+==========================  ==================  ==========================================
+Base flow to GDS            00:44:49 to 02:05   final: setup -2.3 ps (flow), hold +4.0
+                                                ps, pick loop +93.2 ps
+Base sign-off               02:05 to 02:34      SIGNOFF PASS wcb, 27 passed; own checks
+                                                passed
+Eco1 recipe                 02:05 to 02:53      clock hold PASS, nothing restored
+Eco2 recipe                 02:53 to 03:44      clock hold PASS, ``clknet_0_cfg_clk_regs``
+                                                released and rewired; final setup -2.5
+                                                ps (flow), hold +4.1 ps, pick loop +92.9
+                                                ps
+Revision sign-offs (G9,     03:44 to 04:13      SIGNOFF PASS wcb_eco1 and wcb_eco2, 28
+G10) and own checks         and 04:27           passed each; own checks passed on both
+==========================  ==================  ==========================================
+
+Every database of the base flow (``2_floorplan.odb`` to ``final.odb``,
+twelve files), ``final.def`` and ``final.v`` are the same bytes as run
+Q9's, that is release 1.0's; ``final.spef`` is the same but for its date
+line and ``final.gds`` has the same records but for the time stamps. The
+base of release 1.0.1 is therefore release 1.0's. Eco1's database, DEF and
+netlist are the same bytes as Q9's and V9's; eco2's are the same bytes as
+V9's (section 3), so the DRC seeds run on V9's eco2 (section 6) judged
+the same layout. The recorded figures (``runs/signoff.csv``) are release
+1.0's but for eco2's hold slack (4.094 ps for 4.095 ps) and wire length
+(538,311 um for 538,309 um).
+
+5 Release runs
+==============
+
+``signoff run signoff/NAME.toml --release -j 5`` from the project's
+checkout (its build folder linked to Q11's), each with its own ``--out``:
+
+=====  ==========  =========  ==================  ===========================================
+Run    Config      Commit     Time                Result
+=====  ==========  =========  ==================  ===========================================
+W8     wcb         758815f    02:51 to 03:19      SIGNOFF PASS, 29 checks (lock 2 of 2, record
+                                                  24 of 24)
+W9     wcb_eco1    cdbdd1d    04:15 to 04:44      SIGNOFF PASS, 30 checks (lock 1 of 1, frozen
+                                                  8 of 8, goals 7 of 7, record 25 of 25)
+W10    wcb_eco2    cdbdd1d    04:16 to 04:42      SIGNOFF PASS, 30 checks (lock 1 of 1, frozen
+                                                  9 of 9, goals 7 of 7, record 25 of 25)
+=====  ==========  =========  ==================  ===========================================
+
+Commits ``758815f`` and ``cdbdd1d`` differ from ``01e29a8`` in records and
+documents only.
+
+6 DRC windows
+=============
+
+Eco2's nets whose wiring or connections differ from eco1's
+(``scripts/def_net_diff.py --list``) are the same 80 as in release 1.0,
+and their wires lie in the same 70 windows (``runs/r20_drc_need.json``,
+written by ``scripts/drc_windows.py need``). The 20 seeds that drew 69 of
+them on release 1.0's eco2 (runs/r19, section 5) were run on V9's eco2,
+``signoff run signoff/wcb_eco2.toml --only drc --seed N -j 3``, two at a
+time from 02:24 to 03:53 (about 9 min each): all 20 pass, and together
+they drew 69 of the 70 windows; (9, 0) was never drawn, as on the base's
+72 seeds. Each run's windows are in ``runs/r20_drc_windows.jsonl``, written
+by ``scripts/drc_windows.py drawn``. Eco1 is release 1.0's layout, whose
+96 windows were all drawn by passing seeds (runs/r19, section 5).
+
+For window (9, 0) alone the router's own checker (``drt::check_drc`` on
+the window widened by 1 um) was run on Q11's base and eco2: 0 markers on
+each. That is the router's rule set, not the sign-off deck, and is listed
+as such.
+
+7 Hand-off
+==========
+
+``make handoff`` (04:29 to 04:35) and ``make handoff HANDOFF_REV=eco
+FLOW_OUT=build/eco/eco2-flow`` (04:35 to 04:42) ran in Q11's checkout at
+``01e29a8``, at the default 4 threads, after Q11 ended; the first found
+every flow stage up to date and built nothing again. Against release 1.0's
+views (run Q9's):
+
+======================  ==========================================  ==========================================
+File                    Base                                        Eco (eco2)
+======================  ==========================================  ==========================================
+LEF, netlist            same bytes                                  same bytes
+Liberty at SS, TT, FF   same bytes                                  timing values within 0.01 ps of 1.0's
+                                                                    (the cfg_clk root's new wiring)
+SPEF                    same but for the date line                  differs (eco2's new route)
+GDS                     same records but for the time stamps        differs (eco2's new route)
+SDC of each mode        same commands; the comment names the build  same commands; the comment names the build
+                        folder                                      folder
+======================  ==========================================  ==========================================
+
+8 Issue items
+=============
+
+1. Clock wiring: every late change now ends with the clock restore and
+   the clock-hold judgement (section 2). Eco1 against the base: no clock
+   net rewired, 73 untouched signal nets rewired, all within 11.4 um of a
+   changed cell. Eco2 against eco1: ``clknet_0_cfg_clk_regs`` rewired as a
+   listed release (the checker's Short at the new flop's SE pin), 15
+   signal nets within 1.42 um. Both route to 0 violations; every DRC seed
+   run on each passes, on all windows that hold a routed or released wire
+   but eco2's (9, 0), which no seed draws; both sign off (G9, G10, W9,
+   W10). Route times and peaks: sections 3 and 4. Not met as written: the
+   clock tree is not held during the change's own route (that route did
+   not converge, runs/r19), and the one clock release comes from the
+   router's checker, since the router never names the held wire. Base
+   buffer round: 2 signal nets (runs/r19, section 4), in the README.
+2. DRC windows: base 222 of 234 drawn by seeds 1 to 72 (runs/r19); eco1
+   96 of 96, eco2 69 of 70 ((9, 0) never); counts and the never-drawn
+   windows are in the README.
+3. README: under 6,000 characters.
+4. Release 1.0.1: run Q11 at ``01e29a8`` (8 flow threads, 4 ECO, 6
+   sign-off), W8 to W10 pass, hand-off written; the base is release 1.0's
+   (section 4). The tag ``release-1.0.1`` stands on the commit that
+   records this.

@@ -140,4 +140,19 @@ CR1  2026-12-27 20:26  eco1 final  -1.4 (flow)   n/a       +4.1          +92.8  
 CR1  2026-12-27 22:05  eco1 route  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r19: checks added; stopped after 10 attempts, 336 released
 V8   2026-12-27 23:29  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r19: default recipe at ee8469f; equal to V6
 V8   2026-12-28 00:09  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r19: default recipe at ee8469f; equal to V7
+CR3  2026-12-28 00:34  eco2 rest.  n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r20: clock root restored on V8 eco2; 1 Short with net7922
+CR2  2026-12-28 00:42  eco2 route  n/a           n/a       n/a           n/a     n/a        n/a       0     n/a             r20: held reroute; clock root released by the check
+Q10  2026-12-28 00:44  glob. rt.   n/a           n/a       n/a           n/a     n/a        n/a       n/a   n/a             r20: make signoff at a16f09f; stopped, no restore
+V9   2026-12-28 01:30  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r20: restore recipe at 01e29a8; equal to 1.0 eco1
+V9   2026-12-28 02:21  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r20: clock root restored, released; hold PASS
+Q11  2026-12-28 02:05  final       -2.3 (flow)   n/a       +4.0          +93.2   n/a        0         0     n/a             r20: commit 01e29a8, empty folder; equal to Q9
+Q11  2026-12-28 02:34  sign-off    +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r20: SIGNOFF PASS wcb, 27 pass, recorded; own checks pass
+CR4  2026-12-28 02:37  eco2 route  n/a           n/a       n/a           n/a     n/a        n/a       0     n/a             r20: pin access with clock root held; same release
+V10  2026-12-28 02:53  eco1 final  -2.5 (flow)   n/a       +4.4          +92.9   n/a        0         0     n/a             r20: within Q11; equal to V9
+W8   2026-12-28 03:19  release     +13.9         0         +4.0 (FF)     +93.2   50.6       0         0     9,918           r20: wcb --release; PASS, 29 pass
+V11  2026-12-28 03:44  eco2 final  -2.5 (flow)   n/a       +4.1          +92.9   n/a        0         0     n/a             r20: within Q11; equal to V9
+G10  2026-12-28 04:12  sign-off    +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r20: SIGNOFF PASS wcb_eco2, 28 pass, recorded
+G9   2026-12-28 04:13  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r20: SIGNOFF PASS wcb_eco1, 28 pass, recorded
+W10  2026-12-28 04:42  release     +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r20: wcb_eco2 --release; PASS, 30 pass
+W9   2026-12-28 04:44  release     +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r20: wcb_eco1 --release; PASS, 30 pass
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================

@@ -11,9 +11,10 @@ register-file macros, a 100 MHz register port.
 
 ## Targets and results
 
-Base: sign-off Q9 of clean run Q9 at commit `4305075` (release 1.0). ECO'd:
-eco2, which holds both late changes, sign-off G8 of the same run. Setup
-and skew at SS with 5% OCV; runs in `runs/runs.rst`.
+Base: sign-off of clean run Q11 at commit `01e29a8` (release 1.0.1; the
+same databases as release 1.0's). ECO'd: eco2, which holds both late
+changes, sign-off G10 of the same run. Setup and skew at SS with 5% OCV;
+runs in `runs/runs.rst`.
 
 | Target | Limit | Base | ECO'd | Source |
 |---|---|---|---|---|
@@ -37,35 +38,39 @@ and skew at SS with 5% OCV; runs in `runs/runs.rst`.
 
 ## Status
 
-Signed off: release 1.0, tag `release-1.0` on commit `919cf95`. One `make
-signoff FLOW_THREADS=8` from an empty build folder in a fresh clone of
-`4305075` (clean run Q9, 4 h 43 min) built base, eco1 and eco2 and gave
-SIGNOFF PASS on all three with every own check passing; the `--release`
-runs W4, W5 and W7 passed on run Q8's databases, which Q9 reproduced
-(runs/r16, r17).
-
-Release 1.0.1 is not made. Since 1.0 the late changes' route reports every
-rewired net with its distance from the change, and can hold the clock
-tree (`ECO_ROUTE=hold`), but the held route did not yet converge on eco1,
-so the revisions keep 1.0's route (runs/r19). The base and both revisions
-are the databases of release 1.0. DRC seeds 1 to 72 pass on the base and
-every seed run on the revisions passes (runs/r19, section 5). CI passes
-from a fresh clone of `8561650` (5 of 5). History of runs Q6 to Q9:
-runs/r18.
+Signed off: release 1.0.1, release commit `01e29a8`, tag `release-1.0.1`
+on the commit that records it. One `make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone of
+`01e29a8` (clean run Q11, 4 ECO and 6 sign-off threads, 3 h 42 min) built
+base, eco1 and eco2 and gave SIGNOFF PASS on all three with every own
+check passing; the `--release` runs W8, W9 and W10 passed on its databases
+and `make handoff` wrote base and eco views (runs/r20). The base and eco1
+are release 1.0's databases (same bytes). Each late change now ends with
+the clock restore: each clock net that its route rewired gets its start
+wiring back and the nets in its way are routed again with all else held
+(none on eco1; eco2 is a new database), and the recipe fails on a rewired
+clock net without a listed release. DRC: base seeds 1 to 72 pass, every
+seed run on the revisions passes (runs/r19, r20). CI passes from a fresh
+clone of `01e29a8` (5 of 5). History of release 1.0: runs/r18.
 
 Open, each with its record:
 
-- ECO route rewires untouched nets: eco1 73 signal, eco2 15 signal and the
-  clock root `clknet_0_cfg_clk_regs` (runs/r19, sections 2, 3).
+- The clock tree is put back after the change's route, not held during
+  it (the held route did not converge, runs/r19, section 3); eco2's clock
+  root `clknet_0_cfg_clk_regs` stays rewired as a listed release: the new
+  flop's SE pin lies under its M2 wire, and the release comes from the
+  router's checker, since the router reports no marker against held
+  wiring (runs/r20, section 2).
+- ECO route rewires untouched signal nets: eco1 73 (within 11.4 um), eco2
+  15 (within 1.4 um) (runs/r20, section 3).
 - Base buffer round rewires 2 untouched signal nets (runs/r19, section 4).
 - DRC windows never drawn: 12 of the base's 234 (11 without standard cells
   or under line macros, and (9, 0) with 7 cells), and (9, 0) of eco2's 70
-  routed-wire windows; eco1's 96 all drawn (runs/r19, section 5).
+  routed-wire windows; eco1's 96 all drawn (runs/r19, r20).
 - Skew met by post-route threshold swaps, not by the tree stage (runs/r15, section 3).
 - Flow reads -2.3 ps on the `u_drain.u_icg` gating check that sign-off passes (runs/r15, section 4).
 - Short core resets rest on the rule of specification section 12.3 (runs/r18, section 3).
 - Lock check is N/A in the patched copies of the late changes (runs/r18, section 3).
-- Release 1.0.1 (clean `make signoff`, `--release`, hand-off, tag) not run (runs/r19, section 7).
 
 ## Tools
 
