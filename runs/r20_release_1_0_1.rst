@@ -131,8 +131,8 @@ therefore does not keep that net's wiring; it finds why the route moved it
 (the change's new flop has a pin under it) and lists the release with its
 marker, which release 1.0 did not.
 
-Excerpts of Q11's eco2 reports (the same as V9's). ``reports/eco_clock_release.txt``
-(long lines wrapped here):
+Excerpts of Q11's eco2 reports. ``reports/eco_clock_release.txt``, the
+same bytes as V9's (long lines wrapped here):
 
 ::
 
@@ -147,7 +147,13 @@ Excerpts of Q11's eco2 reports (the same as V9's). ``reports/eco_clock_release.t
         net:net7922 net:clknet_0_cfg_clk_regs, bbox = (56.3350, 7.8660) - (56.5250, 7.8840) on Layer
         M2
 
-``reports/eco_rewired.txt``, first three lines and the judgement:
+``reports/eco_rewired.txt``, first three lines and the judgement. Q11's
+and V9's differ in two lines of the list, where two changed cells or two
+changed nets lie at the same distance from a rewired net (``_34444_`` and
+``cfg_rst_sync_n``): ``scripts/def_net_diff.py`` takes the first it meets,
+in an order of Python's sets that changes from run to run. The distances
+are the same; the names given for ties are not reproducible. This is
+listed in section 8.
 
 ::
 
@@ -277,6 +283,10 @@ SDC of each mode        same commands; the comment names the build  same command
    96 of 96, eco2 69 of 70 ((9, 0) never); counts and the never-drawn
    windows are in the README.
 3. README: under 6,000 characters.
+
+   Found on the way: the rewired-net report names ties (two cells or two
+   nets at the same distance) in an order that changes between runs
+   (section 3); the distances and counts are the same.
 4. Release 1.0.1: run Q11 at ``01e29a8`` (8 flow threads, 4 ECO, 6
    sign-off), W8 to W10 pass, hand-off written; the base is release 1.0's
    (section 4). The tag ``release-1.0.1`` stands on the commit that
