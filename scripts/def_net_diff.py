@@ -21,6 +21,9 @@
 # nearest changed wiring of the change's own nets (those whose connections
 # changed or that were added). With --lef, an instance is its outline from
 # the LEF's SIZE; without, its placement point alone.
+# Where several instances or nets lie at the same distance, the first in
+# name and statement order is named, so that the report is the same from
+# run to run.
 # Without --clock-held it is a report: it judges nothing and exits 0 when
 # both files were read. With --clock-held it also judges the hold of the clock
 # tree during a late change's route (flow/eco_lroute.tcl): it prints FAIL and
@@ -240,7 +243,7 @@ def main():
         kind = 'clock' if '+ USE CLOCK' in nets_b[name][0] else 'signal'
         changed = statements(nets_a[name][1]) ^ statements(nets_b[name][1])
         best, near = None, '-'
-        for statement in changed:
+        for statement in sorted(changed):
             for point in points(statement, units):
                 for inst, box in boxes:
                     d = distance(point, box)
@@ -254,7 +257,7 @@ def main():
         if name in nets_a and nets_a[name][0] == nets_b[name][0]:
             continue
         before = statements(nets_a[name][1]) if name in nets_a else set()
-        for statement in statements(nets_b[name][1]) ^ before:
+        for statement in sorted(statements(nets_b[name][1]) ^ before):
             pts = points(statement, units)
             own.append((name, (min(p[0] for p in pts), min(p[1] for p in pts),
                                max(p[0] for p in pts), max(p[1] for p in pts))))
@@ -262,7 +265,7 @@ def main():
     for kind, best, name, near in rows:
         changed = statements(nets_a[name][1]) ^ statements(nets_b[name][1])
         best_w, near_w = None, '-'
-        for statement in changed:
+        for statement in sorted(changed):
             for point in points(statement, units):
                 for other, box in own:
                     d = distance(point, box)
