@@ -291,3 +291,55 @@ SDC of each mode        same commands; the comment names the build  same command
    sign-off), W8 to W10 pass, hand-off written; the base is release 1.0's
    (section 4). The tag ``release-1.0.1`` stands on the commit that
    records this.
+
+9 Release 1.1: first spare-cell trial
+=====================================
+
+Release 1.1 (architecture plan, section 10) puts spare-cell clusters into
+the base. ``flow/spare_cells.tcl`` (new, not yet called by the flow) finds
+by query the rows (a row cut by macros is several rows at one y), the
+macros grown by a 2 um halo, the gaps of at most 16.5 um between macros of
+overlapping height (the line channels and the lookup channel, 11 of them),
+the hazard region with its group and the fixed tap cells, and puts one
+cluster on each point of a 15 um grid over the core where it fits: 2
+INVx2, 1 BUFx2, 1 NAND2x1, 1 NOR2x1, 1 AOI22x1, 1 OAI21x1, 1 XOR2x1, 1
+SDFHx1 and 1 TIELOx1 of the LVT flavour, abutted in one row at site-legal
+places, fixed (FIRM), every input on the cluster's tie net, outputs open,
+gates and the tie net dont_touch, the flop not; supply pins are connected
+by the script, since ``global_connect`` skips dont_touch cells (ODB-0383).
+A cluster wholly inside the hazard region joins its group; one that would
+straddle its edge, touch a halo or a channel, or find no free span within
+about 3 um of its point is left out and named.
+
+Trial SP1 ran it on Q11's ``5_place.odb`` (after global placement and the
+scan stitch) and then the flow's repair, clock-tree and global-route
+stages in a folder of their own, at 8 threads, from 04:52:
+
+==================  ==========================================  ==========================================
+Stage               SP1 (with spares)                           Q11 (release 1.0.1's base)
+==================  ==========================================  ==========================================
+Spare insertion     61 clusters, 24 of them in the hazard       none
+                    region, 610 cells, 73.8 um2; 27 grid
+                    points left out (the macro band and its
+                    halos)
+Repair (placed)     utilization 53.2%, hazard region 55.2%;     52.8%, 54.7%; -26.2 ps, TNS -179.6 ps,
+                    WNS -26.7 ps, TNS -180.7 ps, pick loop      pick loop +106.6 ps
+                    +106.6 ps
+Clock tree          setup +5.0 ps, hold +9.2 ps, pick loop      +5.1 ps, +9.3 ps, +127.7 ps; 483.6 to
+                    +127.4 ps; core_clk insertion 481.6 to      535.0 ps
+                    535.1 ps; the same sink counts (no spare
+                    flop in a tree)
+Global route        0 overflow; 645,455 um; setup +4.3 ps,      0 overflow; 650,480 um; -0.7 ps, +15.0
+                    hold +15.0 ps, pick loop +103.0 ps          ps, +113.7 ps
+==================  ==========================================  ==========================================
+
+Figures are the stages' own lines (flow estimates, not sign-off). The 610
+spare cells kept their places, masters and nets from insertion to global
+route (a query of both databases). The pick loop's slack at global route
+is 10.7 ps below the base's; that is the one figure the spares cost so far.
+
+Not done yet for item 1 of release 1.1: the flow does not call the script;
+the own checks do not yet report spare cells apart (spare flops are
+unclocked and off the chains, which the scan and gated-flop checks would
+count); the floorplan check in CI does not check the clusters; no routed or
+signed-off base with spares exists.

@@ -155,4 +155,7 @@ G10  2026-12-28 04:12  sign-off    +13.4         0         +4.1 (FF)     +92.9  
 G9   2026-12-28 04:13  sign-off    +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r20: SIGNOFF PASS wcb_eco1, 28 pass, recorded
 W10  2026-12-28 04:42  release     +13.4         0         +4.1 (FF)     +92.9   50.5       0         0     9,937           r20: wcb_eco2 --release; PASS, 30 pass
 W9   2026-12-28 04:44  release     +13.2         0         +4.4 (FF)     +92.9   50.5       0         0     9,933           r20: wcb_eco1 --release; PASS, 30 pass
+SP1  2026-12-28 04:53  repair      -26.7         -180.7    n/a           +106.6  n/a        n/a       n/a   n/a             r20: 61 spare clusters on Q11 placement; util. 53.2%
+SP1  2026-12-28 05:04  clock tree  +5.0          n/a       +9.2          +127.4  n/a        n/a       n/a   n/a             r20: no spare flop in a tree
+SP1  2026-12-28 05:09  global rt.  +4.3 (flow)   n/a       +15.0 (flow)  +103.0  n/a        0         n/a   n/a             r20: 645,455 um; pick loop 10.7 ps below base
 ===  ================  ==========  ============  ========  ============  ======  =========  ========  ====  ==============  =========================================
