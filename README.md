@@ -51,7 +51,7 @@ wiring back and the nets in its way are routed again with all else held
 (none on eco1; eco2 is a new database), and the recipe fails on a rewired
 clock net without a listed release. DRC: base seeds 1 to 72 pass, every
 seed run on the revisions passes (runs/r19, r20). CI passes from a fresh
-clone of `01e29a8` (5 of 5). History of release 1.0: runs/r18.
+clone of `7415ae5` (5 of 5). History of release 1.0: runs/r18.
 
 Open, each with its record:
 
@@ -71,6 +71,8 @@ Open, each with its record:
 - Flow reads -2.3 ps on the `u_drain.u_icg` gating check that sign-off passes (runs/r15, section 4).
 - Short core resets rest on the rule of specification section 12.3 (runs/r18, section 3).
 - Lock check is N/A in the patched copies of the late changes (runs/r18, section 3).
+- Release 1.1 (spare cells, metal-only eco2m) begun: `flow/spare_cells.tcl`
+  is tried on the base's placement, not yet in the flow (runs/r20, section 9).
 
 ## Tools
 
