@@ -160,8 +160,8 @@ exercise every row under random traffic and are not repeated in the table.
        The cfg_clk half of the crossings does not see it, and the two halves
        of a handshake are left in different states.
      - medium
-     - Both resets last at least 40 ns. A requester raises req only while
-       its synchronized ack is 0.
+     - Both resets last at least four cfg_clk periods (40 ns at 100 MHz). A
+       requester raises req only while its synchronized ack is 0.
      - test=resets (both runs, one with cfg_clk at 9.93 ns), resets at the
        minimum length swept across a configuration transfer
    * - R2-3

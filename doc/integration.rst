@@ -155,10 +155,10 @@ for its own layout in its notes file (section 9).
 ========
 
 Each reset is asynchronous and active low, and must be held low for at least
-40 ns. Each is released inside the block through a two-flop synchronizer in
-its own clock domain, so no release timing is required at the ports. The logic
-behind the synchronizers resets on clock edges, so both clocks must run while
-a reset is held.
+four cfg_clk periods (40 ns at 100 MHz). Each is released inside the block
+through a two-flop synchronizer in its own clock domain, so no release timing
+is required at the ports. The logic behind the synchronizers resets on clock
+edges, so both clocks must run while a reset is held.
 
 core_rst_n must be asserted together with the reset of the NoC router port
 and of the controller's transaction-layer interface. AXI has no reset of one
@@ -172,11 +172,12 @@ At power-up the order below applies.
 
 1. Start core_clk and cfg_clk.
 2. Assert core_rst_n, with the NoC port and transaction-layer resets, and
-   cfg_rst_n, for at least 40 ns.
+   cfg_rst_n, for at least four cfg_clk periods (40 ns at 100 MHz).
 3. Release both, in any order. The registers hold their reset values
    (ENABLE and COMBINE set, AXI_ID 0).
-4. tl_ready rises once the first configuration transfer has landed, which
-   typically takes under 20 cfg_clk cycles. The block then accepts traffic.
+4. tl_ready rises once the first configuration transfer has landed, within
+   20 cfg_clk cycles of the release (of the later release when both resets
+   are applied), with ENABLE set. The block then accepts traffic.
 
 7 NoC and AXI ID
 ================

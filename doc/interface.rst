@@ -96,7 +96,8 @@ the same cycle. The controller keeps a beat and its side signals stable while
 tl_valid is high and tl_ready is low. tl_ready is low while CTRL.ENABLE is 0,
 during a core reset and until the configuration has landed after it, and while
 the pipeline stalls for a free slot or a free tag way. A TLP may be
-interrupted by tl_ready low between any two beats.
+interrupted by tl_ready low between any two beats. tl_valid may be low between
+the beats of a TLP.
 
 3.2 Header
 ----------
@@ -181,8 +182,9 @@ time, and the block grants no further write while 255 are waiting.
 All writes carry one AXI ID, CTRL.AXI_ID. The NoC must keep writes of one ID
 in order to any address, because the ordering rules of section 5 are met by
 issue order. When the core takes a new AXI_ID, it grants no further slot
-until every granted write has its B response, and then uses the new ID. A
-write to CTRL that leaves AXI_ID unchanged does not pause the grants.
+until every granted write has its B response, and then uses the new ID
+(section 5.2 gives the cycle). A write to CTRL that leaves AXI_ID unchanged
+does not pause the grants.
 
 5 Ordering and combining
 ========================
@@ -267,7 +269,9 @@ pipeline does not stall.
    * - AXI ID change against writes awaiting B
      - Writes granted before the core takes the new ID carry the old ID. No
        write with the new ID is granted until every earlier write has its B
-       response. csr_ack does not wait for those responses.
+       response. The first write with the new ID is presented 5 cycles after
+       the edge of the last B handshake. csr_ack does not wait for those
+       responses.
    * - Full-line relaxed beat to an open slot
      - It merges, overwriting all 64 bytes, and closes the slot. The slot's
        AXI write carries the beat's data with every strobe set.
@@ -291,7 +295,9 @@ pipeline does not stall.
    * - Beat with no free slot or no free tag way
      - The beat waits in S2 and checks for a free slot or way in every
        cycle, and the beats behind it hold. tl_ready falls once the skid
-       buffer is full. A fence that waits still closes every open slot.
+       buffer is full. tl_ready is high again from the edge at which the
+       waiting beat leaves S2. A fence that waits still closes every open
+       slot.
    * - ENABLE cleared
      - tl_ready falls after the core takes the value, also within a TLP.
        Accepted beats and slots in use drain as usual.
@@ -303,8 +309,8 @@ pipeline does not stall.
      - Slots allocated after the core takes the value use it. A slot already
        open keeps the value that it was allocated with.
    * - Status read against events
-     - The value is the last one sampled by the status handshake and may be
-       about 10 cfg_clk cycles old.
+     - The value is the last one sampled by the status handshake and is at
+       most 12 cfg_clk cycles old, except after a reset (section 6.1).
 
 6 Registers
 ===========
@@ -325,10 +331,14 @@ Addr  Name          Access  Reset        Bits
                                          NONE_FREE (no free slot), [2] 0,
                                          [15:8] SLOTS_USED (0 to 56)
 0x03  DROPPED       RO      0x0000_0000  [15:0] writes dropped for address,
-                                         saturating
+                                         saturating, counted when the TLP's
+                                         first beat leaves the skid buffer,
+                                         so a stall delays the count
 0x04  BRESP_ERRORS  RO      0x0000_0000  [15:0] B responses with a non-zero
                                          bresp, saturating
-0x05  LINES         RO      0x0000_0000  [31:0] lines drained to AXI, wrapping
+0x05  LINES         RO      0x0000_0000  [31:0] lines drained to AXI, wrapping,
+                                         counted when both the AW and the W
+                                         handshake of the write have completed
 0x06  ID            RO      0x5743_4201  Block identifier
 else  none          RO      0x0000_0000  Reads 0, writes ignored and acknowledged
 ====  ============  ======  ===========  =========================================
@@ -338,9 +348,12 @@ miss finds no free way in any tag bank, stays set until a cfg reset, and
 reads 0 in the base revision.
 
 The values of STATUS, DROPPED, BRESP_ERRORS and LINES are kept in the core
-and sampled continuously by the status handshake. A core reset clears them.
-After a cfg reset alone they read 0 until the first status transfer lands,
-and then show the core's values again.
+and sampled continuously by the status handshake. A core reset clears them
+in the core. During a core reset, and until the first status transfer after
+its release, they show the values sampled before the reset. After a cfg reset
+alone they read 0 until the first status transfer lands, which may carry
+values sampled before the reset; the next one shows the core's current
+values.
 
 6.2 Handshake
 -------------
@@ -357,11 +370,12 @@ a full configuration transfer, within 16 cfg_clk cycles outside reset.
 =====================
 
 Both resets are asynchronous and active low. Each must be held low for at
-least 40 ns (four cfg_clk periods), which lets both halves of every crossing
-see it. They may be applied alone, together or overlapping, at any time. No
-port completes a handshake while the logic behind it is in reset, because
-tl_ready, axi_awvalid, axi_wvalid, axi_bready and csr_ack fall in the cycle in
-which their reset is asserted. The port behaviour is listed below.
+least four cfg_clk periods (40 ns at 100 MHz), which lets both halves of
+every crossing see it. They may be applied alone, together or overlapping, at
+any time. No port completes a handshake while the logic behind it is in
+reset, because tl_ready, axi_awvalid, axi_wvalid, axi_bready and csr_ack fall
+in the cycle in which their reset is asserted. The port behaviour is listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -373,16 +387,17 @@ which their reset is asserted. The port behaviour is listed below.
      - tl_ready, axi_awvalid, axi_wvalid and axi_bready are low. Every slot is
        freed and its data discarded, and the counters and the count of writes
        awaiting B return to 0. tl_ready rises after the first configuration
-       transfer after the release has landed, typically under 20 cfg_clk
-       cycles, and the first beat offered is then accepted. The register
+       transfer after the release has landed, within 20 cfg_clk cycles of the
+       release (of the later release when both resets are applied), with
+       ENABLE set, and the first beat offered is then accepted. The register
        port keeps working, except that a write to CTRL or TIMEOUT waits for
        that transfer.
    * - cfg_rst_n
      - csr_ack is low and the registers return to their reset values. The
        core takes the defaults through a fresh transfer at once and traffic
-       continues. A request held on csr_req during the reset is answered
-       after the release, 1 to 3 cfg_clk cycles after the synchronizer
-       releases.
+       continues. A request held on csr_req during the reset, or raised
+       before the synchronizer releases, is carried out after the release and
+       answered as in section 6.2, counted from the synchronizer's release.
    * - Both
      - Both of the above. The core runs on the defaults when tl_ready rises.
 
@@ -410,7 +425,8 @@ Flush accepted to tl_flush_done, no write awaiting B       5
 Last B handshake to tl_flush_done                          3
 csr_req rising to csr_ack, read                            1 to 3
 csr_req rising to csr_ack, write to CTRL or TIMEOUT        at most 16
-Core reset released to tl_ready high                       under 20
+Core reset released to tl_ready high, ENABLE set (the      at most 20
+later release when both resets are applied)
 =========================================================  ==========  =====
 
 With tl_valid held high, distinct full-line relaxed writes and the AXI slave

@@ -149,9 +149,9 @@ each captured bit into the register bit, which therefore stays set until a
 cfg reset. A core reset leaves it as it is. The crossing rides the status
 handshake: the bit is one more field of ``u_csr.status_bundle_core_q``,
 loaded on its start and captured on its synchronized request. The bit is
-visible within two status transfers (about 12 cfg_clk cycles) of the stall. A
-stall that a core reset cuts off before its transfer starts is not
-reported.
+visible within 12 cfg_clk cycles of the stall. A stall that a core reset cuts
+off before its transfer starts is not reported. A stall in the last status
+transfer before a cfg reset may still set the flag after the release.
 
 3.2 Registers
 -------------

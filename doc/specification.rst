@@ -357,23 +357,23 @@ AXI allows no reset of one end of a link, so core_rst_n must be applied
 together with the reset of the NoC port and of the controller's
 transaction-layer interface, which also restarts the credit count.
 
-Each reset must be held low for at least the time given below. Both resets
-may be applied alone, together or overlapping, at any time.
+Each reset must be held low for at least four cfg_clk periods (40 ns at
+100 MHz), for the reasons given below. Both resets may be applied alone,
+together or overlapping, at any time.
 
-==========  =======  ===========================================================
-Reset       Minimum  Reason
-==========  =======  ===========================================================
-core_rst_n  40 ns    Four cfg_clk periods. The core itself needs four core_clk
-                     cycles (synchronizer and one reset edge with its gates
-                     on). The cfg_clk half of the crossings must also see a
-                     core reset, through a two-flop synchronizer that can need
-                     three cfg_clk periods in the worst phase. A shorter reset
-                     can begin and end between two cfg_clk edges and leave the
-                     two halves of a handshake in different states.
-cfg_rst_n   40 ns    Four cfg_clk periods. The cfg_clk synchronizer and one
-                     reset edge need three, and the fourth is margin. The core
-                     sees a cfg reset through the fresh transfer that follows.
-==========  =======  ===========================================================
+==========  ====================================================================
+Reset       Reason for the minimum
+==========  ====================================================================
+core_rst_n  The core itself needs four core_clk cycles (synchronizer and one
+            reset edge with its gates on). The cfg_clk half of the crossings
+            must also see a core reset, through a two-flop synchronizer that
+            can need three cfg_clk periods in the worst phase. A shorter reset
+            can begin and end between two cfg_clk edges and leave the two
+            halves of a handshake in different states.
+cfg_rst_n   The cfg_clk synchronizer and one reset edge need three cfg_clk
+            periods, and the fourth is margin. The core sees a cfg reset
+            through the fresh transfer that follows.
+==========  ====================================================================
 
 6.3 Crossings
 -------------
@@ -802,6 +802,6 @@ combining timer, and three in the handshake bookkeeping of wcb_csr
 test=combine, test=registers and test=resets above catch each of them, and the
 run of 2026-12-25 08:30 caught 30 of 30 mutants and 20 of 20 in control logic,
 with line coverage 100% and branch coverage 99.6%. The short core resets of
-test=resets are 4 to 5 ns long, below the 40 ns minimum of section 6.2, and
-rest on the rule of section 6.3 that a core reset of any length leaves the
-handshake able to restart.
+test=resets are 4 to 5 ns long, below the minimum of four cfg_clk periods of
+section 6.2, and rest on the rule of section 6.3 that a core reset of any
+length leaves the handshake able to restart.

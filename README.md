@@ -2,7 +2,7 @@
 
 Skylark-WCB is the posted-write combining buffer of a PCIe Gen5 x16
 accelerator: it merges posted writes to one 64-byte line while the line is
-open, keeps PCIe posted-write order with a 64x64 hazard matrix and an age
+open, keeps PCIe posted-write order with a 56 x 56 hazard matrix and an age
 triangle, and drains each closed line to the NoC as one AXI4 write with
 strobes. One flat block, `wcb`, in ASAP7 at 1.0 GHz: 56 line slots, 13
 register-file macros, a 100 MHz register port.
@@ -14,16 +14,17 @@ register-file macros, a 100 MHz register port.
 Base: sign-off of clean run Q11 at commit `01e29a8` (release 1.0.1; the
 same databases as release 1.0's). ECO'd: eco2, which holds both late
 changes, sign-off G10 of the same run. Setup and skew at SS with 5% OCV;
-runs in `runs/runs.rst`.
+runs in `runs/runs.rst`. Rows marked est. are estimates: every path through
+a register file is timed on its typical-only Liberty with a 10% derate.
 
 | Target | Limit | Base | ECO'd | Source |
 |---|---|---|---|---|
 | Ingress, drain throughput | 0.99 per cycle | 1.0, 1.0 | 1.0, 1.0 | bench |
 | Closed line to AXI | 10 cycles | 6 | 6 | bench |
 | Cells | about 48,000 | 48,114 | 48,421 | `size` |
-| Setup, 1.0 GHz | 0 ps | +13.9 ps | +13.4 ps | `slack` |
-| Hold FF / TT | 0 ps | +4.0 / +13.6 ps | +4.1 / +13.8 ps | `slack` |
-| Scan, 100 MHz, setup / hold | 0 ps | +775.6 / +4.0 ps | +762.5 / +4.1 ps | `slack` |
+| Setup, 1.0 GHz (est.) | 0 ps | +13.9 ps | +13.4 ps | `slack` |
+| Hold FF / TT (est.) | 0 ps | +4.0 / +13.6 ps | +4.1 / +13.8 ps | `slack` |
+| Scan, 100 MHz, setup / hold (est.) | 0 ps | +775.6 / +4.0 ps | +762.5 / +4.1 ps | `slack` |
 | core_clk skew SS / FF | 80 ps | 69.5 / 62.0 ps | 70.1 / 61.9 ps | own check |
 | Clock-pin slew, TT | 60 ps | 50.6 ps | 50.5 ps | `clocks` |
 | Electrical slew | 320 ps | 296.4 ps | 297.0 ps | `electrical` |
