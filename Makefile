@@ -40,19 +40,21 @@ early: flow-place
 	signoff run signoff/wcb.toml --early $(FLOW_OUT)/5_place.odb
 
 check-floorplan: $(FLOW_OUT)/5_place.odb
-	PLACED_ODB=$(FLOW_OUT)/5_place.odb FLOORPLAN_ODB=$(FLOW_OUT)/2_floorplan.odb \
+	PLACED_ODB=$(FLOW_OUT)/5_place.odb FLOORPLAN_ODB=$(FLOW_OUT)/2_floorplan.odb SCAN_ODB=$(FLOW_OUT)/4_scan.odb \
 	  openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a database with a turned macro, a moved pin, an M8 wire,
-# a broken chain and a die off 1.4:1.
+# a broken chain and a die off 1.4:1, and, read without the pending list, on
+# the starting utilization after the scan swap.
 check-floorplan-negative: $(FLOW_OUT)/5_place.odb
 	@mkdir -p build/check
 	PLACED_ODB=$(FLOW_OUT)/5_place.odb NEGATIVE_ODB=build/check/negative.odb \
 	  openroad -threads 2 -no_init -no_splash -exit tests/cases/floorplan_negative.tcl
 	PLACED_ODB=build/check/negative.odb FLOORPLAN_ODB=build/check/negative.odb \
+	  SCAN_ODB=build/check/negative.odb PENDING=/dev/null \
 	  openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl > build/check/negative.log 2>&1; \
 	  status=$$?; cat build/check/negative.log; test $$status -ne 0
-	for item in pin_sides macro_orientation routing_layers scan_chains die_aspect; do \
+	for item in pin_sides macro_orientation routing_layers scan_chains die_aspect utilization; do \
 	  grep -q "^FAIL  $$item" build/check/negative.log || exit 1; done
 
 # ------------------------------------------------------------------------------

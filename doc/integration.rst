@@ -17,8 +17,10 @@ notes below are the conditions that the chip must meet around it.
 
 The block is a rectangle with its origin at the lower left corner of the die.
 Its outline is listed below. The core was sized at RTL freeze for 46%
-utilization and 1.4 times as high as wide, and the north and south margins
-were then widened to 11 rows so that the die, too, is 1.4:1.
+utilization of the synthesized netlist and 1.4 times as high as wide, and the
+north and south margins were then widened to 11 rows so that the die, too, is
+1.4:1. The netlist that is placed holds scan flops in place of the plain ones
+and starts at 49.8% (run U1), which misses the specification's 46%.
 
 ================  ==========================  ===========
 Item              Size (um)                   Area (um2)

@@ -525,6 +525,11 @@ freeze, which is declared with the first routed run (runs/r04), keeping 46% and
   = 9,529.2 um2.
 * Core area at 46%: 9,529.2 / 0.46 = 20,716 um2.
 * Core: 121.66 um wide and 170.37 um high (1.400:1, 20,727 um2).
+* Starting utilization of the netlist that is placed, after the scan swap of
+  section 8 and before repair: 49.8% (run U1), which misses the
+  specification's 46%. The core was sized from the synthesized netlist, whose
+  flops are plain DFFHQNx1 (0.29 um2); the swap makes 12,495 of them SDFHx1
+  (0.36 um2). The outline stays frozen.
 * Die: 125.982 um wide and 176.310 um high (22,212 um2, 1.3995:1), with
   margins of 2.160 um east and west and 2.970 um (11 rows) north and south.
   The die is the outline that chip integration places, so it carries the

@@ -161,4 +161,5 @@ W9   2026-12-28 04:44  release     +13.2         0         +4.4 (FF)     +92.9  
 SP1  2026-12-28 04:53  repair      -26.7         -180.7    n/a           +106.6     n/a        n/a       n/a   n/a             r20: 61 spare clusters on Q11 placement; util. 53.2%
 SP1  2026-12-28 05:04  clock tree  +5.0          n/a       +9.2          +127.4     n/a        n/a       n/a   n/a             r20: no spare flop in a tree
 SP1  2026-12-28 05:09  global rt.  +4.3 (flow)   n/a       +15.0 (flow)  +103.0     n/a        0         n/a   n/a             r20: 645,455 um; pick loop 10.7 ps below base
+U1   2026-12-28 20:31  placement   n/a           n/a       n/a           n/a        n/a        n/a       n/a   7,807 (scan)    r21: starting util. 49.8% after scan swap, missed
 ===  ================  ==========  ============  ========  ============  =========  =========  ========  ====  ==============  =========================================

@@ -37,6 +37,7 @@ proc setting {name default} {
 
 set placed_odb    [setting PLACED_ODB build/flow/5_place.odb]
 set floorplan_odb [setting FLOORPLAN_ODB [file join [file dirname $placed_odb] 2_floorplan.odb]]
+set scan_odb      [setting SCAN_ODB [file join [file dirname $placed_odb] 4_scan.odb]]
 set pending_file  [setting PENDING signoff/pending]
 
 # Open items of this script are rows of the pending list keyed floorplan/ITEM
@@ -107,34 +108,53 @@ proc repeater {master} {
 }
 
 # ============================================================================
-# Utilization at floorplan
+# Starting utilization
 # ============================================================================
 
-if {![file exists $floorplan_odb]} {
-  report utilization 0 "no floorplan database $floorplan_odb"
-} else {
-  set floorplan [odb::dbDatabase_create]
-  odb::read_db $floorplan $floorplan_odb
-  set floorplan_block [[$floorplan getChip] getBlock]
-  set dbu [$floorplan getDbuPerMicron]
-  set cell_area 0.0
-  set macro_area 0.0
-  foreach inst [$floorplan_block getInsts] {
+# Cells and macros over the core, in um2: logic cells only, taps aside
+proc utilization_of {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set block [[$db getChip] getBlock]
+  set dbu [$db getDbuPerMicron]
+  set cells 0.0
+  set macros 0.0
+  set plain 0
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match DFFHQN* [$master getName]]} { incr plain }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+      set macros [expr {$macros + $area}]
     } elseif {[logic_cell $master]} {
-      set cell_area [expr {$cell_area + $area}]
+      set cells [expr {$cells + $area}]
     }
   }
-  set core [$floorplan_block getCoreArea]
+  set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  report utilization [expr {abs($utilization - $target_utilization_pct) <= $utilization_margin_pct}] \
-    [format "%.1f%% at floorplan, %.0f um2 of cells and %.0f um2 of macros in %.0f um2 (target %.0f +- %.0f)" \
-      $utilization $cell_area $macro_area $core_area $target_utilization_pct $utilization_margin_pct]
-  odb::dbDatabase_destroy $floorplan
+  odb::dbDatabase_destroy $db
+  return [list [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area $plain]
+}
+
+# The target is judged on the netlist that is placed: after the scan swap and
+# before any repair buffer. The floorplan database holds the synthesized
+# netlist with plain flops, from which the outline was sized; its figure is
+# printed beside it. A missing or wrong database fails under its own item,
+# which the pending row of utilization does not cover.
+if {![file exists $scan_odb]} {
+  report scan_database 0 "no scan database $scan_odb"
+} elseif {![file exists $floorplan_odb]} {
+  report floorplan_database 0 "no floorplan database $floorplan_odb"
+} else {
+  lassign [utilization_of $scan_odb] utilization cell_area macro_area core_area plain
+  set before [lindex [utilization_of $floorplan_odb] 0]
+  if {$plain > 0} {
+    report scan_database 0 "$scan_odb holds $plain plain flops, so it is not the netlist after the scan swap"
+  } else {
+    report utilization [expr {abs($utilization - $target_utilization_pct) <= $utilization_margin_pct}] \
+      [format "%.1f%% after the scan swap, %.0f um2 of cells and %.0f um2 of macros in %.0f um2 (target %.0f +- %.0f; %.1f%% before the swap)" \
+        $utilization $cell_area $macro_area $core_area $target_utilization_pct $utilization_margin_pct $before]
+  }
 }
 
 # ============================================================================

@@ -110,8 +110,10 @@ max    = 10
 # Outline, fixed at RTL freeze
 # ------------------------------------------------------------------------------
 
-# Die 1.4:1 taller than wide around the frozen core of 121.662 x 170.370 um
-# (46% starting utilization): 125.982 x 176.310 um, 22,212 um2.
+# Die 1.4:1 taller than wide around the frozen core of 121.662 x 170.370 um:
+# 125.982 x 176.310 um, 22,212 um2. The core was sized from the synthesized
+# cells and macros at 46%; the scan flops that replace the plain ones before
+# placement raise that netlist's starting utilization to 50.4%.
 [[goal]]
 figure = "die_area_um2"
 min    = 22150

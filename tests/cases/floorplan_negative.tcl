@@ -8,6 +8,8 @@
 #   routing_layers     a signal wire on M8
 #   scan_chains        scan_in[3] cut from its first flop
 #   die_aspect         die cut back to 8-row margins (174.690 um high)
+# and, read without the pending list, on utilization, which the placed
+# netlist after the scan swap misses (an open item of the pending list).
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]

@@ -33,26 +33,31 @@ a register file is timed on its typical-only Liberty with a 10% derate.
 | Idle power | 15% of load | 2.4% | 2.4% | own check |
 | IR drop | 3% | 1.60% | 1.60% | `ir` |
 | Outline | 1.4:1 | 1.3995:1 | frozen | `size` |
+| Starting utilization | 46% | 49.8%, missed (U1) | frozen | own check |
 | Route, DRC, LVS | clean | clean | clean | `routing`, `drc`, `lvs` |
 | RTL = netlist | equal | equal | equal | `rtl`, `equiv` |
 | Change size | 150 added, 2% moved | - | eco1 124 / 45, eco2 30 / 0 (limits 150, 1,325) | `goals` |
 
 ## Status
 
-Signed off: release 1.0.1, release commit `01e29a8`, tag `release-1.0.1`
-on the commit that records it. One `make signoff FLOW_THREADS=8
-SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone of
-`01e29a8` (clean run Q11, 4 ECO and 6 sign-off threads, 3 h 42 min) built
-base, eco1 and eco2 and gave SIGNOFF PASS on all three with every own
+Not met: starting utilization, 49.8% against the specification's 46% (run
+U1, runs/r21). The core was sized from the synthesized netlist, whose flops
+are plain; the scan swap before placement enlarges 12,495 of them, and the
+outline stays frozen. The miss stands in `signoff/pending`, so the block is
+not signed off at every target.
+
+The sign-off command passes release 1.0.1: release commit `01e29a8`, tag
+`release-1.0.1` on the commit that records it. One `make signoff
+FLOW_THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder in a fresh
+clone of `01e29a8` (clean run Q11, 4 ECO and 6 sign-off threads, 3 h 42 min)
+built base, eco1 and eco2 and gave SIGNOFF PASS on all three with every own
 check passing; the `--release` runs W8, W9 and W10 passed on its databases
 and `make handoff` wrote base and eco views (runs/r20). The base and eco1
-are release 1.0's databases (same bytes). Each late change now ends with
-the clock restore: each clock net that its route rewired gets its start
-wiring back and the nets in its way are routed again with all else held
-(none on eco1; eco2 is a new database), and the recipe fails on a rewired
-clock net without a listed release. DRC: base seeds 1 to 72 pass, every
-seed run on the revisions passes (runs/r19, r20). CI passes from a fresh
-clone of `7415ae5` (5 of 5). History of release 1.0: runs/r18.
+are release 1.0's databases (same bytes). Each late change ends with the
+clock restore, and its recipe fails on a rewired clock net without a listed
+release. DRC: base seeds 1 to 72 pass, every seed run on the revisions
+passes (runs/r19, r20). CI passes from a fresh clone of `7415ae5` (5 of 5).
+History of release 1.0: runs/r18.
 
 Open, each with its record:
 
@@ -72,8 +77,8 @@ Open, each with its record:
 - Flow reads -2.3 ps on the `u_drain.u_icg` gating check that sign-off passes (runs/r15, section 4).
 - Short core resets rest on the rule of specification section 12.3 (runs/r18, section 3).
 - Lock check is N/A in the patched copies of the late changes (runs/r18, section 3).
-- Release 1.1 (spare cells, metal-only eco2m) begun: `flow/spare_cells.tcl`
-  is tried on the base's placement, not yet in the flow (runs/r20, section 9).
+- Release 1.1 (spare cells, metal-only eco2m) deferred: `flow/spare_cells.tcl`
+  is tried on the base's placement, not in the flow (runs/r20, section 9).
 
 ## Tools
 
