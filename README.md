@@ -56,7 +56,7 @@ and `make handoff` wrote base and eco views (runs/r20). The base and eco1
 are release 1.0's databases (same bytes). Each late change ends with the
 clock restore, and its recipe fails on a rewired clock net without a listed
 release. DRC: base seeds 1 to 72 pass, every seed run on the revisions
-passes (runs/r19, r20). CI passes from a fresh clone of `7415ae5` (5 of 5).
+passes (runs/r19, r20). CI passes from a fresh clone of `2037be7` (5 of 5).
 History of release 1.0: runs/r18.
 
 Open, each with its record:
